@@ -1,0 +1,45 @@
+# Lane sign-off configuration
+include = "signoff/svu_lane.limits.toml"
+design = "designs/svu_lane.json"
+patience = 3
+
+[files]
+synth = "build/svu_lane/1_synth.v"
+odb = "build/svu_lane/final.odb"
+gds = "build/svu_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/svu_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svu_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# Drivers and loads at the lane pins
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Starting budgets: the top takes 55% of the period ahead of a lane input
+[[timing.port]]
+name = ["rst_n", "ctl_*", "ub_*", "win_*"]
+modes = ["func"]
+input_ns = [0.0, 0.489]
+
+# Starting budgets: the top takes 35% of the period behind a lane output
+[[timing.port]]
+name = ["sts_*", "wout_*"]
+modes = ["func"]
+output_ns = [0.0, 0.311]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
