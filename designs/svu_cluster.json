@@ -2,22 +2,23 @@
   "top": "svu_cluster",
   "files": [
     "rtl/common/svu_clock_gate.sv",
-    "rtl/lane/svu_pe.sv",
-    "rtl/lane/svu_tile_rf.sv",
-    "rtl/lane/svu_ucopy.sv",
     "rtl/lane/svu_bank_xbar.sv",
-    "rtl/lane/svu_sram_256x32.sv",
     "rtl/lane/svu_lane_agen.sv",
     "rtl/lane/svu_lane_ctrl.sv",
+    "rtl/lane/svu_pe.sv",
+    "rtl/lane/svu_sram_256x32.sv",
+    "rtl/lane/svu_tile_rf.sv",
+    "rtl/lane/svu_ucopy.sv",
     "rtl/lane/svu_lane.sv",
-    "rtl/top/svu_reset_sync.sv",
-    "rtl/top/svu_ld_if.sv",
     "rtl/top/svu_cfg_decoder.sv",
-    "rtl/top/svu_ustore.sv",
+    "rtl/top/svu_ld_if.sv",
     "rtl/top/svu_pass_seq.sv",
-    "rtl/top/svu_xbar.sv",
+    "rtl/top/svu_reset_sync.sv",
     "rtl/top/svu_st_if.sv",
     "rtl/top/svu_status.sv",
+    "rtl/top/svu_status_edge.sv",
+    "rtl/top/svu_ustore.sv",
+    "rtl/top/svu_xbar.sv",
     "rtl/top/svu_cluster.sv"
   ],
   "inc": [],

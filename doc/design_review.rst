@@ -1,0 +1,180 @@
+=============
+Design review
+=============
+
+Each row is a case that broke the plan as first written, worked through step by step, with its fix and
+the test or run that covers it. A row stays open until that test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - 1
+     - ``st_ready`` low for 2,000 cycles at store beat 100 while the lanes keep reading one word a cycle
+       loses 924 beats.
+     - high
+     - A hold bit in ``ctl_`` stops new reads, and ``svu_st_if`` keeps every word in flight. The router
+       drains the store stream whatever the state of the load stream.
+     - testbench runs store_stall (``st_ready`` low for 2,000 cycles mid-STORE, and low at the last beat
+       with a LOAD queued) and backpressure (``st_ready`` high in 10% of cycles at random)
+     - open
+   * - 2
+     - The platform's SRAM model ORs each write into the old word: 0x0000_4000 then 0x2000_0000 reads back
+       0x2000_4000, and zero bits of a first LOAD stay unknown.
+     - high
+     - The project's own model of ``fakeram7_256x32``, in which a write replaces the word.
+     - testbench run workload (LOAD chunk A, STORE, LOAD its complement, STORE)
+     - open
+   * - 3
+     - LOAD, then G1 and G2 back to back: G2's unitary lands in the shadow before G1's pass starts, and G1
+       runs with G2's unitary.
+     - high
+     - A full flag set by the last unitary beat, GATE headers held back while it is set, and a swap only at
+       the start of a gate.
+     - testbench run unitary (LOAD and three GATEs back to back, a lane-select GATE followed by a GATE, a
+       gap in ``ld_valid`` between unitary beats, a GATE header while the shadow is full)
+     - open
+   * - 4
+     - A gate on a lane-select bit ran between two exchange passes: targets (0, 5) took about 3,140 cycles,
+       and 33 of the 78 target pairs involve a lane-select bit.
+     - high
+     - A gate with one lane-select target runs as a SPLIT pass at the full rate, with partner words through
+       the crossbar and a unitary copy in each lane. Two lane-select targets remain a listed miss (row 16).
+     - testbench run workload (``pass_cycles`` over gates with at most one lane-select target)
+     - open
+   * - 5
+     - After a malformed LOAD header the decoder parsed the 1,024 data beats as headers, and a reset or a
+       short LOAD lost the packet boundary without a trace.
+     - high
+     - ``ld_last`` on each packet's final beat, a sync field and check bits in the header, discard up to
+       the next ``ld_last``, one error word per discarded run.
+     - testbench runs errors (malformed LOAD header, short LOAD followed by a GATE, all-zero beat offered as
+       a header) and reset_load (reset mid-LOAD with the router still sending)
+     - open
+   * - 6
+     - The ports kept handshaking until edge 3 after ``rst_n`` fell, and on release ``ld_ready`` rose at
+       edge 3 while the lanes left reset at edge 5, so a beat was accepted with the lanes in reset.
+     - medium
+     - Synchronizer flops with asynchronous assertion, ``ld_ready`` raised only after every lane has left
+       reset, a reset-done word, a stated entry window, and a chunk that is undefined after a reset during a
+       LOAD, GATE or EXCHANGE.
+     - testbench runs reset_load, reset_gate (in a GATE, a SPLIT and an EXCHANGE pass), reset_store and
+       reset_min (an access in the first cycle after reset, the minimum length from a random start)
+     - open
+   * - 7
+     - With ``scan_en`` registered at the lane pins, those registers load chain data in shift, so lane flops
+       shift only when the chain bit is 1 and a 0101 flush fails.
+     - high
+     - ``scan_en`` reaches every flop and clock gate unregistered.
+     - scan shift simulation (0101 and a random pattern through every chain)
+     - open
+   * - 8
+     - A register behind a clock gate whose enable is low during reset keeps its power-up unknown, and an
+       unknown ``ce_in`` or ``addr_in`` wipes a whole bank in the model.
+     - medium
+     - Every clock gate is enabled while reset is asserted.
+     - four-state reset simulation (no control output unknown after reset), testbench run reset_min
+     - open
+   * - 9
+     - Equal targets (5, 5) wrote three rows to one address with no error, a target of 13 to 15 gave an
+       unknown address, and ordering slots by bit position swapped unitary rows 1 and 2.
+     - medium
+     - The decoder rejects equal targets and targets above 12, and slot bit 0 always follows the packet's
+       first target.
+     - testbench runs errors (equal and out-of-range targets) and workload (CNOT on targets (2, 3) and
+       (3, 2), and every pair of target bits against the model)
+     - open
+   * - 10
+     - With the status FIFO full, a dropped done word leaves the distant sequencer waiting forever.
+     - low
+     - No status word is dropped, and the sequencer starts no pass whose done word would not fit.
+     - testbench run status (``stat_ready`` low across several passes)
+     - open
+   * - 11
+     - ``ce_in`` and ``we_in`` come from scan flops, so shift writes into all 32 banks, and the first
+       ``ce_in`` with an unknown address wipes a bank in simulation.
+     - medium
+     - The SRAM wrapper holds ``ce_in`` low while ``scan_en`` is 1, and the chunk is loaded again after a
+       scan test.
+     - scan shift simulation (bank contents unchanged across shift)
+     - open
+   * - 12
+     - With ``NUM_PE`` = 1 a pass takes about 4,140 cycles against the goal of 2,112.
+     - low
+     - The goal assumes the planned ``NUM_PE`` = 2. If the first cell count puts ``NUM_PE`` = 1 nearer the
+       estimate, the count is reported and the goal restated for 16-cycle slots.
+     - first synthesis of the lane at ``NUM_PE`` = 1 and 2
+     - open
+   * - 13
+     - Six lanes in columns 0 and 1 brought about 1,261 wires to the hub through cuts with about 866 usable
+       tracks.
+     - high
+     - One word port in each direction (``win_``, ``wout_``) serves loads, stores and exchanges, and each
+       lane's broadcast and control copies are placed beside the lane. The specification counts the tracks
+       at every channel cut.
+     - top global route with congestion map
+     - open
+   * - 14
+     - With the router filling exactly the northeast quarter, its west edge fell in the middle of a 12 um
+       channel and left 6 um for the store stream's 258 wires.
+     - high
+     - A 12 um margin on the east edge puts the router's west edge on a column boundary.
+     - floorplan check (every channel measured)
+     - open
+   * - 15
+     - Swapping 2,400 flops to scan flops adds 6 to 12% area, so a lane sized before scan starts at 56 to
+       58% and fails the utilization check.
+     - medium
+     - The outline is derived from the scan-inserted netlist with taps, about 94 um square.
+     - utilization check
+     - open
+   * - 16
+     - A gate on two lane-select bits runs EXCHANGE, SPLIT, EXCHANGE at about 12 cycles a tile and misses
+       the 8-cycle rate. The argument that it needs 1.5 partner words a cycle is wrong, because each of the
+       four lanes that share a tile could compute one whole tile in four, with 8 bank accesses and 6 words
+       each way per 8-cycle slot.
+     - high
+     - None built. The miss stays listed with ``ls2_gate_cycles``, and the whole-tile schedule is the
+       proposed fix.
+     - testbench run workload (``ls2_gate_cycles``)
+     - open, listed miss
+   * - 17
+     - ``rst_n`` asserted asynchronously into registers with synchronous resets could clear some of them a
+       cycle before others and pass metastability into the logic.
+     - medium
+     - Two plain ``clk`` flops after the synchronizer, ``ld_ready`` cleared no later than the logic behind
+       it, and those cycles added to the minimum reset length.
+     - testbench run reset_min, four-state reset simulation
+     - open
+   * - 18
+     - The error rule discarded up to the next ``ld_last`` after a short packet, which is the next good
+       packet's last beat, so the good packet was lost.
+     - high
+     - Further beats are discarded only if the failing beat lacks ``ld_last``. The length of every packet
+       kind is checked, a GATE sets its full flag only after all its checks, and a length error ends the LOAD
+       pass in all lanes.
+     - testbench run errors (short LOAD followed by a GATE, short GATE followed by a GATE, LOAD without
+       ``ld_last`` on its last beat)
+     - open
+   * - 19
+     - An error word could take the status FIFO entry that a running pass needs for its done word, so the
+       done word had no room.
+     - high
+     - The done word's entry is reserved when the pass starts, and the decoder writes an error word only
+       into an unreserved entry, holding ``ld_ready`` low otherwise.
+     - testbench run status (``stat_ready`` low with an error while a pass runs)
+     - open
+   * - 20
+     - The top's IR-drop check had no figure for the lanes' current.
+     - medium
+     - The top's sign-off power for ``svu_lane`` is the lane's own sustained-workload run with its four
+       SRAMs, drawn at the lane's M6 supply pins. It is not built yet, because the top's grid comes with the
+       first full pass.
+     - sign-off run of ``svu_cluster`` (ir), after the lane's workload run
+     - open

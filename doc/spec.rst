@@ -1,0 +1,1023 @@
+=============================
+Paternoster-SVU specification
+=============================
+
+Paternoster-SVU is the state-vector update cluster of the emulator chip. It holds a 13-qubit chunk of a
+state vector (8,192 amplitudes) in eight lanes and applies fused two-qubit gates to it in place. You load
+and store the chunk over two 256-bit streams from the adjacent mesh router, and you configure the cluster
+with packets that arrive in-band on the load stream. The design is built in ASAP7 at 1.125 GHz. The lane is
+hardened once and placed eight times in an L-shaped top that wraps around the router.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Planned size in the limits
+     - Macros
+   * - lane
+     - ``svu_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - 24,000
+     - 48,000
+     - 4 x ``fakeram7_256x32``
+   * - top
+     - ``svu_cluster``
+     - 1
+     - 15,000
+     - 30,000
+     - 8 x ``svu_lane``
+
+The lane parameter ``NUM_PE`` sets the number of processing elements (1 or 2). Its default is 2 and the
+top never overrides it. The pass-length goal assumes ``NUM_PE`` = 2.
+
+The ports, packets and status words are listed in the interface description, which is the reference for
+verification. This document explains how the cluster works and how it is built.
+
+Data formats
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Format
+   * - Amplitude
+     - 32 bits, real part in [31:16], imaginary part in [15:0], each Q1.15 two's complement
+   * - Unitary entry
+     - 32 bits, real part in [31:16], imaginary part in [15:0], each Q2.14, so that 1.0 (0x4000) is exact
+   * - Unitary
+     - 4 x 4 entries, entry (r, c) at index 4r + c
+   * - Product
+     - signed 16 x signed 16 bits, Q2.14 x Q1.15 = Q3.29
+   * - Accumulator
+     - 34-bit two's complement
+   * - Result
+     - rounded to 16 bits, ties away from zero, then saturated to [-32768, 32767]
+
+Each output row r is out[r] = sum over c of U[r][c] x in[c], computed separately for the two parts:
+
+* real accumulator = sum over c of (ur x ar - ui x ai)
+* imaginary accumulator = sum over c of (ur x ai + ui x ar)
+* result = (acc + 2^13 - (1 if acc < 0 else 0)) >>> 14, then saturated
+
+The shift is arithmetic. The sum of the eight products of one part always fits in 34 bits, so the
+accumulator never wraps and the order of accumulation does not change the result.
+
+Chunk, lanes and banks
+======================
+
+A chunk index i has 13 bits. Bits [2:0] select the lane (the lane-select bits) and bits [12:3] form the
+10-bit lane-local index k. In the lane, k[1:0] selects the bank and k[9:2] the word in the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chunk bit q
+     - Kind
+     - Lane-local bit
+     - Location
+   * - 0 to 2
+     - lane-select
+     - none
+     - lane number i[2:0]
+   * - 3, 4
+     - local
+     - 0, 1
+     - bank k[1:0]
+   * - 5 to 12
+     - local
+     - 2 to 9
+     - word address k[9:2]
+
+A gate names two targets, t0 and t1, as chunk bit positions. A tile is the four amplitudes whose indices
+differ only in bits t0 and t1. Their slot index is c = {bit t1, bit t0}, so slot bit 0 follows the
+packet's first target whatever the bit positions are. Input c of a tile is in[c], and output row r goes
+back to the amplitude of slot r.
+
+Operation
+=========
+
+You drive the cluster with packets on the load stream. Every packet begins with a header beat and ends
+with ``ld_last`` on its final beat. The cluster runs packets strictly in order and sends exactly one
+status word for each packet on the status link.
+
+1. A LOAD packet carries 1,024 data beats. Beat k holds local word k of every lane, and word L of the
+   beat (``ld_data[32L+31:32L]``) belongs to lane L.
+2. A GATE packet carries the two targets in its header and the unitary in two beats.
+3. A STORE packet is a header alone. The cluster then sends 1,024 beats on the store stream in the same
+   layout as a LOAD, with ``st_last`` on the last.
+
+A typical sequence is LOAD, any number of GATEs, STORE. The status word of a LOAD or STORE follows the
+end of its pass. The status word of a GATE follows the end of its last pass.
+
+Packets
+-------
+
+The header is word 0 of the header beat. Words 1 to 7 of that beat are ignored.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - [31:24]
+     - sync
+     - 0xA5
+   * - [23:20]
+     - opcode
+     - 1 LOAD, 2 GATE, 3 STORE
+   * - [19:16]
+     - t0
+     - first target, chunk bit 0 to 12 (GATE only, ignored otherwise)
+   * - [15:12]
+     - t1
+     - second target, chunk bit 0 to 12 (GATE only, ignored otherwise)
+   * - [11:8]
+     - reserved
+     - 0
+   * - [7:0]
+     - check
+     - [31:24] xor [23:16] xor [15:8] xor 0x5A
+
+.. list-table:: Packet lengths
+   :header-rows: 1
+
+   * - Packet
+     - Beats with the header
+     - Contents after the header
+   * - LOAD
+     - 1,025
+     - data beat k carries local word k of every lane
+   * - GATE
+     - 3
+     - beat 0 holds entries 0 to 7 (word w = entry w), beat 1 holds entries 8 to 15
+   * - STORE
+     - 1
+     - none, 1,024 beats then leave on the store stream
+
+``ld_last`` must be set on the last beat of a packet and on no other beat. The sync field and the check
+byte let the decoder find the next packet boundary after an error, and a random data word passes them
+with a probability of about 2^-20.
+
+Status words
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Meaning
+   * - 0x01
+     - reset done, the first word after every reset
+   * - 0x10
+     - LOAD done
+   * - 0x20
+     - GATE done, after the whole gate including its EXCHANGE passes
+   * - 0x30
+     - STORE done, after the router has accepted the beat with ``st_last``
+   * - 0xE1
+     - header error: sync, check or reserved bits wrong
+   * - 0xE2
+     - unknown opcode
+   * - 0xE3
+     - GATE with t0 = t1, or a target above 12
+   * - 0xE4
+     - length error: ``ld_last`` early or missing
+
+Status words leave in the order of the packets that caused them. The status FIFO never drops a word. A
+reset empties it, which is the only way a word is lost.
+
+Gate kinds
+----------
+
+The sequencer chooses the passes of a gate from its targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Targets
+     - Passes
+     - Lane fields
+   * - both local (3 to 12)
+     - GATE
+     - ``ctl_t0`` = t0 - 3, ``ctl_t1`` = t1 - 3
+   * - one lane-select
+     - SPLIT
+     - ``ctl_t0`` = local position of the local target, ``ctl_ls_slot`` = slot bit of the lane-select target,
+       ``ctl_side`` = the lane's value of that bit
+   * - two lane-select
+     - EXCHANGE, SPLIT, EXCHANGE
+     - EXCHANGE swaps t1 with chunk bit 3 (local bit 0). The SPLIT then uses targets (t0, chunk bit 3), so
+       t0 stays slot bit 0.
+
+Before the first pass of a gate, the top broadcasts the unitary to every lane (section Unitary store).
+
+Passes
+======
+
+A pass is one walk over the lanes' banks. All eight lanes start a pass in the same cycle, because the top
+drives every ``ctl_start`` through the same number of register stages, and they run in lockstep. The next
+pass starts only after the last write of the previous one has reached its bank. Tiles of one pass are
+disjoint, so a pass has no read-after-write hazard of its own.
+
+The order in which a lane walks its tiles is the lane's own, but it is the same in every lane. The lane
+counts over the bits that a pass does not fix, in ascending bit order, which SPLIT and EXCHANGE rely on to
+meet their partner's words.
+
+GATE pass
+---------
+
+A GATE pass updates 256 tiles in each lane in slots of 8 cycles (16 with ``NUM_PE`` = 1).
+
+.. list-table:: Slot s of a GATE pass
+   :header-rows: 1
+
+   * - Cycles of slot s
+     - Banks
+     - Processing elements
+   * - 0 to 3
+     - read the four amplitudes of tile s, one per cycle
+     - compute tile s - 1
+   * - 4 to 7
+     - write the four results of tile s - 2, one per cycle
+     - compute tile s - 1
+
+The lane makes exactly one bank access in each cycle, so no pattern of addresses can stall it, even when
+all four amplitudes of a tile share a bank. PE 0 computes output rows 0 and 1 and PE 1 rows 2 and 3, four
+multiply-accumulate cycles a row. Each multiplier takes two pipeline stages, followed by an accumulate and
+a round stage. The tile register file holds two tiles of inputs and a result buffer, so the gather of the
+next tile overlaps the compute and scatter of the previous ones.
+
+The pass takes 258 slots, 2,064 cycles from its first read to its last write. With ``NUM_PE`` = 1 the slot
+is 16 cycles and a pass takes about 4,130 cycles.
+
+SPLIT pass
+----------
+
+A SPLIT pass applies a gate with one lane-select target. Each tile then lies half in a lane and half in its
+partner, the lane whose number differs in that lane-select bit. The crossbar connects every lane to its
+partner for the whole pass.
+
+In each slot a lane reads its two words of each of two tiles in cycles 0 to 3 and sends every word read to
+its partner. It receives the partner's words of the same tiles, computes the two output rows of each tile
+that belong to its own side, and writes them back in cycles 4 to 7 of a later slot. That is four reads,
+four writes, four words each way and 16 multiply-accumulates a slot, which keeps the 8-cycle slot and the
+2,064-cycle pass. Each lane holds its own copy of the unitary because the two lanes of a pair use
+different rows in the same cycle.
+
+The partner's word read in cycle n reaches the lane's input register in cycle n + 7 (section EXCHANGE
+pass). Both lanes of a pair read the same local addresses in the same cycle.
+
+EXCHANGE pass
+-------------
+
+An EXCHANGE pass swaps a lane-select bit b with a local bit l. A lane whose bit b is s keeps its words
+whose bit l is s. It reads each of its 512 words whose bit l is not s, sends the word to its partner, and
+writes the word that it receives to the address that it read D cycles earlier. Partners read, in the same
+cycle, addresses that differ only in bit l, so the received word belongs exactly there.
+
+D is 7 cycles, counted over the path below.
+
+.. list-table:: Exchange path
+   :header-rows: 1
+
+   * - Cycle
+     - Where the word is
+   * - n
+     - bank read (address at the macro)
+   * - n + 1
+     - macro output
+   * - n + 2
+     - lane read register
+   * - n + 3
+     - lane output port register (``wout_``)
+   * - n + 4
+     - crossbar input register
+   * - n + 5
+     - crossbar output register
+   * - n + 6
+     - route register (``win_``)
+   * - n + 7
+     - lane input port register, bank write
+
+The lane's own share of D is 4 cycles (macro output, read register, output port register and input port
+register) and the top's is 3.
+
+Requirement 5 allows at most 8 cycles from a bank read to the partner's bank write. The path meets it
+with 7 whatever the distance between the lanes, because every stage is a register.
+
+The read and the write of a cycle must use different banks. The sequencer always swaps with local bit 0,
+a bank bit, so a lane's outgoing words lie in two banks. The lane counts over the free bits in ascending
+order, so bank bit 1 changes every cycle and the reads alternate between the two banks. The write in cycle
+n + D goes to the bank read in cycle n, while the read in cycle n + D uses the other bank exactly when D is
+odd. D must therefore be odd. With a word bit as l the reads rotate over all four banks, and D = 7 is not a
+multiple of 4, so that case is safe as well.
+
+The pass takes 512 reads, one a cycle, and its last write comes 7 cycles after its last read, 519 cycles
+in all.
+
+Gates on two lane-select bits
+-----------------------------
+
+A gate whose targets are both lane-select bits runs as EXCHANGE, SPLIT, EXCHANGE (section Gate kinds). It
+takes about 519 + 2,064 + 519 cycles plus the gaps between passes, about 3,150 cycles or 12.3 cycles a
+tile, and misses the 8-cycle tile rate of requirement 3. The testbench prints its length as
+``FIGURE ls2_gate_cycles``, and the miss stays listed with that figure.
+
+A schedule that would meet the rate is known but not built. The four lanes that share such a tile can each
+compute one whole tile out of every four. In an 8-cycle slot each lane then makes 8 bank accesses and
+moves 6 words each way, which fits one 32-bit word port in each direction.
+
+LOAD pass
+---------
+
+After ``ctl_start`` with ``ctl_op`` LOAD, each cycle with ``win_valid`` writes ``win_data`` to the next local
+index, from 0 to 1,023. The top sends the first word no earlier than 2 cycles after ``ctl_start``. The
+pass ends when the 1,024th word is written, or at once on ``ctl_abort``. At one beat a cycle it takes
+1,024 cycles.
+
+STORE pass
+----------
+
+The lanes read local index 0 to 1,023 in order, one a cycle, and each word leaves on ``wout_`` a fixed
+number of cycles after its read. ``svu_st_if`` gathers the eight words of a cycle into one beat, word L from lane L, and
+queues it in a FIFO of at least 16 beats.
+
+When the router holds ``st_ready`` low, the FIFO fills and ``svu_st_if`` raises the hold bit ``ctl_hold``.
+A lane reads no new word while its registered hold bit is 1, but the words already in flight still come
+out, at most 6 after the first cycle in which ``ctl_hold`` is 1 at the lane pin. The hold threshold leaves
+room in the FIFO for every word in flight, so no beat is lost however long ``st_ready`` stays low. The pass
+ends when the last word has left the lanes, and the STORE done word follows once the router has accepted
+the beat with ``st_last``.
+
+The router must drain the store stream whatever the state of the load stream. A STORE holds back the next
+packet's pass until its last beat has gone.
+
+Throughput
+----------
+
+With local and one-lane-select gates sent back to back, the interval between GATE done words is at most
+2,112 cycles: 2,064 cycles of pass and at most 48 cycles for the unitary broadcast, the pass start and the
+done word. The testbench measures the largest such interval as ``FIGURE pass_cycles``, and the locked goal
+holds ``bench_pass_cycles`` to 2,112.
+
+Unitary store
+=============
+
+``svu_ustore`` holds two halves of 16 entries, active and shadow, and a full flag.
+
+1. The decoder writes a GATE's two unitary beats into the shadow half. The last unitary beat sets the full
+   flag, but only after every check of the packet has passed, including its length.
+2. While the full flag is set, the decoder holds the next GATE header back, so the shadow is never
+   overwritten before it is used. LOAD and STORE headers are not held by the flag.
+3. A gate's first pass starts when no pass runs and the full flag is set. The halves swap, the flag clears,
+   and the active half is broadcast on ``ub_`` in 8 beats of two entries into every lane's copy. The first
+   pass of the gate starts after the last beat.
+4. The lane's copy stays unchanged for the rest of the gate, including its EXCHANGE and SPLIT passes.
+
+The halves swap only at the start of a gate. Because the unitary beats of the next GATE may arrive while a
+gate runs, the sequence LOAD, G1, G2, G3 sent back to back keeps one unitary per gate.
+
+Errors and recovery
+===================
+
+The decoder checks each header for, in this order, the header fields (code 1), the opcode (code 2), the
+targets of a GATE (code 3) and the length (code 4). It also checks ``ld_last`` on every later beat of the
+packet. Each failing packet gives one error word in place of its done word.
+
+Recovery depends on the beat on which the error is found. If that beat carries ``ld_last``, the next beat
+is taken as a header and nothing else is discarded. Otherwise the decoder discards beats up to and
+including the next ``ld_last``, and the one error word covers the whole discarded run. A good packet that
+follows a short one is therefore kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Word
+     - Outcome
+   * - sync, check or reserved bits wrong
+     - 0xE1
+     - no pass, recovery as above
+   * - unknown opcode
+     - 0xE2
+     - no pass, recovery as above
+   * - GATE with t0 = t1 or a target above 12
+     - 0xE3
+     - no pass, the shadow and the full flag are unchanged
+   * - ``ld_last`` on a LOAD or GATE header, or missing on a STORE header
+     - 0xE4
+     - no pass
+   * - GATE with ``ld_last`` on unitary beat 0, or missing on beat 1
+     - 0xE4
+     - the full flag is never set and no pass runs
+   * - LOAD with ``ld_last`` on data beat k < 1,023
+     - 0xE4
+     - the LOAD pass ends in every lane (``ctl_abort``), the chunk is undefined
+   * - LOAD without ``ld_last`` on data beat 1,023
+     - 0xE4
+     - all 1,024 words are written, then beats are discarded up to the next ``ld_last``
+
+The error word of a LOAD whose pass has started takes the status entry reserved for that pass. Every other
+error word is written by the decoder (section Status FIFO).
+
+Status FIFO
+===========
+
+The status FIFO in the hub has 4 entries, and the edge stage at the west edge holds 2 more words. The FIFO
+keeps one reserved entry for the status word of the pass that runs.
+
+* The sequencer reserves an entry when it starts a LOAD, a STORE or the first pass of a gate, and it does
+  not start one without a free unreserved entry. The pass's done word, or the error word of an aborted
+  LOAD, fills that entry.
+* The decoder writes an error word only into a free unreserved entry, and only once every earlier packet
+  has its status word in the FIFO. Until then it stalls, and ``ld_ready`` falls when the load skid buffer
+  is full.
+* After a reset the sequencer reserves an entry for the reset-done word in the same way.
+
+An error word can never take the entry that a running pass needs, so the done word always fits, and the
+order of the words is the order of the packets.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. It passes through ``svu_reset_sync`` (two flops with
+asynchronous assertion and synchronous release, outside the scan chains), then two plain ``clk`` flops, and
+drives the synchronous reset of the hub. One further top register for each lane drives the lane's
+``rst_n``, and the lane registers it once more before use. The two plain flops make sure that every
+register sees the reset assert and release in a known cycle, and that a metastable synchronizer output
+reaches only one flop.
+
+Functional registers have no asynchronous reset. Control registers have a synchronous reset, datapath
+registers have none, and every clock gate is enabled while reset is asserted, so each reset-bearing
+register sees the reset. ``clk`` must run while ``rst_n`` is low.
+
+.. list-table:: Reset timing (edge 1 is the first rising edge of ``clk`` after ``rst_n`` falls, edge R1
+   the first after it rises)
+   :header-rows: 1
+
+   * - Item
+     - Enters reset
+     - Leaves reset
+   * - synchronizer output
+     - at once
+     - after R2 (R3 if the first flop resolves late)
+   * - ``ld_ready``
+     - 0 from edge 3
+     - see below
+   * - ``st_valid``, ``stat_valid``
+     - 0 from edge 4 at the latest
+     - with the hub
+   * - lane control registers
+     - at edge 5
+     - run from R7 (R8)
+
+**Entry window.** A load beat can still be accepted at edges 1 to 3, and a store beat or status word can
+still leave at edges 1 to 4. These transfers belong to the work that the reset ends, and an accepted load
+beat is dropped. No port accepts a transfer after that while the logic behind it is in reset.
+
+**What a reset does.** It ends every pass, empties the load skid buffer, the store FIFO and the status
+FIFO, clears the unitary full flag, returns the decoder to expecting a header and the lanes to idle, and
+restarts each lane's broadcast beat count. Bank contents are kept. The chunk stays valid after a reset
+while idle or during a STORE, but it is undefined after a reset during a LOAD, GATE, SPLIT or EXCHANGE
+pass. A partly sent packet is lost and gives no status word. If the router goes on sending its remaining
+beats, the decoder treats the first one as a header and discards the run up to ``ld_last`` with one error
+word.
+
+**Release.** The hub counts the fixed cycles until the lanes have left reset, waits for every lane's
+``sts_idle``, and queues the reset-done word 0x01. Only then does ``ld_ready`` rise, no earlier than edge
+R8 and no later than 32 cycles after ``rst_n`` rises. A header offered in the first cycle with
+``ld_ready`` high is accepted.
+
+**Minimum length.** ``rst_n`` must stay low for at least 16 cycles of ``clk``. The reset needs 5 edges to
+reach the last register (the lanes' control registers), plus one for a late synchronizer. The minimum
+roughly doubles that, so that a reset of the minimum length still clears the whole design after a further
+register stage is added on the reset path.
+
+Clocks and modes
+================
+
+``clk`` is the only clock. It runs at 889 ps (1.125 GHz) and is timed for setup at SS (0.63 V, 100 C) and
+for hold at SS and FF, with 5% on-chip variation derates early and late, 25 ps setup and 8 ps hold
+uncertainty. The bank macro has only a typical timing view, so its delays take 10% derates, and timing
+through the banks is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``clk`` period
+   * - ``func``
+     - 0
+     - 889 ps
+   * - ``shift``
+     - 1
+     - 10 ns
+
+Every clock gate is the ``svu_clock_gate`` wrapper around the kit's ICG cell. Its test enable is
+``scan_en``, and its enable is forced on while reset is asserted. At most 28% of the cells of each level
+are SLVT.
+
+Scan
+====
+
+Scan uses the kit's scan flop. Each lane has 2 chains (``scan_in[1:0]``, ``scan_out[1:0]``), stitched by
+location. The top has 16 chains, and chain 2k + c is a share of the top's own flops followed by lane k's
+chain c. In the RTL, lane k's ``scan_in[c]`` connects to the top's ``scan_in[2k+c]``, lane k's ``scan_out[c]``
+drives the top's ``scan_out[2k+c]``, and the lane ties its scan outputs to 0. The flow stitches the chains
+and puts the top's share of flops in front of each lane chain.
+
+``scan_en`` reaches every flop and clock gate unregistered, at both levels, so the shift never depends on
+the data in the chain. The reset synchronizer flops are outside the chains.
+
+The SRAM wrapper holds ``ce_in`` low while ``scan_en`` is 1, so a shift never writes a bank. The capture
+cycles of a scan test run the functional logic from an arbitrary state and can write the banks, so after a
+scan test you must apply a reset of at least the minimum length and load the chunk again.
+
+Lane floorplan
+==============
+
+The lane is a square whose side is derived from the scan-inserted netlist with taps at the 54% starting
+utilization, where utilization counts cells, taps and macros over the core.
+
+.. list-table:: Lane outline
+   :header-rows: 1
+
+   * - Quantity
+     - Symbol
+     - Value
+     - Basis
+   * - cells before scan
+     - N
+     - 24,000
+     - estimate
+   * - mean cell area before scan
+     - a
+     - 0.124 um2
+     - estimate
+   * - cell area before scan
+     - A0 = N a
+     - 2,976 um2
+     - estimate
+   * - area added by scan
+     - k
+     - 12%, the upper end of 6 to 12%
+     - estimate (2,400 flops, DFFHQNx1 0.292 um2 to SDFHx1 0.365 um2, chain buffers)
+   * - tap cells
+     - At
+     - 61 um2, about 2,100 x 0.029 um2
+     - estimate (one per 25 um of row, end caps)
+   * - standard cells and taps
+     - As = A0 (1 + k) + At
+     - 3,394 um2
+     - estimate
+   * - macros
+     - Am
+     - 1,404.5 um2 (4 x 8.36 x 42.0)
+     - LEF
+   * - core side
+     - s = sqrt((As + Am) / 0.54)
+     - 94.27 um, taken to the nearest row count as 94.23 um (349 rows of 0.27 um, 1,745 sites of
+       0.054 um)
+     - estimate
+   * - starting utilization at s = 94.23 um
+     - (As + Am) / s^2
+     - 54.0%
+     - estimate
+   * - As from the scan-inserted netlist with taps
+     - As
+     - measured in run ...
+     - measured
+   * - side re-derived from the measured As
+     - s
+     - measured in run ...
+     - measured
+
+The outline is re-derived from the measured cell area once synthesis runs. The die and the core share the
+outline.
+
+Two banks stand at the west edge and two at the east edge, each pair stacked against the north edge. The
+macro's pins lie along its west edge on M4, so the west banks are flipped (MY) and the east banks are not
+(R0), and every pin edge faces the logic in the middle.
+
+.. list-table:: Lane macros (lane coordinates, R0 lane)
+   :header-rows: 1
+
+   * - Bank
+     - Lower-left corner (um)
+     - Orientation
+   * - 0
+     - (0, 10.23)
+     - MY
+   * - 1
+     - (0, 52.23)
+     - MY
+   * - 2
+     - (85.87, 10.23)
+     - R0
+   * - 3
+     - (85.87, 52.23)
+     - R0
+
+Each macro has a 2 um halo without rows on its sides that face logic, which keeps its M4 pins reachable.
+The rows just outside the halo take the hold buffers on the bank inputs. The 10.23 um strip along the
+south edge, below the banks, holds the port registers and logic.
+
+All lane ports are on the south edge between the bank columns, on M5, grouped by interface in this order
+from west to east: ``ub_``, ``rst_n`` and ``ctl_``, ``clk``, ``sts_``, ``scan_``, ``win_``, ``wout_``. The word
+ports are at the east end because six of the eight lanes reach the crossbar eastward. A mirrored (MX)
+instance keeps the same order from west to east. Every lane port except ``clk`` and ``scan_en`` is
+registered next to its pin.
+
+The lane routes on M1 to M6.
+
+Top floorplan
+=============
+
+The top is a grid of four lane columns by three lane rows, with 12 um channels between them and a 12 um
+margin on the east edge. The router fills the northeast quarter of the bounding box. The margin places the
+router's west edge exactly on a column boundary, so the channel along the router keeps its full 12 um
+(without it the edge would fall in the middle of that channel and leave 6 um). The L is a slicing
+floorplan, cut once along the router's west edge and once along its south edge (A Survey on Floorplan
+Representations in VLSI, section 2, Types of Floorplan).
+
+With the lane side w = 94.23 um, channel c = 12 um and margin m = 12 um:
+
+.. list-table:: Bounding box
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - width W
+     - 4w + 3c + m
+     - 424.92 um
+   * - height H
+     - 3w + 2c
+     - 306.69 um
+   * - bounding box
+     - W x H
+     - 130,318.7 um2
+   * - router quarter, from (W/2, H/2) = (212.46, 153.345)
+     - W/2 x H/2
+     - 32,579.7 um2
+   * - L area
+     - 3/4 of the box
+     - 97,739.0 um2
+   * - eight lanes
+     - 8 w^2
+     - 71,034.3 um2
+   * - hub strip, x 212.46 to 424.92, y 106.23 to 153.345
+     - W/2 x w/2
+     - 10,010.0 um2
+   * - channels and margin
+     - the rest
+     - 16,694.7 um2
+
+These figures follow the estimated lane side and change with it.
+
+The router quarter holds no cells, rows or wires of the cluster. Lanes fill the four slots of the south row
+and the two west slots of the middle and north rows. The hub (decoder, unitary store, sequencer, crossbar,
+stream FIFOs and status FIFO) fills the strip below the router, with the crossbar at its west end. Its
+15,000 cells take about a quarter of the strip (estimate).
+
+Every lane's ports face a channel that leads to the hub. A lane below its channel is placed MX, with its
+ports on its north edge, and a lane above its channel is placed R0.
+
+.. list-table:: Lane slots
+   :header-rows: 1
+
+   * - Instance
+     - Slot (column, row)
+     - Lower-left corner (um)
+     - Orientation
+     - Port channel
+   * - ``u_lane0``
+     - (0, south)
+     - (0, 0)
+     - MX
+     - A (rows south and middle)
+   * - ``u_lane1``
+     - (1, south)
+     - (106.23, 0)
+     - MX
+     - A
+   * - ``u_lane2``
+     - (2, south)
+     - (212.46, 0)
+     - MX
+     - A, below the hub
+   * - ``u_lane3``
+     - (3, south)
+     - (318.69, 0)
+     - MX
+     - A, below the hub
+   * - ``u_lane4``
+     - (0, middle)
+     - (0, 106.23)
+     - R0
+     - A
+   * - ``u_lane5``
+     - (1, middle)
+     - (106.23, 106.23)
+     - R0
+     - A
+   * - ``u_lane6``
+     - (0, north)
+     - (0, 212.46)
+     - R0
+     - B (rows middle and north)
+   * - ``u_lane7``
+     - (1, north)
+     - (106.23, 212.46)
+     - R0
+     - B
+
+The corners above are nominal. The floorplan script moves each origin by a few sites or rows at most, so
+that every lane pin lands on a routing track.
+
+The longest route from a lane to the crossbar runs from ``u_lane6`` east along channel B and south along
+the channel beside the router. Its half-perimeter estimate (VLSI Floorplanning and Global Optimization
+Techniques, section 2.1.2) from the centre of the port group, about (47, 212), to the crossbar, about
+(225, 130), is 260 um, and about 280 um with the spread of the port group. The top routes on M1 to M7 and
+crosses the lanes only on M7.
+
+Channel cuts
+------------
+
+The wires that cross each cut are counted against the usable tracks of a 12 um channel. Horizontal
+channels route on M2, M4 and M6, vertical channels on M3, M5 and M7, and the pitches come from the
+platform's technology LEF.
+
+.. list-table:: Tracks in a 12 um channel
+   :header-rows: 1
+
+   * - Layers
+     - Pitch (um)
+     - Tracks
+   * - M2 or M3
+     - 0.036
+     - 333
+   * - M4 or M5
+     - 0.048
+     - 250
+   * - M6 or M7
+     - 0.064
+     - 187
+   * - all three
+     -
+     - 770
+
+The usable share is taken as 60% (estimate), 462 tracks a cut: the global router keeps 75% of each layer
+on this platform, and a further 15 points go to the repeater rows in the channels, their pin access and
+the supply straps with their vias.
+
+Each lane has 155 signal ports besides ``clk``:
+
+* 72 that need a wire of their own to the hub: ``sts_`` (2), ``win_`` (33), ``wout_`` (33), ``scan_in``
+  (2), ``scan_out`` (2)
+* 83 that carry the same value to every lane apart from ``ctl_side``: ``ub_`` (65), ``ctl_`` (16), ``rst_n``
+  and ``scan_en``
+
+The top drives each lane input from a register of its own. The floorplan places each lane's copies of the
+``ub_``, ``ctl_`` and reset registers in the channel beside that lane's ports, so that one trunk of 85
+wires (the broadcast register, the 18 pass fields that set ``ctl_``, the reset and ``scan_en``) serves
+every lane on a route. The north lanes take the trunk up the channel between columns 0 and 1, and their
+other wires along channel B and the channel beside the router. The status link adds 10 wires in channel
+A, and the store stream its 259 wires in the channel beside the router.
+
+.. list-table:: Wires at each cut (estimate)
+   :header-rows: 1
+
+   * - Cut
+     - Wires that cross it
+     - Count
+     - Share of 462
+     - With every copy in the hub
+   * - channel A, between columns 0 and 1
+     - lanes 0 and 4, trunk, status
+     - 239
+     - 52%
+     - 320 (69%)
+   * - channel A, at the hub's west end
+     - lanes 0, 1, 4 and 5, trunk, status
+     - 383
+     - 83%
+     - 630 (136%)
+   * - channel B, between columns 0 and 1
+     - lane 6, trunk
+     - 157
+     - 34%
+     - 155 (34%)
+   * - channel B, at the channel beside the router
+     - lanes 6 and 7
+     - 144
+     - 31%
+     - 310 (67%)
+   * - channel between columns 0 and 1, rows middle to north
+     - trunk
+     - 85
+     - 18%
+     - 0
+   * - channel beside the router, at the notch corner
+     - lanes 6 and 7, store stream
+     - 403
+     - 87%
+     - 569 (123%)
+   * - channel A below the hub
+     - lanes 2 and 3, trunk
+     - 229
+     - spread over 212 um
+     - 310
+
+The tightest cuts are the notch corner (87%) and the east end of channel A (83%). Without the copies
+beside the lanes both cuts exceed their tracks, which is why the placement of those registers is part of
+the floorplan. The global route of the top, with its congestion map, confirms the count.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - Place
+   * - load stream
+     - notch's south inner edge, above the hub
+     - M5
+     - starts 6.0 um east of the notch corner
+   * - ``clk``
+     - notch's south inner edge
+     - M5
+     - 1.92 um east of the notch corner
+   * - store stream
+     - notch's west inner edge
+     - M4
+     - starts 6.0 um north of the notch corner, reaches the hub through the channel beside the router
+   * - status link
+     - west edge
+     - M4
+     - at the west end of channel A, where its edge stage is placed
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - east edge, beside the hub
+     - M4
+     - in the order listed, from south to north
+
+The router pin order is written for the router as the order of the bits along each notch edge, starting at
+the notch corner. The pitch is 0.192 um (four tracks), and the script puts each pin on the nearest track of
+its layer, keeping the order.
+
+.. list-table:: Router pin order, notch's south inner edge (from the corner eastward)
+   :header-rows: 1
+
+   * - Index
+     - Pin
+     - Offset from the corner (um)
+   * - 0
+     - ``clk``
+     - 1.920
+   * - 1
+     - ``ld_valid``
+     - 6.000
+   * - 2
+     - ``ld_last``
+     - 6.192
+   * - 3
+     - ``ld_ready``
+     - 6.384
+   * - 4 + i, i = 0 to 255
+     - ``ld_data[i]``
+     - 6.576 + 0.192 i (last at 55.536)
+
+.. list-table:: Router pin order, notch's west inner edge (from the corner northward)
+   :header-rows: 1
+
+   * - Index
+     - Pin
+     - Offset from the corner (um)
+   * - 0
+     - ``st_valid``
+     - 6.000
+   * - 1
+     - ``st_last``
+     - 6.192
+   * - 2
+     - ``st_ready``
+     - 6.384
+   * - 3 + i, i = 0 to 255
+     - ``st_data[i]``
+     - 6.576 + 0.192 i (last at 55.536)
+
+Power grid
+==========
+
+The static IR-drop limit of 2.5% per rail is shared as 1.0% in the lane and 1.5% in the top, because the
+drop inside a lane adds to the drop of the top's grid above it. At the typical 0.7 V the lane may lose
+7 mV and the top 10.5 mV.
+
+.. list-table:: Lane grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (every row boundary)
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - joins the rails and the banks' M4 supply pins to M6
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - straps and the lane's supply pins
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a pair (um)
+     - Role
+   * - M1, M2, M5, M6
+     - as in the lane
+     -
+     -
+     - hub and channel rows
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - over the whole L, joined to every lane's M6 pins where they cross
+   * - M8
+     - horizontal
+     - 1.0
+     - 10.0
+     - spreads the bump current
+   * - M9
+     - vertical
+     - 1.0
+     - 10.0
+     - carries the bumps
+
+The supply is fed at bump points on M9, each rail's bumps 50 um apart, and given to sign-off as
+``power.sources``. The script finds the M9 straps by query and places the points on them.
+
+Each SRAM is taken at 1.5 mW (an estimate). The lane's power is estimated at
+about 15 mW including its four SRAMs, about 21 mA at 0.7 V, and the cluster's at about 130 mW (estimates).
+With these currents the lane grid above keeps the estimated drop inside the lane near 1 mV.
+
+The top's IR check must count the lanes' current. Its sign-off power for ``svu_lane`` is the lane's own
+sustained-workload run, its four SRAMs included, and that current is drawn at the lane's M6 supply pins.
+
+Timing budgets
+==============
+
+Every budget counts from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay
+     - Note
+   * - ``ld_*``, ``st_*``
+     - 310 ps in and out
+     - adjacent router, met with registers next to the pins
+   * - ``stat_*``
+     - 490 ps in and out
+     - distant sequencer, met by the edge stage at the west edge
+   * - lane inputs (``rst_n``, ``ctl_``, ``ub_``, ``win_``, ``scan_in``)
+     - 489 ps, 55% of the period, for the top's side
+     - starting budget
+   * - lane outputs (``sts_``, ``wout_``, ``scan_out``)
+     - 311 ps, 35% of the period, for the top's side
+     - starting budget
+
+The lane budgets are starting values. Once the top is placed, each lane port's budget is rewritten from the
+worst of its eight placed contexts, mirrored ones included, into a budget file that the lane's
+configuration reads, so that one lane layout serves every instance. In every instance, each lane port's
+flat slack must lie within 40 ps of its slack against the budget, or the budget file says why.
+
+Verification
+============
+
+The Python reference model computes the chunk after a sequence of packets, bit-exact, and the expected
+status words. The top-level testbench checks the store stream and the status words against it and tests
+the lanes where they stand. The simulations use the project's own model of ``fakeram7_256x32``, in which a
+write replaces the word, because the platform's model ORs each write into the old one.
