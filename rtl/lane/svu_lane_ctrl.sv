@@ -63,7 +63,9 @@ module svu_lane_ctrl #(
   localparam logic [2:0] OpExchange = 3'd3;
   localparam logic [2:0] OpStore = 3'd4;
 
-  // Slot timing, counted from the first read request of a pass
+  // Slot timing, counted from the first read request of a pass. The MACs of a tile start nine cycles after
+  // its first read, when its partner words have arrived, and its results are written in the last four cycles
+  // of a later slot, after both PEs have finished it.
   localparam int SlotCycles = 16 / NUM_PE;
   localparam int SlotBits = $clog2(SlotCycles);
   localparam int JobsPerPe = 4 / NUM_PE;
@@ -196,15 +198,9 @@ module svu_lane_ctrl #(
   assign write_step = tile_mode ? {write_slot[0], write_slot[1]} : 2'd0;
   assign write_advance = write_request && (!tile_mode || write_slot == 2'd3);
 
-  always_comb begin
-    if (tile_mode) begin
-      final_write = write_count == LastTileWrite;
-    end else if (exchange_mode) begin
-      final_write = write_count == CountBits'(511);
-    end else begin
-      final_write = pass_count[9:0] == 10'd1023;
-    end
-  end
+  assign final_write = tile_mode ? write_count == LastTileWrite :
+                       exchange_mode ? write_count == CountBits'(511) :
+                       pass_count[9:0] == 10'd1023;
 
   // End of pass
   logic write_finish;
@@ -254,30 +250,24 @@ module svu_lane_ctrl #(
   logic [NUM_PE-1:0][1:0] next_index;
   logic [NUM_PE-1:0][3:0] next_coefficient;
 
+  logic       lane_bit;
+
+  assign lane_bit = mac_step[1] ^ split_side;
+
   // In a split pass, job {tile, row bit} takes two own words and then the two partner words of its tile
-  always_comb begin
-    for (int p = 0; p < NUM_PE; p++) begin
-      logic [1:0] job;
-      logic [1:0] row;
-      logic [1:0] column;
-      logic       lane_bit;
-      job = 2'(p * JobsPerPe) + 2'(mac_job);
-      lane_bit = mac_step[1] ^ split_side;
-      next_valid[p] = mac_active;
-      next_row[p] = job;
-      if (split_mode) begin
-        row = split_slot ? {split_side, job[0]} : {job[0], split_side};
-        column = split_slot ? {lane_bit, mac_step[0]} : {mac_step[0], lane_bit};
-        next_partner[p] = mac_step[1];
-        next_index[p] = {job[1], mac_step[0]};
-      end else begin
-        row = job;
-        column = mac_step;
-        next_partner[p] = 1'b0;
-        next_index[p] = mac_step;
-      end
-      next_coefficient[p] = {row, column};
-    end
+  for (genvar p = 0; p < NUM_PE; p++) begin : g_issue
+    logic [1:0] job;
+    logic [1:0] row;
+    logic [1:0] column;
+
+    assign job = 2'(p * JobsPerPe) + 2'(mac_job);
+    assign row = !split_mode ? job : (split_slot ? {split_side, job[0]} : {job[0], split_side});
+    assign column = !split_mode ? mac_step : (split_slot ? {lane_bit, mac_step[0]} : {mac_step[0], lane_bit});
+    assign next_valid[p] = mac_active;
+    assign next_row[p] = job;
+    assign next_partner[p] = split_mode & mac_step[1];
+    assign next_index[p] = split_mode ? {job[1], mac_step[0]} : mac_step;
+    assign next_coefficient[p] = {row, column};
   end
 
   always_ff @(posedge clk) begin

@@ -34,17 +34,16 @@ module svu_tile_rf #(
   // The partner's copy of a word reaches word_in five cycles after this lane's copy leaves the read register
   localparam int PartnerDelay = 5;
 
-  logic [1:0][3:0][31:0] own_word;
-  logic [3:0][31:0]      partner_word;
-  logic [3:0][31:0]      result_buffer;
+  // Own words are indexed by {half, step}
+  logic [31:0] own_word [8];
+  logic [31:0] partner_word [4];
+  logic [31:0] result_buffer [4];
 
   // Fill the own halves
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (read_valid && tile_mode && read_half == h[0] && read_step == i[1:0]) begin
-          own_word[h][i] <= read_data;
-        end
+    for (int i = 0; i < 8; i++) begin
+      if (read_valid && tile_mode && {read_half, read_step} == i[2:0]) begin
+        own_word[i] <= read_data;
       end
     end
   end
@@ -80,7 +79,7 @@ module svu_tile_rf #(
       if (operand_partner[p]) begin
         operand[p] = partner_word[operand_index[p]];
       end else begin
-        operand[p] = own_word[operand_half[p]][operand_index[p]];
+        operand[p] = own_word[{operand_half[p], operand_index[p]}];
       end
     end
   end
