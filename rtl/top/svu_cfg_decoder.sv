@@ -80,7 +80,7 @@ module svu_cfg_decoder (
   logic [2:0]  tag_code;
   logic        length_bad;
   logic [2:0]  header_code;
-  logic        last_beat;
+  logic        last_beat_q;
 
   // Check every beat as a header while it enters the skid buffer, so that the
   // decision to pop a header depends only on stored flags
@@ -117,8 +117,6 @@ module svu_cfg_decoder (
   assign tag_code    = head_tag[2:0];
   assign length_bad  = (tag_op == OP_STORE[1:0]) ? !head_last : head_last;
   assign header_code = (tag_code != 3'd0) ? tag_code : (length_bad ? ERR_LENGTH : 3'd0);
-
-  assign last_beat = (beat_q == 10'd1023);
 
   // Step through the packet
   always_comb begin
@@ -169,14 +167,14 @@ module svu_cfg_decoder (
       LOAD_DATA: begin
         if (open_q && head_valid) begin
           pop = 1'b1;
-          if (head_last && !last_beat) begin
+          if (head_last && !last_beat_q) begin
             load_abort = 1'b1;
             state_d    = HEADER;
           end else begin
             load_valid = 1'b1;
-            if (last_beat && head_last) begin
+            if (last_beat_q && head_last) begin
               state_d = HEADER;
-            end else if (last_beat) begin
+            end else if (last_beat_q) begin
               load_overrun = 1'b1;
               state_d      = DISCARD;
             end
@@ -218,7 +216,11 @@ module svu_cfg_decoder (
         // Wait until every earlier packet has its status word, so that words keep packet order
         if (error_room && seq_idle && !cmd_valid_q) begin
           error_push = 1'b1;
-          state_d    = discard_q ? DISCARD : HEADER;
+          if (discard_q) begin
+            state_d = DISCARD;
+          end else begin
+            state_d = HEADER;
+          end
         end
       end
       DISCARD: begin
@@ -248,16 +250,19 @@ module svu_cfg_decoder (
     end
   end
 
-  // Count load data beats
+  // Count load data beats and flag the last one a beat ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_q <= '0;
-      open_q <= 1'b0;
+      beat_q      <= '0;
+      last_beat_q <= 1'b0;
+      open_q      <= 1'b0;
     end else begin
       if (post) begin
-        beat_q <= '0;
+        beat_q      <= '0;
+        last_beat_q <= 1'b0;
       end else if (load_valid) begin
-        beat_q <= beat_q + 10'd1;
+        beat_q      <= beat_q + 10'd1;
+        last_beat_q <= (beat_q == 10'd1022);
       end
       if (state_d != LOAD_DATA) begin
         open_q <= 1'b0;

@@ -106,7 +106,7 @@ module svu_pass_seq (
   logic        plan_ls_slot;
   logic [1:0]  plan_bit;
   logic [1:0]  plan_last;
-  logic [7:0][2:0] lane_index;
+  logic [7:0]  lane_side;
 
   // Register lane status at the hub end
   always_ff @(posedge clk) begin
@@ -348,12 +348,16 @@ module svu_pass_seq (
     end
   end
 
-  // Drive every lane from its own register, one stage after the pass registers
+  // Give each lane its own value of the lane-select bit of the pass
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      lane_index[lane] = 3'(lane);
-    end
+    case (lane_bit_q)
+      2'd0: lane_side = 8'b1010_1010;
+      2'd1: lane_side = 8'b1100_1100;
+      default: lane_side = 8'b1111_0000;
+    endcase
   end
+
+  // Drive every lane from its own register, one stage after the pass registers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -372,7 +376,7 @@ module svu_pass_seq (
         ctl_t0[lane]      <= pass_t0_q;
         ctl_t1[lane]      <= pass_t1_q;
         ctl_ls_slot[lane] <= pass_ls_slot_q;
-        ctl_side[lane]    <= pass_sided_q & lane_index[lane][lane_bit_q];
+        ctl_side[lane]    <= pass_sided_q & lane_side[lane];
         ctl_hold[lane]    <= store_hold;
         ctl_abort[lane]   <= abort_q;
       end

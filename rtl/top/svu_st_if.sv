@@ -17,9 +17,9 @@ module svu_st_if (
 );
 
   localparam int DEPTH = 16;
-  // Hold at 6 beats. Up to 9 more can still arrive: 3 already past the count on their way
-  // through the hold registers and the crossbar input register, and 6 that the lanes send
-  // after ctl_hold rises at their pins. That leaves one entry spare.
+  // Hold at 6 beats, because up to 9 more can still arrive. Three are past the count in the
+  // hold registers and the crossbar input register, and the lanes send up to 6 after ctl_hold
+  // rises at their pins. One entry is left spare.
   localparam logic [4:0] HOLD_LEVEL = 5'd6;
 
   logic [9:0]       beat_q;
@@ -81,7 +81,7 @@ module svu_st_if (
     end
   end
 
-  // Move the selects; the port stage takes a beat whenever its skid register is free
+  // Move the selects, popping whenever the skid register is free
   assign pop = (count_q != 5'd0) & !skid_valid_q;
 
   always_ff @(posedge clk) begin
@@ -102,7 +102,7 @@ module svu_st_if (
     end
   end
 
-  // Port register and skid register; st_ready reaches only these
+  // Drive the port register and its skid register, the only loads of st_ready
   assign port_free = !port_valid_q | st_ready;
 
   always_ff @(posedge clk) begin
@@ -134,15 +134,19 @@ module svu_st_if (
     if (port_free) begin
       port_data_q <= skid_valid_q ? skid_data_q : head[255:0];
     end
-    // Load the skid data on every pop behind a full port register; st_ready then reaches
-    // only the port register and the skid valid bit
+    // Load the skid data on every pop behind a full port register, so that its enable
+    // does not wait for st_ready
     if (port_valid_q && pop) begin
       skid_data_q <= head[255:0];
     end
   end
 
   // Check the hold margin
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && (count_q == 5'(DEPTH))));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_no_overflow : assert (!(push && (count_q == 5'(DEPTH))));
+    end
+  end
 
   assign store_hold = hold_q;
   assign store_sent = sent_q;

@@ -100,8 +100,12 @@ module svu_status (
   );
 
   // Check the queue rules
-  a_single_writer : assert property (@(posedge clk) disable iff (!rst_n) !(seq_push && error_push));
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && (count_q == 3'(DEPTH))));
-  a_reserved_push : assert property (@(posedge clk) disable iff (!rst_n) !(seq_push_q && (reserved_q == 2'd0)));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_single_writer : assert (!(seq_push && error_push));
+      a_no_overflow : assert (!(push && (count_q == 3'(DEPTH))));
+      a_reserved_push : assert (!(seq_push_q && (reserved_q == 2'd0)));
+    end
+  end
 
 endmodule

@@ -18,7 +18,7 @@ module svu_status_edge (
   logic       credit_q;
   logic       port_free;
 
-  // Port register and skid register; stat_ready reaches only these
+  // Drive the port register and its skid register, the only loads of stat_ready
   assign port_free = !port_valid_q | stat_ready;
 
   always_ff @(posedge clk) begin

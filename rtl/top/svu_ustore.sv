@@ -25,6 +25,7 @@ module svu_ustore (
   logic             done_q;
   logic [255:0]     half0_word [2];
   logic [255:0]     half1_word [2];
+  logic [1:0]       write_select;
   logic [1:0]       half0_clk;
   logic [1:0]       half1_clk;
   logic             bcast_valid_q;
@@ -33,34 +34,36 @@ module svu_ustore (
   logic [7:0][63:0] ub_data_q;
 
   // Write unitary beats into the shadow half
-  for (genvar b = 0; b < 2; b++) begin : g_beat
+  assign write_select = {write & write_beat, write & !write_beat};
+
+  for (genvar half_beat = 0; half_beat < 2; half_beat++) begin : g_beat
     svu_clock_gate u_gate0 (
       .clk       (clk),
-      .enable    ((write & (write_beat == b) & active_q) | !rst_n),
+      .enable    ((write_select[half_beat] & active_q) | !rst_n),
       .scan_en   (scan_en),
-      .gated_clk (half0_clk[b])
+      .gated_clk (half0_clk[half_beat])
     );
 
     svu_clock_gate u_gate1 (
       .clk       (clk),
-      .enable    ((write & (write_beat == b) & !active_q) | !rst_n),
+      .enable    ((write_select[half_beat] & !active_q) | !rst_n),
       .scan_en   (scan_en),
-      .gated_clk (half1_clk[b])
+      .gated_clk (half1_clk[half_beat])
     );
 
     logic [255:0] half0_q;
     logic [255:0] half1_q;
 
-    always_ff @(posedge half0_clk[b]) begin
+    always_ff @(posedge half0_clk[half_beat]) begin
       half0_q <= write_data;
     end
 
-    always_ff @(posedge half1_clk[b]) begin
+    always_ff @(posedge half1_clk[half_beat]) begin
       half1_q <= write_data;
     end
 
-    assign half0_word[b] = half0_q;
-    assign half1_word[b] = half1_q;
+    assign half0_word[half_beat] = half0_q;
+    assign half1_word[half_beat] = half1_q;
   end
 
   // Track the full flag, swap the halves and count broadcast beats
@@ -104,9 +107,9 @@ module svu_ustore (
   end
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      pair[b]     = half0_word[b / 4][64*(b % 4) +: 64];
-      pair[8 + b] = half1_word[b / 4][64*(b % 4) +: 64];
+    for (int beat = 0; beat < 8; beat++) begin
+      pair[beat]     = half0_word[beat / 4][64*(beat % 4) +: 64];
+      pair[8 + beat] = half1_word[beat / 4][64*(beat % 4) +: 64];
     end
     pair_word = '0;
     for (int i = 0; i < 16; i++) begin
