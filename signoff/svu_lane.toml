@@ -38,6 +38,28 @@ name = ["sts_*", "wout_*"]
 modes = ["func"]
 output_ns = [0.0, 0.311]
 
+# Scan ports in the functional mode take the same budgets as the other lane ports
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.489]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.311]
+
+# Shift at 10 ns keeps the same 55% and 35% shares for the top's side
+[[timing.port]]
+name = ["rst_n", "ctl_*", "ub_*", "win_*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["sts_*", "wout_*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,53 @@
+# Lane stage setup
+
+set stage_start [clock seconds]
+set project_root [file normalize [file join [file dirname [info script]] .. ..]]
+set build_dir $project_root/build/svu_lane
+set report_dir $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+file mkdir $report_dir
+
+set_thread_count $::env(NUM_THREADS)
+
+# Read one corner's cell and bank timing
+source $platform_dir/liberty_suppressions.tcl
+set corner [expr {[info exists ::env(LANE_CORNER)] ? $::env(LANE_CORNER) : "SS"}]
+foreach vt $::env(LANE_VT) {
+  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $family $vt $corner]
+  }
+}
+read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
+
+# Read a stage database
+proc read_stage {name} {
+  puts "Reading $::build_dir/$name.odb"
+  read_db $::build_dir/$name.odb
+  # Keep repair to the cells that synthesis was allowed
+  set_dont_use $::env(LANE_DONT_USE)
+}
+
+# Write a stage database and its run time
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+  set seconds [expr {[clock seconds] - $::stage_start}]
+  puts "Wrote $::build_dir/$name.odb after $seconds s"
+  return $seconds
+}
+
+# Set the routing layers and the wire models used before routing
+# Signals route up to M6, the lane's top layer, and the clock from M4.
+proc set_lane_wires {} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  source $::platform_dir/setRC.tcl
+  # The clock is routed on M5, which has a third of the default clock wire resistance.
+  set_wire_rc -clock -layer M5
+}
+
+# Capture a timing report as text
+proc timing_text {args} {
+  sta::redirect_string_begin
+  {*}$args
+  return [sta::redirect_string_end]
+}
