@@ -591,12 +591,12 @@ utilization, where utilization counts cells, taps and macros over the core.
      - estimate
    * - As from the scan-inserted netlist with taps
      - As
-     - measured in run ...
-     - measured
-   * - side re-derived from the measured As
+     - 3,245.9 um2 (3,210.6 of cells, 35.3 of 1,210 taps)
+     - measured, run 002 in the run table
+   * - core re-derived from the measured As
      - s
-     - measured in run ...
-     - measured
+     - 92.826 x 92.880 um (8,621.7 um2, 53.9%), die 94.986 x 95.040 um with a 1.08 um margin
+     - measured, run 002 in the run table
 
 The outline is re-derived from the measured cell area once synthesis runs. The die and the core share the
 outline.

@@ -1,0 +1,45 @@
+# Cluster scan shift mode
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Mode
+# Every scan flop takes its scan input in this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports {stat_valid stat_data[*]}]
+
+# Budgets against the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan chains
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Streams and status link
+# These ports keep their functional budgets, so no input is left unconstrained while the chains shift.
+set_input_delay {*}$outside -max 310 [get_ports {ld_valid ld_last ld_data[*] st_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {ld_valid ld_last ld_data[*] st_ready}]
+set_output_delay {*}$outside -max 310 [get_ports {ld_ready st_valid st_last st_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {ld_ready st_valid st_last st_data[*]}]
+set_input_delay {*}$outside -max 490 [get_ports stat_ready]
+set_input_delay {*}$outside -min 0 [get_ports stat_ready]
+set_output_delay {*}$outside -max 490 [get_ports {stat_valid stat_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {stat_valid stat_data[*]}]
+
+# Reset
+# rst_n is asynchronous and only clears the flops of svu_reset_sync, which release it on clk.
+# Its wire to them is bounded to half the functional period and is not held to a hold check.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 440 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

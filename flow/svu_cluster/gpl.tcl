@@ -1,0 +1,116 @@
+# Cluster global placement and scan chains
+
+source flow/svu_cluster/load.tcl
+read_stage $build/3_pdn.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Fill the router quarter with rows for the placer alone
+# The placer counts unrowed or blocked core area as fixed area inside every region, which drives their
+# density negative (GPL-0302, then GPL-0304). The rows stand there during global placement only. Every
+# top cell belongs to a region outside the router, or feeds a lane pin, and the few that stray there
+# are moved out to the router's edge for the legalizer.
+set router_blockage [lindex [$block getBlockages] 0]
+set router [$router_blockage getBBox]
+set router_box [list [$router xMin] [$router yMin] [$router xMax] [$router yMax]]
+odb::dbBlockage_destroy $router_blockage
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set first_x [expr {(([lindex $router_box 0] + $site_width - 1) / $site_width) * $site_width}]
+set sites [expr {([lindex $router_box 2] - $first_x) / $site_width}]
+set placer_rows {}
+for {set y [expr {(([lindex $router_box 1] + $row_height - 1) / $row_height + 1) * $row_height}]} \
+    {$y + 2 * $row_height <= [lindex $router_box 3]} {incr y $row_height} {
+  lappend placer_rows [odb::dbRow_create $block placer_row_$y $site $first_x $y R0 HORIZONTAL $sites $site_width]
+}
+
+# Place the top's cells around the fixed lanes
+# Timing-driven mode is left off because it keeps its buffers, which would sit on the scan wires stitched below.
+global_placement -density 0.6 -pad_left 1 -pad_right 1
+
+# Take the rows out again and move any cell that strayed onto them to the router's nearest edge
+foreach row $placer_rows { odb::dbRow_destroy $row }
+odb::dbBlockage_create $block {*}$router_box
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= [lindex $router_box 0] || [$box yMax] <= [lindex $router_box 1]} continue
+  set west [expr {[$box xMax] - [lindex $router_box 0]}]
+  set south [expr {[$box yMax] - [lindex $router_box 1]}]
+  if {$west < $south} {
+    $inst setLocation [expr {[lindex $router_box 0] - [$box getDX]}] [$box yMin]
+  } else {
+    $inst setLocation [$box xMin] [expr {[lindex $router_box 1] - [$box getDY]}]
+  }
+  incr moved
+}
+puts "cells moved out of the router quarter: $moved"
+
+# Find each chain's lane from the netlist
+# Top scan_in[2k+c] drives lane k's scan_in[c] in the RTL, and lane k's scan_out[c] drives top scan_out[2k+c].
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set lane_pin ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set lane_pin $iterm }
+  }
+  if {$lane_pin eq ""} { error "scan_in\[$chain\] reaches no lane" }
+  set lane [$lane_pin getInst]
+  regexp {\[(\d+)\]} [[$lane_pin getMTerm] getName] -> lane_chain
+  set scan_out_net [[$lane findITerm "scan_out\[$lane_chain\]"] getNet]
+  set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_out_net eq "NULL" || [$out_bterm getNet] ne $scan_out_net} {
+    error "top scan_out\[$chain\] is not driven by [$lane getName]/scan_out\[$lane_chain\]"
+  }
+  lassign [$lane_pin getAvgXY] found x y
+  lappend chains [list $chain $net $lane_pin $x]
+}
+if {[llength $chains] != 16} { error "expected 16 scan chains, found [llength $chains]" }
+
+# Order the top's scan flops along columns 10 um wide, east to west, up and down in turn
+set column_width [expr {10 * $dbu}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set column [expr {-($x / $column_width)}]
+  lappend flops [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+
+# Cut the order into equal shares, the eastmost share for the chain whose lane pin lies furthest east
+set chains [lsort -integer -decreasing -index 3 $chains]
+set count [llength $flops]
+set report [open $reports/scan_chains.rpt w]
+foreach chain_entry $chains share [lsearch -all $chains *] {
+  lassign $chain_entry chain port_net lane_pin
+  set first [expr {$share * $count / 16}]
+  set last [expr {($share + 1) * $count / 16 - 1}]
+
+  # Stitch scan_in, the share and the lane's chain
+  set previous $port_net
+  $lane_pin disconnect
+  foreach entry [lrange $flops $first $last] {
+    set flop [lindex $entry 2]
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_[$flop getName]"]
+      $output connect $previous
+    }
+  }
+  $lane_pin connect $previous
+  set lane_name [[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName]
+  puts "chain $chain: [expr {$last - $first + 1}] top flops, then $lane_name"
+  puts $report "chain $chain top_flops [expr {$last - $first + 1}] lane $lane_name"
+}
+close $report
+
+write_db $build/4_gpl.odb
+puts "wrote $build/4_gpl.odb"
