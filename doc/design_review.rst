@@ -3,7 +3,8 @@ Design review
 =============
 
 Each row is a case that broke the plan as first written, worked through step by step, with its fix and
-the test or run that covers it. A row stays open until that test or run has passed.
+the test or run that covers it. A row stays open until that test or run has passed. A state of passed refers to the eleven testbench runs
+under the sign-off tool (lock, design and bench) at the commit that carries this table, or to the run named.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +24,14 @@ the test or run that covers it. A row stays open until that test or run has pass
        drains the store stream whatever the state of the load stream.
      - testbench runs store_stall (``st_ready`` low for 2,000 cycles mid-STORE, and low at the last beat
        with a LOAD queued) and backpressure (``st_ready`` high in 10% of cycles at random)
-     - open
+     - passed
    * - 2
      - The platform's SRAM model ORs each write into the old word: 0x0000_4000 then 0x2000_0000 reads back
        0x2000_4000, and zero bits of a first LOAD stay unknown.
      - high
      - The project's own model of ``fakeram7_256x32``, in which a write replaces the word.
-     - testbench run workload (LOAD chunk A, STORE, LOAD its complement, STORE)
-     - open
+     - testbench run store_stall (LOAD chunk A, STORE, LOAD its complement, STORE)
+     - passed
    * - 3
      - LOAD, then G1 and G2 back to back: G2's unitary lands in the shadow before G1's pass starts, and G1
        runs with G2's unitary.
@@ -39,7 +40,7 @@ the test or run that covers it. A row stays open until that test or run has pass
        the start of a gate.
      - testbench run unitary (LOAD and three GATEs back to back, a lane-select GATE followed by a GATE, a
        gap in ``ld_valid`` between unitary beats, a GATE header while the shadow is full)
-     - open
+     - passed
    * - 4
      - A gate on a lane-select bit ran between two exchange passes: targets (0, 5) took about 3,140 cycles,
        and 33 of the 78 target pairs involve a lane-select bit.
@@ -47,7 +48,7 @@ the test or run that covers it. A row stays open until that test or run has pass
      - A gate with one lane-select target runs as a SPLIT pass at the full rate, with partner words through
        the crossbar and a unitary copy in each lane. Two lane-select targets remain a listed miss (row 16).
      - testbench run workload (``pass_cycles`` over gates with at most one lane-select target)
-     - open
+     - passed, ``pass_cycles`` 2,080
    * - 5
      - After a malformed LOAD header the decoder parsed the 1,024 data beats as headers, and a reset or a
        short LOAD lost the packet boundary without a trace.
@@ -56,7 +57,7 @@ the test or run that covers it. A row stays open until that test or run has pass
        the next ``ld_last``, one error word per discarded run.
      - testbench runs errors (malformed LOAD header, short LOAD followed by a GATE, all-zero beat offered as
        a header) and reset_load (reset mid-LOAD with the router still sending)
-     - open
+     - passed
    * - 6
      - The ports kept handshaking until edge 3 after ``rst_n`` fell, and on release ``ld_ready`` rose at
        edge 3 while the lanes left reset at edge 5, so a beat was accepted with the lanes in reset.
@@ -66,21 +67,21 @@ the test or run that covers it. A row stays open until that test or run has pass
        LOAD, GATE or EXCHANGE.
      - testbench runs reset_load, reset_gate (in a GATE, a SPLIT and an EXCHANGE pass), reset_store and
        reset_min (an access in the first cycle after reset, the minimum length from a random start)
-     - open
+     - passed
    * - 7
      - With ``scan_en`` registered at the lane pins, those registers load chain data in shift, so lane flops
        shift only when the chain bit is 1 and a 0101 flush fails.
      - high
      - ``scan_en`` reaches every flop and clock gate unregistered.
      - scan shift simulation (0101 and a random pattern through every chain)
-     - open
+     - open, script not written
    * - 8
      - A register behind a clock gate whose enable is low during reset keeps its power-up unknown, and an
        unknown ``ce_in`` or ``addr_in`` wipes a whole bank in the model.
      - medium
      - Every clock gate is enabled while reset is asserted.
      - four-state reset simulation (no control output unknown after reset), testbench run reset_min
-     - open
+     - open, reset_min passed, simulation not written
    * - 9
      - Equal targets (5, 5) wrote three rows to one address with no error, a target of 13 to 15 gave an
        unknown address, and ordering slots by bit position swapped unitary rows 1 and 2.
@@ -89,13 +90,13 @@ the test or run that covers it. A row stays open until that test or run has pass
        first target.
      - testbench runs errors (equal and out-of-range targets) and workload (CNOT on targets (2, 3) and
        (3, 2), and every pair of target bits against the model)
-     - open
+     - passed
    * - 10
      - With the status FIFO full, a dropped done word leaves the distant sequencer waiting forever.
      - low
      - No status word is dropped, and the sequencer starts no pass whose done word would not fit.
      - testbench run status (``stat_ready`` low across several passes)
-     - open
+     - passed
    * - 11
      - ``ce_in`` and ``we_in`` come from scan flops, so shift writes into all 32 banks, and the first
        ``ce_in`` with an unknown address wipes a bank in simulation.
@@ -103,14 +104,14 @@ the test or run that covers it. A row stays open until that test or run has pass
      - The SRAM wrapper holds ``ce_in`` low while ``scan_en`` is 1, and the chunk is loaded again after a
        scan test.
      - scan shift simulation (bank contents unchanged across shift)
-     - open
+     - open, script not written
    * - 12
      - With ``NUM_PE`` = 1 a pass takes about 4,140 cycles against the goal of 2,112.
      - low
      - The goal assumes the planned ``NUM_PE`` = 2. If the first cell count puts ``NUM_PE`` = 1 nearer the
        estimate, the count is reported and the goal restated for 16-cycle slots.
      - first synthesis of the lane at ``NUM_PE`` = 1 and 2
-     - open
+     - passed, run 001
    * - 13
      - Six lanes in columns 0 and 1 brought about 1,261 wires to the hub through cuts with about 866 usable
        tracks.
@@ -133,7 +134,7 @@ the test or run that covers it. A row stays open until that test or run has pass
      - medium
      - The outline is derived from the scan-inserted netlist with taps, about 94 um square.
      - utilization check
-     - open
+     - passed, 53.9%, run 003
    * - 16
      - A gate on two lane-select bits runs EXCHANGE, SPLIT, EXCHANGE at about 12 cycles a tile and misses
        the 8-cycle rate. The argument that it needs 1.5 partner words a cycle is wrong, because each of the
@@ -143,7 +144,7 @@ the test or run that covers it. A row stays open until that test or run has pass
      - None built. The miss stays listed with ``ls2_gate_cycles``, and the whole-tile schedule is the
        proposed fix.
      - testbench run workload (``ls2_gate_cycles``)
-     - open, listed miss
+     - open, listed miss, 3,130 cycles
    * - 17
      - ``rst_n`` asserted asynchronously into registers with synchronous resets could clear some of them a
        cycle before others and pass metastability into the logic.
@@ -151,7 +152,7 @@ the test or run that covers it. A row stays open until that test or run has pass
      - Two plain ``clk`` flops after the synchronizer, ``ld_ready`` cleared no later than the logic behind
        it, and those cycles added to the minimum reset length.
      - testbench run reset_min, four-state reset simulation
-     - open
+     - open, reset_min passed, simulation not written
    * - 18
      - The error rule discarded up to the next ``ld_last`` after a short packet, which is the next good
        packet's last beat, so the good packet was lost.
@@ -161,7 +162,7 @@ the test or run that covers it. A row stays open until that test or run has pass
        pass in all lanes.
      - testbench run errors (short LOAD followed by a GATE, short GATE followed by a GATE, LOAD without
        ``ld_last`` on its last beat)
-     - open
+     - passed
    * - 19
      - An error word could take the status FIFO entry that a running pass needs for its done word, so the
        done word had no room.
@@ -169,7 +170,7 @@ the test or run that covers it. A row stays open until that test or run has pass
      - The done word's entry is reserved when the pass starts, and the decoder writes an error word only
        into an unreserved entry, holding ``ld_ready`` low otherwise.
      - testbench run status (``stat_ready`` low with an error while a pass runs)
-     - open
+     - passed
    * - 20
      - The top's IR-drop check had no figure for the lanes' current.
      - medium
@@ -177,4 +178,4 @@ the test or run that covers it. A row stays open until that test or run has pass
        SRAMs, drawn at the lane's M6 supply pins. It is not built yet, because the top's grid comes with the
        first full pass.
      - sign-off run of ``svu_cluster`` (ir), after the lane's workload run
-     - open
+     - open, not built

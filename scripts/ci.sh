@@ -22,30 +22,30 @@ step() {
     fi
 }
 
-# Run the lane's flow through global placement, its early sign-off and the floorplan check
-lane_flow() {
+# Run the lane's flow through global placement, its early sign-off and the floorplan check,
+# then synthesize the top, which reads the lane's abstract, and hold its constraints to the limits.
+# One chain, because the top's synthesis builds the lane's views in the same folder.
+flow_chain() {
     step lane_flow make svu_lane-gpl
     step lane_early signoff run signoff/svu_lane.toml --early build/svu_lane/4_gpl.odb --out build/signoff/svu_lane.early
     step lane_floorplan_check make svu_lane-check-floorplan
-}
-
-# Synthesize the top and hold its constraints to the limits
-top_flow() {
     step cluster_synth make svu_cluster-synth
-    step cluster_early signoff run signoff/svu_cluster.toml --early build/svu_cluster/1_synth.v --out build/signoff/svu_cluster.early
+    step cluster_early signoff run signoff/svu_cluster.toml --early build/svu_cluster/orfs/results/asap7/svu_cluster/base/1_2_yosys.v --out build/signoff/svu_cluster.early
 }
 
-lane_flow &
-lane_pid=$!
-top_flow &
-top_pid=$!
+flow_chain &
+flow_pid=$!
 
+# Check the bench, coverage and mutants of both levels side by side
+step lane_bench signoff run signoff/svu_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane &
+lane_bench_pid=$!
+step cluster_bench signoff run signoff/svu_cluster.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_cluster &
+cluster_bench_pid=$!
 step model python3 model/test_svu_model.py
-step lane_bench signoff run signoff/svu_lane.toml --only lock,design,bench --out build/signoff/ci_lane
-step cluster_bench signoff run signoff/svu_cluster.toml --only lock,design,bench --out build/signoff/ci_cluster
+wait $lane_bench_pid
+wait $cluster_bench_pid
 
-wait $lane_pid
-wait $top_pid
+wait $flow_pid
 
 passed=$(grep -c '^PASS' build/ci/results.txt)
 failed=$(grep -c '^FAIL' build/ci/results.txt)

@@ -4,7 +4,7 @@ design = "designs/svu_cluster.json"
 patience = 4
 
 [files]
-synth = "build/svu_cluster/1_synth.v"
+synth = "build/svu_cluster/orfs/results/asap7/svu_cluster/base/1_2_yosys.v"
 odb = "build/svu_cluster/final.odb"
 gds = "build/svu_cluster/final.gds"
 
@@ -25,6 +25,41 @@ name = "svu_lane"
 lef = "build/svu_lane/svu_lane.lef"
 gds = "build/svu_lane/final.gds"
 lib = { slow = "build/svu_lane/svu_lane_SS.lib", typical = "build/svu_lane/svu_lane_TT.lib", fast = "build/svu_lane/svu_lane_FF.lib" }
+
+# Scan ports in the functional mode: the tester's pins, held by the SDC to 100 ps of outside delay
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+# Shift mode keeps the stream and status budgets of the functional mode
+[[timing.port]]
+name = ["ld_*", "st_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.490]
+
+# Scan pins at 10 ns take 40% of the period outside
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
 
 [[crossing]]
 scheme = "reset"
