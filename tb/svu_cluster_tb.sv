@@ -10,6 +10,11 @@ module svu_cluster_tb;
   localparam int READY_EARLIEST_EDGE = 8;
   localparam int READY_LATEST_CYCLES = 32;
   localparam int STORE_BEATS = 1024;
+  localparam int LOAD_DATA_BEATS = 1024;
+
+  // A LOAD offered without gaps to a cluster just out of reset is taken with 4 cycles of ld_ready low while
+  // its pass starts. A later pass start shows as a later last beat.
+  localparam longint LOAD_TAKE_LIMIT = LOAD_DATA_BEATS + 4;
 
   // Case file limits
   localparam int MAX_BEATS = 16384;
@@ -177,6 +182,11 @@ module svu_cluster_tb;
   int full_fifo_errors;
   bit pulse;
   bit phase_b_over;
+
+  // LOAD latency after reset
+  bit load_timed;
+  longint load_header_cycle;
+  longint load_take_cycles;
 
   // Store stall run
   int stall_left;
@@ -387,6 +397,22 @@ module svu_cluster_tb;
         full_fifo_errors++;
       end
       seg_packets++;
+
+      // Time a LOAD that is the first beat taken after a reset
+      load_timed = 0;
+      if (first_after_reset && !in_reset && ld_gap_pct == 0 && packet_mem[beat][31:20] == 12'ha51) begin
+        load_timed = 1;
+        load_header_cycle = cycle;
+      end
+    end
+    if (load_timed && ld_last && !draining) begin
+      load_timed = 0;
+      load_take_cycles = cycle - load_header_cycle;
+      $display("[%0d] LOAD after reset taken in %0d cycles from its header", cycle, load_take_cycles);
+      if (load_take_cycles > LOAD_TAKE_LIMIT) begin
+        fail($sformatf("LOAD after reset took %0d cycles from header to last beat, limit %0d", load_take_cycles,
+                       LOAD_TAKE_LIMIT));
+      end
     end
     in_packet = !ld_last;
     beat++;
@@ -561,6 +587,9 @@ module svu_cluster_tb;
     full_fifo_errors = 0;
     pulse = 0;
     phase_b_over = 0;
+    load_timed = 0;
+    load_header_cycle = 0;
+    load_take_cycles = 0;
     stall_left = 0;
     stall_first_done = 0;
     stall_last_done = 0;
