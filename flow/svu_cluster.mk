@@ -11,8 +11,7 @@ svu_cluster_logs    := $(svu_cluster_build)/logs
 svu_cluster_config  := flow/svu_cluster/config.mk
 svu_cluster_rtl     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 svu_cluster_sdc     := constraints/svu_cluster_func.sdc constraints/svu_cluster_shift.sdc
-svu_cluster_lane    := $(SVU_LANE_VIEWS)/svu_lane.lef $(SVU_LANE_VIEWS)/svu_lane_SS.lib \
-                       $(SVU_LANE_VIEWS)/svu_lane_TT.lib $(SVU_LANE_VIEWS)/svu_lane_FF.lib
+svu_cluster_lane    := $(SVU_LANE_VIEWS)/svu_lane.lef $(SVU_LANE_VIEWS)/svu_lane_SS.lib $(SVU_LANE_VIEWS)/svu_lane_FF.lib
 svu_cluster_load    := flow/svu_cluster/load.tcl
 
 # Cells kept out of synthesis and repair
@@ -30,7 +29,8 @@ define svu_cluster_stage
 	set -o pipefail; $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit $(1) 2>&1 | tee $(svu_cluster_logs)/$(2).log
 endef
 
-.PHONY: svu_cluster-synth svu_cluster-floorplan svu_cluster-scan svu_cluster-pdn svu_cluster-gpl svu_cluster-place svu_cluster-grt
+.PHONY: svu_cluster-synth svu_cluster-floorplan svu_cluster-scan svu_cluster-pdn svu_cluster-gpl svu_cluster-place svu_cluster-grt \
+        svu_cluster-check-floorplan
 
 # Synthesis
 $(eval $(call content_hash,$(svu_cluster_hashes)/synth.sha,$(svu_cluster_config) $(svu_cluster_rtl) constraints/svu_cluster_func.sdc $(svu_cluster_lane)))
@@ -74,11 +74,11 @@ $(svu_cluster_build)/5_place.odb: $(svu_cluster_build)/4_gpl.odb $(svu_cluster_h
 svu_cluster-place: $(svu_cluster_build)/5_place.odb
 
 # Global route and congestion
-$(eval $(call content_hash,$(svu_cluster_hashes)/grt.sha,flow/svu_cluster/grt.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(eval $(call content_hash,$(svu_cluster_hashes)/grt.sha,flow/svu_cluster/grt.tcl flow/svu_cluster/congestion_map.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
 $(svu_cluster_build)/7_grt.odb: $(svu_cluster_build)/5_place.odb $(svu_cluster_hashes)/grt.sha
 	$(call svu_cluster_stage,flow/svu_cluster/grt.tcl,7_grt)
 svu_cluster-grt: $(svu_cluster_build)/7_grt.odb
 
 # Floorplan and scan targets of the placed top
 svu_cluster-check-floorplan: $(svu_cluster_build)/5_place.odb
-	$(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit -python scripts/check_floorplan.py -- svu_cluster $<
+	$(svu_cluster_env) openroad -python -exit scripts/check_floorplan.py svu_cluster $<

@@ -152,17 +152,17 @@ def check_halos(macros):
 
 def pin_side(inst):
     box = box_of(inst.getBBox())
-    centres = []
+    centers = []
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND"):
             continue
         found, x, y = iterm.getAvgXY()
         if found:
-            centres.append((x, y))
-    if not centres:
+            centers.append((x, y))
+    if not centers:
         return "none"
-    x = sum(c[0] for c in centres) / len(centres)
-    y = sum(c[1] for c in centres) / len(centres)
+    x = sum(c[0] for c in centers) / len(centers)
+    y = sum(c[1] for c in centers) / len(centers)
     sides = {"south": y - box[1], "north": box[3] - y, "west": x - box[0], "east": box[2] - x}
     return min(sides, key=sides.get)
 
@@ -190,7 +190,7 @@ def check_top_floorplan():
     report("lane slots", len(south) == 4 and len(west) == 4,
            f"{len(south)} lanes in the south row, {len(west)} west of the router above it")
 
-    # Channels between neighbouring lanes, and the one along the router
+    # Channels between neighboring lanes, and the one along the router
     gaps = []
     for a, box_a in boxes.items():
         east = [b for n, b in boxes.items() if b[0] >= box_a[2] and b[1] < box_a[3] and box_a[1] < b[3]]
@@ -214,8 +214,10 @@ def check_top_floorplan():
     for net in block.getNets():
         for swire in net.getSWires():
             shapes += sum(1 for shape in swire.getWires() if overlaps(box_of(shape), router))
+        # A guide is a whole routing cell, so only a cell that lies inside the quarter counts
         for guide in net.getGuides():
-            shapes += overlaps(box_of(guide.getBox()), router)
+            box = box_of(guide.getBox())
+            shapes += box[0] >= router[0] and box[1] >= router[1] and box[2] <= router[2] and box[3] <= router[3]
         wire = net.getWire()
         if wire and wire_in_box(wire, router):
             shapes += 1
@@ -267,17 +269,17 @@ def check_top_floorplan():
 def check_lane_floorplan():
     die = box_of(block.getDieArea())
     core = box_of(block.getCoreArea())
-    centre = (die[0] + die[2]) / 2
+    center = (die[0] + die[2]) / 2
     banks = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     report("bank count", len(banks) == 4, f"{len(banks)} macros")
     wrong = []
     for inst in banks:
         box = box_of(inst.getBBox())
         side = pin_side(inst)
-        facing = "east" if (box[0] + box[2]) / 2 < centre else "west"
+        facing = "east" if (box[0] + box[2]) / 2 < center else "west"
         if side != facing:
             wrong.append(f"{inst.getName()} {inst.getOrient()} pins {side}, planned {facing}")
-    west = sum(1 for i in banks if (i.getBBox().xMin() + i.getBBox().xMax()) / 2 < centre)
+    west = sum(1 for i in banks if (i.getBBox().xMin() + i.getBBox().xMax()) / 2 < center)
     report("bank orientations", not wrong and west == 2,
            f"{west} banks west and {len(banks) - west} east, pins facing the logic" if not wrong else "; ".join(wrong))
     check_halos(banks)

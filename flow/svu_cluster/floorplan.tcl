@@ -30,14 +30,14 @@ foreach name [lsort -dictionary $lane_names] { lappend lanes [$block findInst $n
 puts "svu_cluster own cells: $own_cells (estimate 15000), lanes: [llength $lanes]"
 if {[llength $lanes] != 8} { error "expected 8 instances of svu_lane, found [llength $lanes]" }
 
-# Read the lane outline and its pin centres
+# Read the lane outline and its pin centers
 set lane_master [[ord::get_db] findMaster svu_lane]
 set lane_width [$lane_master getWidth]
 set lane_height [$lane_master getHeight]
 set channel [expr {12 * $dbu}]
 puts "lane outline [um $lane_width] x [um $lane_height] um"
 
-set pin_centres {}
+set pin_centers {}
 foreach mterm [$lane_master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} continue
   foreach mpin [$mterm getMPins] {
@@ -45,15 +45,15 @@ foreach mterm [$lane_master getMTerms] {
       set layer [$box getTechLayer]
       if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
       if {[$layer getDirection] eq "VERTICAL"} {
-        dict lappend pin_centres [$layer getName] x [expr {([$box xMin] + [$box xMax]) / 2}]
+        dict lappend pin_centers [$layer getName] x [expr {([$box xMin] + [$box xMax]) / 2}]
       } else {
-        dict lappend pin_centres [$layer getName] y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend pin_centers [$layer getName] y [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
   }
 }
 
-# Die outline of the trial grid, for the routing tracks
+# Lay out a trial die to read the routing tracks
 initialize_floorplan -die_area {0 0 1000 1000} -core_area {0 0 1000 1000} -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
@@ -77,11 +77,11 @@ proc lane_origin {target axis orient direction} {
     set origin [expr {$start + $direction * $k * $step}]
     if {$origin < 0} break
     set aligned 1
-    dict for {layer centres} $::pin_centres {
-      if {![dict exists $centres $axis]} continue
+    dict for {layer centers} $::pin_centers {
+      if {![dict exists $centers $axis]} continue
       lassign [track_pattern $layer $axis] offset pitch
-      foreach centre [dict get $centres $axis] {
-        set position [expr {$axis eq "y" && $orient eq "MX" ? $origin + $size - $centre : $origin + $centre}]
+      foreach center [dict get $centers $axis] {
+        set position [expr {$axis eq "y" && $orient eq "MX" ? $origin + $size - $center : $origin + $center}]
         if {($position - $offset) % $pitch != 0} { set aligned 0; break }
       }
       if {!$aligned} break
@@ -166,7 +166,7 @@ set channels [list \
   "south row 0-1" [expr {$column_x(1) - $column_x(0) - $lane_width}] \
   "south row 1-2" [expr {$column_x(2) - $column_x(1) - $lane_width}] \
   "south row 2-3" [expr {$column_x(3) - $column_x(2) - $lane_width}] \
-  "west columns 0-1" [expr {$column_x(1) - $column_x(0) - $lane_width}] \
+  "columns 0-1 above" [expr {$column_x(1) - $column_x(0) - $lane_width}] \
   "along the router" [expr {$router_x - $column_x(1) - $lane_width}] \
   "rows 0-1" [expr {$row_y(1) - $row_y(0) - $lane_height}] \
   "rows 1-2" [expr {$row_y(2) - $row_y(1) - $lane_height}] \
@@ -178,7 +178,9 @@ foreach {name width} $channels {
 
 # Regions of the hub, the crossbar and the status edge stage
 set hub_box [list $router_x [expr {$row_y(0) + $lane_height + $halo}] $die_width $router_y]
-set edge_box_y [list [expr {$row_y(0) + $lane_height + $halo}] [expr {$row_y(1) - $halo}]]
+# The edge region reaches one row into the halo, because the legalizer's region check rejects a cell
+# whose top lies on the region's top edge (DPL-0008).
+set edge_box_y [list [expr {$row_y(0) + $lane_height + $halo}] [expr {$row_y(1) - $halo + $row_height}]]
 
 proc cell_area {insts} {
   set area 0
@@ -285,7 +287,8 @@ dict for {lane_name cones} $feed_cones {
   foreach members $cones {
     dict for {name inst} $members {
       foreach input [data_inputs $inst] {
-        if {[dict exists $members [[[net_driver [$input getNet]] getInst] getName]]} continue
+        set source [net_driver [$input getNet]]
+        if {$source ne "" && [dict exists $members [[$source getInst] getName]]} continue
         dict set net_lanes [[$input getNet] getName] $lane_name 1
       }
     }
@@ -324,9 +327,10 @@ proc without_feed_cells {insts} {
 set hub_insts [without_feed_cells $hub_insts]
 set crossbar_insts [without_feed_cells $crossbar_insts]
 
-# Size the crossbar and edge regions from their cell area, at half density or less
+# Size the crossbar and edge regions from their cell area
+# Scan flops are a quarter larger than the plain ones counted here, so the crossbar ends near half density.
 set hub_height [expr {[lindex $hub_box 3] - [lindex $hub_box 1]}]
-set crossbar_width [expr {max(20 * $dbu, int(2.0 * [cell_area $crossbar_insts] / $hub_height))}]
+set crossbar_width [expr {max(20 * $dbu, int(2.6 * [cell_area $crossbar_insts] / $hub_height))}]
 set crossbar_width [expr {($crossbar_width / $site_width + 1) * $site_width}]
 set crossbar_box [list $router_x [lindex $hub_box 1] [expr {$router_x + $crossbar_width}] $router_y]
 set edge_height [expr {[lindex $edge_box_y 1] - [lindex $edge_box_y 0]}]

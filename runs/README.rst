@@ -1,0 +1,69 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at SS in the ``func`` mode, hold at FF,
+both with an ideal clock until a clock tree exists. Records are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Decided
+   * - 001
+     - both
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - lane 4,400 um2 (23,254 cells), top 20,341 own cells
+     - ``NUM_PE`` = 2
+   * - 002
+     - lane
+     - detailed placement
+     - -65.2
+     - -3,349
+     - +20.0
+     - not routed
+     - not routed
+     - 55.2% of 9,032.6 um2
+     - carry-save PE
+   * - 003
+     - lane
+     - detailed placement
+     - +86.0
+     - 0
+     - +19.9
+     - not routed
+     - not routed
+     - 53.4% of 8,621.7 um2
+     - LVT and RVT only, density 0.56
+   * - 004
+     - top
+     - global route
+     - +8.8
+     - 0
+     - +1.9 (placement)
+     - 0
+     - not routed
+     - 427.38 x 308.88 um bounding box
+     - the L floorplan
+   * - 005
+     - both
+     - mutants
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - a LOAD latency check in the bench

@@ -12,20 +12,20 @@ around the router.
 The picture shows the placed lane of run 003: the SRAM banks at the west and east edges with their pin edges
 facing the logic, and the ports along the south edge.
 
-**The design is not signed off.** Both levels are placed; the clock trees, routing, GDS and the whole
+**The design is not signed off.** Both levels are placed and the top is globally routed without overflow; the clock trees, routing, GDS and the whole
 sign-off runs are still to come. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV | lane +86 ps setup, top -41.3 ps setup, at detailed placement with an ideal clock | runs 003, 004 |
+| Clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV | lane +86 ps setup at detailed placement, top +8.8 ps after global route, with an ideal clock | runs 003, 004 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | 8 cycles a tile (requirement 3) | 3,130 cycles, 12.2 a tile: listed miss | bench run workload |
 | Lane size | about 24,000 cells, limit 48,000 | 23,254 cells, `NUM_PE` = 2 | run 001 |
 | Top's own size | about 15,000 cells, limit 30,000 | 20,341 cells | run 001 |
 | Lane starting utilization | 54% | 53.9% (core 92.826 x 92.880 um) | run 003 |
-| Channels between lanes | at most 12 um | 11.88 um, 12.0 um along the router | run 004 |
+| Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 004 |
 | SLVT share | at most 28% of cells | 0% in the lane and the top | runs 003, 004 |
 | Exchange latency (requirement 5) | at most 8 cycles | 7 cycles by the EXCHANGE schedule; no script measures it yet | specification |
 | Static IR drop | lane 1.0%, top 1.5% | not run | |
