@@ -23,7 +23,8 @@ step() {
 }
 
 # Run the lane's flow through global placement, its early sign-off and the floorplan check,
-# then synthesize the top, which reads the lane's abstract, and hold its constraints to the limits.
+# then synthesize the top, which reads the lane's abstract, hold its constraints to the limits, and place
+# it for the floorplan check of channels, lane slots, pins and the router quarter.
 # One chain, because the top's synthesis builds the lane's views in the same folder.
 flow_chain() {
     step lane_flow make svu_lane-gpl
@@ -31,6 +32,7 @@ flow_chain() {
     step lane_floorplan_check make svu_lane-check-floorplan
     step cluster_synth make svu_cluster-synth
     step cluster_early signoff run signoff/svu_cluster.toml --early build/svu_cluster/orfs/results/asap7/svu_cluster/base/1_2_yosys.v --out build/signoff/svu_cluster.early
+    step cluster_floorplan_check make svu_cluster-check-floorplan
 }
 
 flow_chain &
