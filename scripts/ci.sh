@@ -30,6 +30,7 @@ flow_chain() {
     step lane_flow make svu_lane-gpl
     step lane_early signoff run signoff/svu_lane.toml --early build/svu_lane/4_gpl.odb --out build/signoff/svu_lane.early
     step lane_floorplan_check make svu_lane-check-floorplan
+    step lane_abstract make svu_lane-abstract
     step cluster_synth make svu_cluster-synth
     step cluster_early signoff run signoff/svu_cluster.toml --early build/svu_cluster/orfs/results/asap7/svu_cluster/base/1_2_yosys.v --out build/signoff/svu_cluster.early
     step cluster_floorplan_check make svu_cluster-check-floorplan
