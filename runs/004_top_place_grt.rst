@@ -40,5 +40,10 @@ below the router, where the crossbar and the store FIFO sit; the channels stay u
 .. image:: ../doc/images/svu_cluster_congestion.png
    :width: 500
 
+A later run with placement-stage changes that are not committed (repair buffers added to their regions)
+read +2.4 ps at placement and +4.2 ps after global route, on the same ``st_ready`` paths. The figures above
+are from the committed scripts. ``st_ready`` drives the enables of 257 store port registers through a buffer
+tree, so the next step is to time that fan-out after the clock tree and, if it stays tight, to register it.
+
 Not run: the lane's own clock tree and routing, so the abstract has no tree latency; the top's clock tree,
 detailed routing, IR drop and DRC.
