@@ -2,6 +2,8 @@
 SHELL := /bin/bash
 NUM_THREADS ?= 4
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
+FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS
 
 .PHONY: all test ci model-test bench lint early signoff clean FORCE
@@ -17,6 +19,7 @@ CLUSTER_RTL := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('
 
 -include flow/svu_lane.mk
 -include flow/svu_cluster.mk
+-include $(filter-out flow/svu_lane.mk flow/svu_cluster.mk,$(sort $(wildcard flow/*.mk)))
 
 # Reference model self-test
 model-test:
@@ -34,3 +37,7 @@ bench:
 test: ci
 ci:
 	bash scripts/ci.sh
+
+# Every level to GDS, whole sign-off runs and the project's own checks
+signoff:
+	bash scripts/signoff_all.sh

@@ -9,16 +9,22 @@ file mkdir $report_dir
 
 set_thread_count $::env(NUM_THREADS)
 
-# Read one corner's cell and bank timing
-source $platform_dir/liberty_suppressions.tcl
+# Read cell and bank timing
+# A stage that repairs hold sets lane_corners to {SS FF} before sourcing this file; the others read one corner.
 set corner [expr {[info exists ::env(LANE_CORNER)] ? $::env(LANE_CORNER) : "SS"}]
-foreach vt $::env(LANE_VT) {
-  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $family $vt $corner]
+if {![info exists lane_corners]} { set lane_corners [list $corner] }
+if {[llength $lane_corners] > 1} { define_corners {*}$lane_corners }
+source $platform_dir/liberty_suppressions.tcl
+foreach lib_corner $lane_corners {
+  set corner_option [expr {[llength $lane_corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt $::env(LANE_VT) {
+    foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_[format $family $vt $lib_corner]
+    }
   }
+  read_liberty {*}$corner_option $platform_dir/lib/NLDM/fakeram7_256x32.lib
 }
-read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
 
 # Read a stage database
 proc read_stage {name} {
@@ -50,4 +56,14 @@ proc timing_text {args} {
   sta::redirect_string_begin
   {*}$args
   return [sta::redirect_string_end]
+}
+
+# Worst slack of one corner, in ps
+proc corner_slack {scene side} {
+  set slack {}
+  foreach path [find_timing_paths -corner $scene -path_delay $side] {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} { set slack $value }
+  }
+  return [format %.1f $slack]
 }
