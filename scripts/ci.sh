@@ -22,16 +22,20 @@ step() {
     fi
 }
 
-# Run the lane's flow through global placement, its early sign-off and the floorplan check,
+# Run the lane's flow through global placement, its scan shift simulation, its early sign-off and the floorplan check,
 # then synthesize the top, which reads the lane's abstract, hold its constraints to the limits, and place
 # it for the floorplan check of channels, lane slots, pins and the router quarter.
 # One chain, because the top's synthesis builds the lane's views in the same folder.
 flow_chain() {
     step lane_flow make svu_lane-gpl
+    step scan_sim_lane make scan-sim SCAN_LEVEL=lane SCAN_LANE_DB=build/svu_lane/4_gpl.odb NUM_THREADS=2
+    step scan_sim_negative make scan-sim-negative SCAN_LANE_DB=build/svu_lane/4_gpl.odb NUM_THREADS=2
     step lane_early signoff run signoff/svu_lane.toml --early build/svu_lane/4_gpl.odb --out build/signoff/svu_lane.early
     step lane_floorplan_check make svu_lane-check-floorplan
-    step lane_abstract make svu_lane-abstract
+    step lane_abstract make svu_lane-abstract LANE_ABSTRACT_SOURCE=5_place
     step cluster_synth make svu_cluster-synth
+    step reset_sim make reset-sim
+    step reset_sim_negative make reset-sim-negative
     step cluster_early signoff run signoff/svu_cluster.toml --early build/svu_cluster/orfs/results/asap7/svu_cluster/base/1_2_yosys.v --out build/signoff/svu_cluster.early
     step cluster_floorplan_check make svu_cluster-check-floorplan
 }
@@ -44,9 +48,12 @@ step lane_bench signoff run signoff/svu_lane.toml --only lock,design,bench,cover
 lane_bench_pid=$!
 step cluster_bench signoff run signoff/svu_cluster.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_cluster &
 cluster_bench_pid=$!
+step exchange_latency make exchange-latency &
+exchange_pid=$!
 step model python3 model/test_svu_model.py
 wait $lane_bench_pid
 wait $cluster_bench_pid
+wait $exchange_pid
 
 wait $flow_pid
 
