@@ -24,28 +24,16 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Reset and pass control
-set_input_delay {*}$outside -max 489 [get_ports {rst_n ctl_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n ctl_*}]
-
-# Lane status
-set_output_delay {*}$outside -max 311 [get_ports {sts_*}]
-set_output_delay {*}$outside -min 0 [get_ports {sts_*}]
-
-# Unitary broadcast
-set_input_delay {*}$outside -max 489 [get_ports {ub_*}]
-set_input_delay {*}$outside -min 0 [get_ports {ub_*}]
-
-# Word ports
-set_input_delay {*}$outside -max 489 [get_ports {win_*}]
-set_input_delay {*}$outside -min 0 [get_ports {win_*}]
-set_output_delay {*}$outside -max 311 [get_ports {wout_*}]
-set_output_delay {*}$outside -min 0 [get_ports {wout_*}]
-
-# Scan chain ports
-# The paths into SI pins and out of each chain's last flop exist in this mode too, so the chain ends
-# get the same shares of the period as the other ports.
-set_input_delay {*}$outside -max 489 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 311 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Port budgets
+# Each entry of the budget file names a group of ports and the top's share of the period in ns, taken
+# from the worst of the eight placed lane contexts. The path counts from the project root, because the
+# flow and sign-off both read this file from there.
+set budget_file [open constraints/svu_lane_budgets.toml]
+foreach line [split [read $budget_file] \n] {
+  if {[regexp {^name = \[(.*)\]$} $line -> names]} { set ports [get_ports [string map {\" "" , ""} $names]] }
+  if {[regexp {^(input|output)_ns = \[[^,]*, *([0-9.]+)\]$} $line -> direction budget]} {
+    set_${direction}_delay {*}$outside -max [expr {1000 * $budget}] $ports
+    set_${direction}_delay {*}$outside -min 0 $ports
+  }
+}
+close $budget_file

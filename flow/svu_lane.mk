@@ -4,7 +4,7 @@ LANE_FLOW  := flow/svu_lane
 LANE_BUILD := build/svu_lane
 LANE_ORFS  := $(LANE_BUILD)/orfs
 LANE_HASH  := $(LANE_BUILD)/hash
-LANE_SDC   := constraints/svu_lane_func.sdc constraints/svu_lane_shift.sdc
+LANE_SDC   := constraints/svu_lane_func.sdc constraints/svu_lane_shift.sdc constraints/svu_lane_budgets.toml
 LANE_RTL   ?= $(sort $(wildcard rtl/lane/*.sv)) rtl/common/svu_clock_gate.sv
 
 # Settings that synthesis and the Tcl stages share
@@ -26,24 +26,24 @@ svu_lane-pdn: $(LANE_BUILD)/3_pdn.odb
 svu_lane-gpl: $(LANE_BUILD)/4_gpl.odb
 svu_lane-place: $(LANE_BUILD)/5_place.odb
 svu_lane-abstract: $(LANE_BUILD)/svu_lane.lef $(foreach corner,SS TT FF,$(LANE_BUILD)/svu_lane_$(corner).lib)
-svu_lane-picture: $(LANE_BUILD)/reports/place.png
+svu_lane-picture: $(LANE_BUILD)/reports/place.png $(LANE_BUILD)/reports/final.png
 svu_lane-cts: $(LANE_BUILD)/6_cts.odb
 svu_lane-grt: $(LANE_BUILD)/7_grt.odb
 svu_lane-route: $(LANE_BUILD)/8_route.odb
 svu_lane-final: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds
 
 # Stage hashes
-$(eval $(call content_hash,$(LANE_HASH)/synth,$(LANE_RTL) $(LANE_FLOW)/config.mk constraints/svu_lane_func.sdc))
+$(eval $(call content_hash,$(LANE_HASH)/synth,$(LANE_RTL) $(LANE_FLOW)/config.mk constraints/svu_lane_func.sdc constraints/svu_lane_budgets.toml))
 $(eval $(call content_hash,$(LANE_HASH)/floorplan,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/floorplan.tcl))
 $(eval $(call content_hash,$(LANE_HASH)/scan,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/scan.tcl))
 $(eval $(call content_hash,$(LANE_HASH)/pdn,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/pdn.tcl))
-$(eval $(call content_hash,$(LANE_HASH)/gpl,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/gpl.tcl constraints/svu_lane_func.sdc))
+$(eval $(call content_hash,$(LANE_HASH)/gpl,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/gpl.tcl constraints/svu_lane_func.sdc constraints/svu_lane_budgets.toml))
 $(eval $(call content_hash,$(LANE_HASH)/place,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/place.tcl $(LANE_SDC)))
 $(eval $(call content_hash,$(LANE_HASH)/cts,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/cts.tcl $(LANE_SDC)))
 $(eval $(call content_hash,$(LANE_HASH)/grt,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/grt.tcl $(LANE_SDC)))
 $(eval $(call content_hash,$(LANE_HASH)/route,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/route.tcl))
 $(eval $(call content_hash,$(LANE_HASH)/final,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/final.tcl))
-$(eval $(call content_hash,$(LANE_HASH)/abstract,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/abstract.tcl constraints/svu_lane_func.sdc))
+$(eval $(call content_hash,$(LANE_HASH)/abstract,$(LANE_FLOW)/setup.tcl $(LANE_FLOW)/abstract.tcl constraints/svu_lane_func.sdc constraints/svu_lane_budgets.toml))
 $(eval $(call content_hash,$(LANE_HASH)/picture,$(LANE_FLOW)/place_picture.py))
 
 # Synthesize with ORFS
@@ -119,6 +119,9 @@ $(LANE_BUILD)/svu_lane_%.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_B
 # Draw the placed lane
 $(LANE_BUILD)/reports/place.png: $(LANE_BUILD)/5_place.odb $(LANE_HASH)/picture
 	klayout -zz -r $(LANE_FLOW)/place_picture.py -rd def=$(LANE_BUILD)/5_place.def -rd png=$@
+
+$(LANE_BUILD)/reports/final.png: $(LANE_BUILD)/final.odb $(LANE_HASH)/picture
+	klayout -zz -r $(LANE_FLOW)/place_picture.py -rd def=$(LANE_BUILD)/final.def -rd png=$@ -rd routed=1
 
 # Hold the placed lane to its floorplan and scan plan
 svu_lane-check-floorplan: $(LANE_BUILD)/5_place.odb

@@ -1,5 +1,5 @@
 # Lane sign-off configuration
-include = "signoff/svu_lane.limits.toml"
+include = ["signoff/svu_lane.limits.toml", "constraints/svu_lane_budgets.toml"]
 design = "designs/svu_lane.json"
 patience = 3
 
@@ -25,29 +25,6 @@ model = ["sim/fakeram7_256x32.sv"]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-# Starting budgets: the top takes 55% of the period ahead of a lane input
-[[timing.port]]
-name = ["rst_n", "ctl_*", "ub_*", "win_*"]
-modes = ["func"]
-input_ns = [0.0, 0.489]
-
-# Starting budgets: the top takes 35% of the period behind a lane output
-[[timing.port]]
-name = ["sts_*", "wout_*"]
-modes = ["func"]
-output_ns = [0.0, 0.311]
-
-# Scan ports in the functional mode take the same budgets as the other lane ports
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.489]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.311]
 
 # Shift at 10 ns keeps the same 55% and 35% shares for the top's side
 [[timing.port]]

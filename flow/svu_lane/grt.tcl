@@ -15,16 +15,20 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_grt_congestion.rpt -verbose
 
 # Repair on the routed estimate
+# The routed estimate read the scan enable's slew at the flops 5 to 10% below extraction, so slew and
+# capacitance are repaired with a margin.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Hold keeps 20 ps of margin here, because extraction took about 6 ps from the routed estimate and
+# flat timing of the top reads a block's hold a few ps worse than the block alone.
+repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

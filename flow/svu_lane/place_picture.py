@@ -1,5 +1,5 @@
 # Lane layout picture
-# Run as: klayout -zz -r place_picture.py -rd def=DEF -rd png=PNG
+# Run as: klayout -zz -r place_picture.py -rd def=DEF -rd png=PNG [-rd routed=1]
 
 import glob
 import os
@@ -36,6 +36,10 @@ shown = {
     "M5.PIN": 0x000000,
     "PLACEMENT_BLK": 0x7b1fa2,
 }
+# Show the signal layers faintly in a routed picture
+if globals().get("routed") == "1":
+    shown.update({"M2": 0xd7ccc8, "M3": 0xbcaaa4, "M4": 0xa1887f, "M5": 0x8d6e63})
+
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
