@@ -15,11 +15,11 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_grt_congestion.rpt -verbose
 
 # Repair on the routed estimate
-# The routed estimate read the scan enable's slew at the flops 5 to 10% below extraction, so slew and
+# The routed estimate read the scan enable's slew at the flops up to 30% below extraction at FF, so slew and
 # capacitance are repaired with a margin.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_design.rpt
