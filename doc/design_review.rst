@@ -74,14 +74,14 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - high
      - ``scan_en`` reaches every flop and clock gate unregistered.
      - scan shift simulation (0101 and a random pattern through every chain)
-     - open, script not written
+     - passed on the routed lane and the placed top (``make scan-sim``)
    * - 8
      - A register behind a clock gate whose enable is low during reset keeps its power-up unknown, and an
        unknown ``ce_in`` or ``addr_in`` wipes a whole bank in the model.
      - medium
      - Every clock gate is enabled while reset is asserted.
      - four-state reset simulation (no control output unknown after reset), testbench run reset_min
-     - open, reset_min passed, simulation not written
+     - passed (``make reset-sim``, RTL and synthesized top)
    * - 9
      - Equal targets (5, 5) wrote three rows to one address with no error, a target of 13 to 15 gave an
        unknown address, and ordering slots by bit position swapped unitary rows 1 and 2.
@@ -104,7 +104,7 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - The SRAM wrapper holds ``ce_in`` low while ``scan_en`` is 1, and the chunk is loaded again after a
        scan test.
      - scan shift simulation (bank contents unchanged across shift)
-     - open, script not written
+     - passed, 8,192 bank words unchanged (``make scan-sim``)
    * - 12
      - With ``NUM_PE`` = 1 a pass takes about 4,140 cycles against the goal of 2,112.
      - low
@@ -120,14 +120,14 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        lane's broadcast and control copies are placed beside the lane. The specification counts the tracks
        at every channel cut.
      - top global route with congestion map
-     - open
+     - passed, no overflow on M2 to M7, run 004
    * - 14
      - With the router filling exactly the northeast quarter, its west edge fell in the middle of a 12 um
        channel and left 6 um for the store stream's 258 wires.
      - high
      - A 12 um margin on the east edge puts the router's west edge on a column boundary.
      - floorplan check (every channel measured)
-     - open
+     - passed, 12.0 um along the router (``make svu_cluster-check-floorplan``, in CI)
    * - 15
      - Swapping 2,400 flops to scan flops adds 6 to 12% area, so a lane sized before scan starts at 56 to
        58% and fails the utilization check.
@@ -152,7 +152,7 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - Two plain ``clk`` flops after the synchronizer, ``ld_ready`` cleared no later than the logic behind
        it, and those cycles added to the minimum reset length.
      - testbench run reset_min, four-state reset simulation
-     - open, reset_min passed, simulation not written
+     - passed (``make reset-sim``)
    * - 18
      - The error rule discarded up to the next ``ld_last`` after a short packet, which is the next good
        packet's last beat, so the good packet was lost.
