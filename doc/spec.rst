@@ -523,6 +523,20 @@ Every clock gate is the ``svu_clock_gate`` wrapper around the kit's ICG cell. It
 ``scan_en``, and its enable is forced on while reset is asserted. At most 28% of the cells of each level
 are SLVT.
 
+Clock trees
+-----------
+
+The lane's tree is built from a BUFx12 root with LVT buffers of x4 to x12, timed with the M5 wire model.
+The four banks' clock pins are taken off the clock net before the tree is built and connected afterwards
+to the nearest register leaf, so that each bank is clocked within about 25 ps of the registers that drive
+its pins. The routed lane's insertion delay is about 188 ps at SS (sign-off run of run 006). Its Liberty
+views carry that delay inside every arc and as the clock pin's tree path.
+
+The top builds two trees from ``clk``. One drives the top's registers, the other the eight lane clock pins,
+and the register tree starts behind delay buffers, so that each lane's pin is reached earlier than the top's
+registers by about the lane's own insertion delay. Registers inside a lane and the top's registers on the
+lane ports then take their edge at nearly the same time.
+
 Scan
 ====
 
@@ -1001,3 +1015,20 @@ The Python reference model computes the chunk after a sequence of packets, bit-e
 status words. The top-level testbench checks the store stream and the status words against it and tests
 the lanes where they stand. The simulations use the project's own model of ``fakeram7_256x32``, in which a
 write replaces the word, because the platform's model ORs each write into the old one.
+
+The project's own checks cover what the sign-off command does not measure. ``make scan-sim`` shifts a
+0101 flush and a random pattern through every chain of both levels on the netlists written from the
+databases, and compares the banks before and after the shift. ``make reset-sim`` releases a reset of the
+minimum length from an all-unknown start in Icarus and requires every control output to be known
+afterwards. ``make exchange-latency`` matches every bank read of the EXCHANGE passes with the partner's bank
+write and holds the interval to 8 cycles. ``make flat-timing`` times both levels flat and compares each
+lane port's flat slack with its slack against the budget file, and ``make slvt-share`` counts SLVT cells.
+Each check has a negative target that must fail on a broken input.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 400338e, the last change to ``rtl/`` and ``sim/``. From then on an RTL change
+needs a reason from a report, a review finding or a failing test, named in its commit message. A change
+that the frozen design needs after sign-off is made as an ECO: a script on the routed database, with any
+RTL or test change as a patch under ``eco/`` that make applies to a copy.

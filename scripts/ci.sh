@@ -25,14 +25,16 @@ step() {
 # Run the lane's flow through global placement, its scan shift simulation, its early sign-off and the floorplan check,
 # then synthesize the top, which reads the lane's abstract, hold its constraints to the limits, and place
 # it for the floorplan check of channels, lane slots, pins and the router quarter.
-# One chain, because the top's synthesis builds the lane's views in the same folder.
+# One chain, because the top's synthesis builds the lane's views in the same folder. The views come from
+# the placed lane here, since CI does not route it.
 flow_chain() {
+    export LANE_ABSTRACT_SOURCE=5_place
     step lane_flow make svu_lane-gpl
     step scan_sim_lane make scan-sim SCAN_LEVEL=lane SCAN_LANE_DB=build/svu_lane/4_gpl.odb NUM_THREADS=2
     step scan_sim_negative make scan-sim-negative SCAN_LANE_DB=build/svu_lane/4_gpl.odb NUM_THREADS=2
     step lane_early signoff run signoff/svu_lane.toml --early build/svu_lane/4_gpl.odb --out build/signoff/svu_lane.early
     step lane_floorplan_check make svu_lane-check-floorplan
-    step lane_abstract make svu_lane-abstract LANE_ABSTRACT_SOURCE=5_place
+    step lane_abstract make svu_lane-abstract
     step cluster_synth make svu_cluster-synth
     step reset_sim make reset-sim
     step reset_sim_negative make reset-sim-negative
