@@ -40,6 +40,7 @@ set_output_delay {*}$outside -min 0 [get_ports {stat_valid stat_data[*]}]
 # Reset
 # rst_n is asynchronous and only clears the two flops of svu_reset_sync, whose second flop releases it on clk.
 # Its path is bounded to half a functional period, and the removal check is dropped because the release is resynchronized.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# Its input delay counts from the clock edge at the port, not from the register mean, because the bound ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 440 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -11,8 +11,18 @@ svu_cluster_logs    := $(svu_cluster_build)/logs
 svu_cluster_config  := flow/svu_cluster/config.mk
 svu_cluster_rtl     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 svu_cluster_sdc     := constraints/svu_cluster_func.sdc constraints/svu_cluster_shift.sdc
-svu_cluster_lane    := $(SVU_LANE_VIEWS)/svu_lane.lef $(SVU_LANE_VIEWS)/svu_lane_SS.lib $(SVU_LANE_VIEWS)/svu_lane_FF.lib
 svu_cluster_load    := flow/svu_cluster/load.tcl
+svu_cluster_platform := $(FLOW_HOME)/platforms/asap7
+
+# Lane views
+# Synthesis reads only the lane's ports, the floorplan places the lane's abstract, and placement is the
+# first stage whose result follows the lane's timing views. Each stage hashes only what it reads, so a
+# new lane layout rebuilds the top from the floorplan, and new timing views alone from placement.
+svu_cluster_lane_lef   := $(SVU_LANE_VIEWS)/svu_lane.lef
+svu_cluster_lane_libs  := $(SVU_LANE_VIEWS)/svu_lane_SS.lib $(SVU_LANE_VIEWS)/svu_lane_FF.lib
+svu_cluster_lane       := $(svu_cluster_lane_lef) $(svu_cluster_lane_libs)
+svu_cluster_lane_ports := $(svu_cluster_build)/lane_ports.txt
+svu_cluster_lane_gds   := $(SVU_LANE_VIEWS)/final.gds
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform overwrites this list unless it comes from the command line.
@@ -29,12 +39,20 @@ define svu_cluster_stage
 	set -o pipefail; $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit $(1) 2>&1 | tee $(svu_cluster_logs)/$(2).log
 endef
 
-.PHONY: svu_cluster-synth svu_cluster-floorplan svu_cluster-scan svu_cluster-pdn svu_cluster-gpl svu_cluster-place svu_cluster-grt \
+.PHONY: svu_cluster-synth svu_cluster-floorplan svu_cluster-scan svu_cluster-pdn svu_cluster-gpl svu_cluster-place \
+        svu_cluster-cts svu_cluster-grt svu_cluster-route svu_cluster-final svu_cluster-handoff svu_cluster-power-sources \
         svu_cluster-check-floorplan
 
+# Lane ports, as synthesis sees them
+$(svu_cluster_lane_ports): FORCE | $(svu_cluster_lane_lef)
+	@mkdir -p $(dir $@)
+	@awk '/^ *PIN /{pin=$$2} /^ *DIRECTION /{if (pin != "") print pin, $$2; pin=""}' $(svu_cluster_lane_lef) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
-$(eval $(call content_hash,$(svu_cluster_hashes)/synth.sha,$(svu_cluster_config) $(svu_cluster_rtl) constraints/svu_cluster_func.sdc $(svu_cluster_lane)))
-$(svu_cluster_hashes)/synth.sha $(svu_cluster_hashes)/floorplan.sha: | $(svu_cluster_lane)
+$(eval $(call content_hash,$(svu_cluster_hashes)/synth.sha,$(svu_cluster_config) $(svu_cluster_rtl) constraints/svu_cluster_func.sdc $(svu_cluster_lane_ports)))
+$(svu_cluster_hashes)/synth.sha: $(svu_cluster_lane_ports)
+$(svu_cluster_hashes)/floorplan.sha $(svu_cluster_hashes)/place.sha: | $(svu_cluster_lane)
 $(svu_cluster_netlist): $(svu_cluster_hashes)/synth.sha
 	rm -rf $(svu_cluster_orfs)
 	@mkdir -p $(svu_cluster_logs)
@@ -44,7 +62,7 @@ $(svu_cluster_netlist): $(svu_cluster_hashes)/synth.sha
 svu_cluster-synth: $(svu_cluster_netlist)
 
 # Floorplan, lanes, pins, rows and taps
-$(eval $(call content_hash,$(svu_cluster_hashes)/floorplan.sha,flow/svu_cluster/floorplan.tcl $(svu_cluster_load) $(svu_cluster_lane)))
+$(eval $(call content_hash,$(svu_cluster_hashes)/floorplan.sha,flow/svu_cluster/floorplan.tcl $(svu_cluster_load) $(svu_cluster_lane_lef)))
 $(svu_cluster_build)/2_floorplan.odb: $(svu_cluster_netlist) $(svu_cluster_hashes)/floorplan.sha
 	$(call svu_cluster_stage,flow/svu_cluster/floorplan.tcl,2_floorplan)
 svu_cluster-floorplan: $(svu_cluster_build)/2_floorplan.odb
@@ -68,16 +86,68 @@ $(svu_cluster_build)/4_gpl.odb: $(svu_cluster_build)/3_pdn.odb $(svu_cluster_has
 svu_cluster-gpl: $(svu_cluster_build)/4_gpl.odb
 
 # Repair and detailed placement
-$(eval $(call content_hash,$(svu_cluster_hashes)/place.sha,flow/svu_cluster/place.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(eval $(call content_hash,$(svu_cluster_hashes)/place.sha,flow/svu_cluster/place.tcl $(svu_cluster_load) $(svu_cluster_sdc) $(svu_cluster_lane_libs)))
 $(svu_cluster_build)/5_place.odb: $(svu_cluster_build)/4_gpl.odb $(svu_cluster_hashes)/place.sha
 	$(call svu_cluster_stage,flow/svu_cluster/place.tcl,5_place)
 svu_cluster-place: $(svu_cluster_build)/5_place.odb
 
-# Global route and congestion
+# Clock tree, lane clock pins and post-tree repair
+$(eval $(call content_hash,$(svu_cluster_hashes)/cts.sha,flow/svu_cluster/cts.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(svu_cluster_build)/6_cts.odb: $(svu_cluster_build)/5_place.odb $(svu_cluster_hashes)/cts.sha
+	$(call svu_cluster_stage,flow/svu_cluster/cts.tcl,6_cts)
+svu_cluster-cts: $(svu_cluster_build)/6_cts.odb
+
+# Global route, repair and antennas
 $(eval $(call content_hash,$(svu_cluster_hashes)/grt.sha,flow/svu_cluster/grt.tcl flow/svu_cluster/congestion_map.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
-$(svu_cluster_build)/7_grt.odb: $(svu_cluster_build)/5_place.odb $(svu_cluster_hashes)/grt.sha
+$(svu_cluster_build)/7_grt.odb: $(svu_cluster_build)/6_cts.odb $(svu_cluster_hashes)/grt.sha
 	$(call svu_cluster_stage,flow/svu_cluster/grt.tcl,7_grt)
 svu_cluster-grt: $(svu_cluster_build)/7_grt.odb
+
+# Detailed route
+$(eval $(call content_hash,$(svu_cluster_hashes)/route.sha,flow/svu_cluster/route.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(svu_cluster_build)/8_route.odb: $(svu_cluster_build)/7_grt.odb $(svu_cluster_hashes)/route.sha
+	$(call svu_cluster_stage,flow/svu_cluster/route.tcl,8_route)
+svu_cluster-route: $(svu_cluster_build)/8_route.odb
+
+# Fill, supply connections and the final database
+$(eval $(call content_hash,$(svu_cluster_hashes)/final.sha,flow/svu_cluster/final.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(svu_cluster_build)/final.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/final.sha
+	$(call svu_cluster_stage,flow/svu_cluster/final.tcl,9_final)
+$(svu_cluster_build)/final.def: $(svu_cluster_build)/final.odb
+
+# Stream the layout with the lane's layout merged in
+# KLayout's technology file is written next to the DEF, because its LEF paths count from the DEF's folder.
+# The kit has no layout for the bank macro, so its cell inside the lane stays empty.
+svu_cluster_lefs := $(svu_cluster_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(svu_cluster_vt),$(svu_cluster_platform)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(svu_cluster_lane_lef)
+svu_cluster_gds := $(foreach vt,$(svu_cluster_vt),$(svu_cluster_platform)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) \
+  $(svu_cluster_lane_gds) $(wildcard $(svu_cluster_platform)/gds/fakeram7_256x32.gds)
+$(svu_cluster_build)/final.gds: $(svu_cluster_build)/final.def $(svu_cluster_lane_gds)
+	@mkdir -p $(svu_cluster_logs)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(svu_cluster_platform)/KLayout/asap7.lyt \
+	  --output $(svu_cluster_build)/klayout.lyt --lef-files $(svu_cluster_lefs) --reference-dir $(svu_cluster_build)
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram7_256x32' klayout -zz -rd design_name=svu_cluster \
+	  -rd in_def=$(svu_cluster_build)/final.def -rd in_files='$(svu_cluster_gds)' -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(svu_cluster_build)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(svu_cluster_logs)/9_gds.log
+	! grep -q '^\[ERROR\]' $(svu_cluster_logs)/9_gds.log
+svu_cluster-final: $(svu_cluster_build)/final.gds
+
+# Hand-off views: netlist, parasitics of each corner and constraints of each mode
+$(eval $(call content_hash,$(svu_cluster_hashes)/handoff.sha,flow/svu_cluster/handoff.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(svu_cluster_build)/handoff/svu_cluster.v: $(svu_cluster_build)/final.odb $(svu_cluster_hashes)/handoff.sha
+	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/handoff
+	set -o pipefail; for mode in func shift; do \
+	  SVU_CLUSTER_MODE=$$mode $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    flow/svu_cluster/handoff.tcl 2>&1 | tee $(svu_cluster_logs)/10_handoff_$$mode.log || exit 1; \
+	done
+svu_cluster-handoff: $(svu_cluster_build)/handoff/svu_cluster.v
+
+# Supply bumps for sign-off
+$(svu_cluster_build)/power_sources.toml: $(svu_cluster_build)/final.odb flow/svu_cluster/power_sources.tcl
+	$(call svu_cluster_stage,flow/svu_cluster/power_sources.tcl,power_sources)
+svu_cluster-power-sources: $(svu_cluster_build)/power_sources.toml
 
 # Floorplan and scan targets of the placed top
 svu_cluster-check-floorplan: $(svu_cluster_build)/5_place.odb

@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import os
 import re
 import sys
 
@@ -398,6 +399,8 @@ arguments = parser.parse_args(sys.argv[1:])
 print(f"checking {arguments.level} in {arguments.database}", flush=True)
 db = odb.dbDatabase.create()
 try:
+    if not os.path.isfile(arguments.database):
+        raise FileNotFoundError(arguments.database)
     db = odb.read_db(db, arguments.database)
     block = db.getChip().getBlock()
     tech = db.getTech()
@@ -405,16 +408,20 @@ try:
 except Exception as error:
     report("database", False, f"{arguments.database} not readable: {error}")
 else:
-    for step in (check_top_floorplan if arguments.level == TOP else check_lane_floorplan,
-                 lambda: check_halos([i for i in block.getInsts() if i.getMaster().getName() == LANE])
-                 if arguments.level == TOP else None,
-                 lambda: check_lane_ports(db.findMaster(LANE)) if arguments.level == TOP else None,
-                 lambda: check_routing_layers(arguments.level),
-                 lambda: check_scan(arguments.level)):
+    level = arguments.level
+    if level == TOP:
+        lanes = [inst for inst in block.getInsts() if inst.getMaster().getName() == LANE]
+        steps = [("floorplan", check_top_floorplan),
+                 ("halos", lambda: check_halos(lanes)),
+                 ("lane ports", lambda: check_lane_ports(db.findMaster(LANE)))]
+    else:
+        steps = [("floorplan", check_lane_floorplan)]
+    steps += [("routing layers", lambda: check_routing_layers(level)), ("scan", lambda: check_scan(level))]
+    for name, step in steps:
         try:
             step()
         except Exception as error:
-            report("check", False, f"{getattr(step, '__name__', 'step')} stopped: {error!r}")
+            report(name, False, f"the check stopped: {error!r}")
 
 failed = results.count(False)
 print(f"{len(results) - failed} passed, {failed} failed")

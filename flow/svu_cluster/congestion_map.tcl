@@ -44,13 +44,16 @@ proc write_congestion_map {image report adjustment} {
   # Capacity of each cell and direction
   array set capacity {}
   array set covered {}
+  # A cell counts as obstructed only when it lies wholly under the obstruction.
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {([lindex $xs $column] + [lindex $xs [expr {$column + 1}]]) / 2}]
+    set x_low [lindex $xs $column]
+    set x_high [lindex $xs [expr {$column + 1}]]
     for {set row 0} {$row < $rows} {incr row} {
-      set y [expr {([lindex $ys $row] + [lindex $ys [expr {$row + 1}]]) / 2}]
+      set y_low [lindex $ys $row]
+      set y_high [lindex $ys [expr {$row + 1}]]
       set level_blocked 0
       foreach box $blocked {
-        if {$x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} {
+        if {$x_low >= [lindex $box 0] && $x_high <= [lindex $box 2] && $y_low >= [lindex $box 1] && $y_high <= [lindex $box 3]} {
           set level_blocked [expr {max($level_blocked, [lindex $box 4])}]
         }
       }

@@ -1,7 +1,9 @@
 # Cluster global route
 
 source flow/svu_cluster/load.tcl
-read_stage $build/5_place.odb
+set ::clock_tree_built 1
+read_stage $build/6_cts.odb placement
+set block [ord::get_db_block]
 
 # Route signals up to M7
 # M1 holds the cell pins only, as in the platform, so signal routing starts on M2.
@@ -10,12 +12,31 @@ set adjustment 0.25
 set_global_routing_layer_adjustment M2-M7 $adjustment
 file delete -force $reports/congestion_overflow.rpt
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_overflow.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+puts "worst setup slack at SS after global route: [format %.1f [sta::worst_slack -corner SS -max]] ps"
+puts "worst hold slack at FF after global route: [format %.1f [sta::worst_slack -corner FF -min]] ps"
+
+# Repair on the routed wires
+# Cells that repair adds or moves are legalized and their nets routed again.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+join_regions
+global_route -start_incremental
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+
+# Repair antennas
+# The kit's technology LEF has no antenna rules, so this normally finds nothing to mend.
+repair_antennas -iterations 3
+check_antennas -report_file $reports/7_grt_antennas.rpt
 
 # Report timing on the routed estimate
 estimate_parasitics -global_routing
-report_checks -corner SS -path_delay max -group_path_count 5 -digits 1 > $reports/grt_timing.rpt
-set setup_slack [worst_slack SS max]
-puts "worst setup slack at SS after global route: [format %.1f $setup_slack] ps"
+report_checks -corner SS -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/7_grt_timing.rpt
+report_checks -corner FF -path_delay min -group_path_count 10 -digits 1 >> $reports/7_grt_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/7_grt_timing.rpt
 
 # Save the placement and congestion pictures
 # The session has no display, so the layout is drawn off screen.
@@ -25,6 +46,18 @@ save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {
   $reports/place.png
 source flow/svu_cluster/congestion_map.tcl
 write_congestion_map $reports/congestion.png $reports/congestion.rpt $adjustment
+
+# Count overflow from the router's own report
+set overflow 0
+foreach file [list $reports/congestion_overflow.rpt $reports/congestion_repair.rpt] {
+  if {![file exists $file]} continue
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string match "*violation type*" $line]} { incr overflow }
+  }
+  close $handle
+}
+write_stage_report 7_grt [list overflow_markers $overflow]
 
 write_db $build/7_grt.odb
 puts "wrote $build/7_grt.odb"

@@ -1,5 +1,6 @@
 # Cluster stage setup
 
+set stage_start [clock seconds]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lane_views $::env(SVU_LANE_VIEWS)
 set build build/svu_cluster
@@ -30,16 +31,21 @@ proc read_physical_views {} {
 }
 
 # Constraints, wire models and cell choices of a placed stage
-proc read_stage {odb} {
+# Once the tree is built the SDC measures the register clock arrivals, so the wires are estimated first
+# (parasitics placement or global_routing).
+proc read_stage {odb {parasitics ""}} {
   global platform
   read_db $odb
-  read_sdc constraints/svu_cluster_func.sdc
-  # Free the scan enable so that repair sees its fanout and the shift paths, which the functional mode holds constant.
-  unset_case_analysis [get_ports scan_en]
   source $platform/setRC.tcl
   # M8 and M9 carry only the supply grid, but the platform gives them no resistance.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+  # The clock is routed on M5, which has a third of the platform's clock wire resistance.
+  set_wire_rc -clock -layer M5
+  if {$parasitics ne ""} { estimate_parasitics -$parasitics }
+  read_sdc constraints/svu_cluster_func.sdc
+  # Free the scan enable so that repair sees its fanout and the shift paths, which the functional mode holds constant.
+  unset_case_analysis [get_ports scan_en]
   set_dont_use $::env(SVU_CLUSTER_DONT_USE)
 }
 
@@ -64,4 +70,46 @@ proc worst_slack {corner side} {
     if {$slack eq "" || $value < $slack} { set slack $value }
   }
   return $slack
+}
+
+# Add new cells to the region they were placed in
+# The legalizer keeps cells of no group out of every region, and the hub region covers the whole strip.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      set box [lindex [$region getBoundaries] 0]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "new cells joined to regions: $joined"
+}
+
+# Write a stage's figures, with extra name and value pairs, to reports/STAGE.rpt
+proc write_stage_report {stage {extra {}}} {
+  lassign [slvt_share] slvt total
+  set figures [list \
+    setup_wns_SS_ps [format %.1f [sta::worst_slack -corner SS -max]] \
+    setup_tns_SS_ps [format %.1f [sta::total_negative_slack -corner SS -max]] \
+    hold_wns_FF_ps [format %.1f [sta::worst_slack -corner FF -min]] \
+    hold_tns_FF_ps [format %.1f [sta::total_negative_slack -corner FF -min]] \
+    hold_wns_SS_ps [format %.1f [sta::worst_slack -corner SS -min]] \
+    std_cells $total \
+    slvt_cells $slvt \
+    slvt_pct [format %.1f [expr {100.0 * $slvt / $total}]] \
+    {*}$extra \
+    run_time_s [expr {[clock seconds] - $::stage_start}]]
+  set report [open $::reports/$stage.rpt w]
+  foreach {name value} $figures {
+    puts $report "$name $value"
+    puts "$stage $name $value"
+  }
+  close $report
 }

@@ -9,25 +9,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
 
-# Add new buffers to the region they were placed in
-# The legalizer keeps cells of no group out of every region, and the hub region covers the whole strip.
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    foreach region [$block getRegions] {
-      set box [lindex [$region getBoundaries] 0]
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "new cells joined to regions: $joined"
-}
+# Add the new buffers to their regions
 join_regions
 
 # Legalize
@@ -55,7 +37,7 @@ puts "worst setup slack at SS: [format %.1f $setup_slack] ps"
 puts "worst hold slack at FF: [format %.1f $hold_slack] ps"
 report_tns -digits 1
 
-# Count SLVT cells and utilization of the hub
+# Count SLVT cells
 lassign [slvt_share] slvt total
 set share [expr {100.0 * $slvt / $total}]
 puts "SLVT cells: $slvt of $total ([format %.1f $share]%, limit 28%)"

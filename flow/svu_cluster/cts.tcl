@@ -1,0 +1,350 @@
+# Cluster clock tree
+
+source flow/svu_cluster/load.tcl
+read_stage $build/5_place.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set func_sdc constraints/svu_cluster_func.sdc
+
+# Route the tree from M4 up
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+# Take the lane clock pins off the clock net
+# The tree builder would balance the lanes with the top's registers and ignore their own latency, so they
+# get a tree of their own once the register tree is built.
+set lane_pins {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set clock_net [$iterm getNet]
+  $iterm disconnect
+  lappend lane_pins $iterm
+}
+puts "lane clock pins taken off [$clock_net getName]: [llength $lane_pins]"
+
+# Build the register tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# Legalize the tree buffers
+join_regions
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+
+# Measure the register tree
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set corners {SS FF}
+foreach corner $corners {
+  set register_latency($corner) [mean_clock_arrival clk $corner]
+}
+
+# Add a clock buffer driven from a net, and return the net that it drives
+proc add_clock_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Return the buffer that drives a net, or an empty string
+proc net_buffer {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+  return [$driver getInst]
+}
+
+# Bring lagging and leading leaves to the mean arrival
+# The tree builder leaves some branches of the free register tree far behind the gated ones (a branch of
+# eight levels reached the load stream registers 90 ps after the mean), which breaks the port registers'
+# skew and gives the scan paths between them thousands of hold misses. A leaf that lags is fed by a branch
+# of its own from a second root beside the first, with a buffer every 100 um, and a leaf that leads is put
+# behind delay buffers.
+# Leaves behind a clock gate are only ever delayed.
+set spacing [expr {100 * $dbu}]
+set delay_master BUFx4_ASAP7_75t_L
+set delay_step 25.0
+set trim_limit 20.0
+set register_roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend register_roots [$iterm getInst] }
+}
+lassign [[lindex $register_roots 0] getLocation] root_x root_y
+set branch_root [add_clock_buffer register_branch_root BUFx16f_ASAP7_75t_L $root_x $root_y $clock_net]
+set branches {}
+for {set round 0} {$round < 3} {incr round} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [sta::time_sta_ui [dict get $means SS]]
+  set leaves {}
+  dict for {pin times} $pins {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] [expr {[sta::time_sta_ui [dict get $times SS]] - $mean}]
+  }
+  set lagging 0
+  set leading 0
+  dict for {net_name offsets} $leaves {
+    set leaf [net_buffer [$block findNet $net_name]]
+    if {$leaf eq ""} continue
+    set leaf_name [$leaf getName]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set head [expr {[dict exists $branches $leaf_name] ? [dict get $branches $leaf_name] : $leaf}]
+    if {$offset > $trim_limit && ![dict exists $branches $leaf_name]} {
+      # Only a leaf whose ancestors up to the clock port are all buffers is ungated.
+      set net [[$leaf findITerm A] getNet]
+      while {[net_buffer $net] ne ""} { set net [[[net_buffer $net] findITerm A] getNet] }
+      if {[$net getName] ne [$clock_net getName]} continue
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set stages [expr {max(1, int(ceil(double(abs($leaf_x - $root_x) + abs($leaf_y - $root_y)) / $spacing)))}]
+      set net $branch_root
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        set x [expr {$root_x + ($leaf_x - $root_x) * ($stage - 1) / $stages}]
+        set y [expr {$root_y + ($leaf_y - $root_y) * ($stage - 1) / $stages}]
+        set net [add_clock_buffer ${leaf_name}_branch_$stage BUFx12_ASAP7_75t_L $x $y $net]
+      }
+      set leaf_input [$leaf findITerm A]
+      $leaf_input disconnect
+      $leaf_input connect $net
+      dict set branches $leaf_name [$block findInst ${leaf_name}_branch_1]
+      incr lagging
+    } elseif {$offset < -$trim_limit} {
+      set count [expr {max(1, int(-$offset / $delay_step))}]
+      lassign [$head getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set head_input [$head findITerm A]
+        set input_net [$head_input getNet]
+        $head_input disconnect
+        set name ${leaf_name}_delay_${round}_$index
+        $head_input connect [add_clock_buffer $name $delay_master $x $y $input_net]
+        set head [$block findInst $name]
+      }
+      if {[dict exists $branches $leaf_name]} { dict set branches $leaf_name $head }
+      incr leading
+    }
+  }
+  puts [format "leaf trim round %d: mean %.1f ps, %d lagging leaves given branches, %d leading leaves delayed" $round $mean $lagging $leading]
+  if {!$lagging && !$leading} break
+  join_regions
+  detailed_placement -max_displacement {100 100}
+  estimate_parasitics -placement
+}
+foreach corner $corners {
+  set register_latency($corner) [mean_clock_arrival clk $corner]
+}
+
+# Read the lane's own latency from its Liberty view
+# The view's clock tree paths give the earliest and latest clock arrival inside the lane. The earliest is a
+# bank clock pin, while the registers cluster near the latest, so the latest is taken as the lane's latency.
+# The lane clock pin must lead the top's registers by that much.
+proc lane_latency {corner} {
+  set file [open $::lane_views/svu_lane_$corner.lib]
+  set text [read $file]
+  close $file
+  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"}
+  if {![regexp $pattern $text -> value]} { error "svu_lane_$corner.lib has no max_clock_tree_path on clk" }
+  return $value
+}
+set report [open $reports/6_cts_lanes.rpt w]
+foreach corner $corners {
+  set lane_latency($corner) [lane_latency $corner]
+  set target($corner) [expr {$register_latency($corner) - $lane_latency($corner)}]
+  set line [format "corner %s: top registers %.1f ps, lane latency %.1f ps, lane clock pin target %.1f ps" \
+    $corner $register_latency($corner) $lane_latency($corner) $target($corner)]
+  puts $line
+  puts $report $line
+}
+
+# Arrival of a rising clock at a pin, in ps
+proc clock_arrival {pin corner} {
+  sta::worst_slack -max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk $corner]} { return "" }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# Mean arrival at the lane clock pins, in ps
+proc lane_arrival {corner} {
+  set total 0.0
+  foreach iterm $::lane_pins {
+    set total [expr {$total + [clock_arrival [get_pins [[$iterm getInst] getName]/clk] $corner]}]
+  }
+  return [expr {$total / [llength $::lane_pins]}]
+}
+
+
+# Build a branch from the lane root to each lane clock pin
+# The tree builder gave eight far-apart sinks long unbuffered leaf wires and over 200 ps of skew, so the
+# branches are drawn here. Each starts with a buffer beside the root and runs on the straight line to the
+# channel in front of its pin, with a buffer every 100 um. The legalizer moves a buffer that lands on a lane
+# into the nearest channel.
+set lane_net [add_clock_buffer lane_clock_root BUFx12_ASAP7_75t_L $root_x $root_y $clock_net]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach iterm $lane_pins {
+  set lane [$iterm getInst]
+  set lane_name [$lane getName]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set lane_box [$lane getBBox]
+  if {[$box yMin] > ([$lane_box yMin] + [$lane_box yMax]) / 2} {
+    set front_y [expr {[$lane_box yMax] + 3 * $dbu}]
+  } else {
+    set front_y [expr {[$lane_box yMin] - 3 * $dbu - $row_height}]
+  }
+  set stages [expr {max(1, int(ceil(double(abs($pin_x - $root_x) + abs($front_y - $root_y)) / $spacing)))}]
+  set net $lane_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$root_x + ($pin_x - $root_x) * ($stage - 1) / $stages}]
+    set y [expr {$root_y + ($front_y - $root_y) * ($stage - 1) / $stages}]
+    set net [add_clock_buffer ${lane_name}_clock_$stage BUFx12_ASAP7_75t_L $x $y $net]
+  }
+  $iterm connect $net
+  set branch_head($lane_name) [$block findInst ${lane_name}_clock_1]
+}
+join_regions
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+
+# Balance the branches by delay buffers at their heads
+# Each branch that leads the latest one gets as many whole buffer delays as fit in the difference.
+for {set round 0} {$round < 3} {incr round} {
+  set latest 0.0
+  foreach iterm $lane_pins {
+    set lane_time([[$iterm getInst] getName]) [clock_arrival [get_pins [[$iterm getInst] getName]/clk] SS]
+    set latest [expr {max($latest, $lane_time([[$iterm getInst] getName]))}]
+  }
+  set added 0
+  foreach iterm $lane_pins {
+    set lane_name [[$iterm getInst] getName]
+    set count [expr {int(($latest - $lane_time($lane_name)) / $delay_step)}]
+    for {set index 0} {$index < $count} {incr index} {
+      set head_input [$branch_head($lane_name) findITerm A]
+      $head_input disconnect
+      set name ${lane_name}_clock_delay_${round}_$index
+      $head_input connect [add_clock_buffer $name $delay_master $root_x $root_y $lane_net]
+      set branch_head($lane_name) [$block findInst $name]
+      incr added
+    }
+  }
+  if {!$added} break
+  join_regions
+  detailed_placement -max_displacement {100 100}
+  estimate_parasitics -placement
+}
+set lane_times {}
+foreach iterm $lane_pins { lappend lane_times [clock_arrival [get_pins [[$iterm getInst] getName]/clk] SS] }
+set line [format "lane tree from the clock port: lane clock pins at %.1f ps (SS, spread %.1f), %.1f ps (FF)" \
+  [lane_arrival SS] [expr {[tcl::mathfunc::max {*}$lane_times] - [tcl::mathfunc::min {*}$lane_times]}] [lane_arrival FF]]
+puts $line
+puts $report $line
+
+# Lateness of the lane clock pins against their target, averaged over the corners, in ps
+# The delay buffers and the two trees scale differently between the corners, so neither corner alone is met.
+proc lane_error {} {
+  set total 0.0
+  foreach corner $::corners { set total [expr {$total + [lane_arrival $corner] - $::target($corner)}] }
+  return [expr {$total / [llength $::corners]}]
+}
+
+# Delay the register tree while the lanes still come late
+# Fed from the clock port, the lane tree is as early as it can be, so the register tree's root is put behind
+# delay buffers until the lanes lead it by their own latency. The port budgets count from the registers'
+# mean arrival, so the extra latency moves no port timing.
+set tolerance 8.0
+set delays 0
+while {[lane_error] > $tolerance && $delays < 20} {
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne [$block findInst lane_clock_root]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  insert_buffer -buffer_cell $delay_master -net [$clock_net getName] -load_pins $loads \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] -buffer_name register_clock_delay_$delays
+  incr delays
+  estimate_parasitics -placement
+  foreach corner $corners {
+    set register_latency($corner) [mean_clock_arrival clk $corner]
+    set target($corner) [expr {$register_latency($corner) - $lane_latency($corner)}]
+  }
+}
+if {$delays} {
+  set line [format "register tree behind %d delay buffers: registers at %.1f ps (SS), %.1f ps (FF)" \
+    $delays $register_latency(SS) $register_latency(FF)]
+  puts $line
+  puts $report $line
+}
+
+# Or delay the lane tree while the lanes come early
+set lane_delays 0
+set lane_root [$block findInst lane_clock_root]
+while {[lane_error] < -$tolerance && $lane_delays < 20} {
+  set root_input [$lane_root findITerm A]
+  $root_input disconnect
+  set name lane_clock_delay_$lane_delays
+  $root_input connect [add_clock_buffer $name $delay_master $root_x $root_y $clock_net]
+  set lane_root [$block findInst $name]
+  incr lane_delays
+  estimate_parasitics -placement
+}
+if {$lane_delays} {
+  set line "lane tree behind $lane_delays delay buffers"
+  puts $line
+  puts $report $line
+}
+
+# Legalize the delay buffers
+join_regions
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+
+# Report each lane clock pin against its target
+foreach iterm $lane_pins {
+  set lane_name [[$iterm getInst] getName]
+  set line "$lane_name/clk:"
+  foreach corner $corners {
+    set arrival [clock_arrival [get_pins $lane_name/clk] $corner]
+    append line [format " %s %.1f ps (target %.1f, %+.1f)" $corner $arrival $target($corner) [expr {$arrival - $target($corner)}]]
+  }
+  puts $line
+  puts $report $line
+}
+close $report
+
+# Constrain the ports against the built tree
+# The budgets count from the mean arrival at the registers, which the SDC reads once the tree is built.
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $reports/6_cts_latency.rpt
+
+# Save the tree before repair
+write_db $build/6_cts_tree.odb
+
+# Repair setup, then hold at both corners
+# scan_en stays free, so the shift paths get hold repair too.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+join_regions
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and timing
+report_checks -corner SS -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_cts_timing.rpt
+report_checks -corner FF -path_delay min -group_path_count 10 -digits 1 >> $reports/6_cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_cts_timing.rpt
+report_clock_skew >> $reports/6_cts_timing.rpt
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|clkload|register_clock_delay|lane_clock_root)} [$inst getName]]} { incr clock_buffers }
+}
+write_stage_report 6_cts [list clock_buffers $clock_buffers \
+  register_latency_SS_ps [format %.1f $register_latency(SS)] register_latency_FF_ps [format %.1f $register_latency(FF)] \
+  lane_latency_SS_ps [format %.1f $lane_latency(SS)] lane_latency_FF_ps [format %.1f $lane_latency(FF)]]
+
+write_db $build/6_cts.odb
+puts "wrote $build/6_cts.odb"
