@@ -34,8 +34,15 @@ Fix
 Second run
 ----------
 
-The second run replaced the first. Its sign-off verdict and figures are in the run table and in
-``runs/signoff.csv``.
+The second run replaced the first in the project's build folder, and it is the lane that the top of run
+008 was built with. It was signed off again after the budget file had been wired into the lane's
+constraints (run 007), so its timing was judged against the budgets.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 636 s
+           fail slew/func/FF: 9 pins over; worst load_slew1438/A 0.3235 ns (at most 0.32), g_pe[0].u_pe/ii_rows[6]$_DFF_P_/SE 0.3233 ns (at most 0.32)
+   SIGNOFF OPEN svu_lane (not signed off): 26 passed; open: electrical
 
 .. list-table::
    :header-rows: 1
@@ -49,23 +56,32 @@ The second run replaced the first. Its sign-off verdict and figures are in the r
    * - hold buffers (tree stage + global route)
      - 897 + 0
      - 897 + 1,504
-   * - setup slack at SS, extracted (OpenROAD)
+   * - setup slack at SS (sign-off)
      - +62.4 ps
      - +79.4 ps
-   * - hold slack at FF, extracted (OpenROAD)
+   * - hold slack at FF (sign-off)
      - +3.9 ps
      - +5.5 ps
-   * - scan enable pins over the slew limit (sign-off, FF)
-     - 18
-     - see the run table
+   * - scan enable pins over the slew limit at FF (sign-off)
+     - 18, worst 349 ps
+     - 9, worst 323.5 ps
+   * - clock latency, skew, port skew (sign-off)
+     - 188, 28, 7.8 ps
+     - 187, 27, 7.4 ps
+   * - power, static IR drop (sign-off)
+     - 32.6 mW, 0.36%
+     - 32.7 mW, 0.36%
+   * - utilization (sign-off)
+     - 55.5%
+     - 56.7%
    * - detailed route
      - 23 min, 0 violations
      - 29 min, 0 violations
 
 The worst hold endpoint in both runs is a bank address pin (``g_bank[3].u_sram/u_macro/addr_in[7]``),
 whose model asks for about 50 ps of hold. The 20 ps margin added 1,504 buffers and only 1.6 ps at that
-pin, because the remaining endpoints near zero are bank pins behind long routes. The bank's timing is
-the platform's typical-only model with 10% derates, so every figure at the bank pins is an estimate.
+pin. The bank's timing is the platform's typical-only model with 10% derates, so every figure at the bank
+pins is an estimate.
 
-Not checked here: the flat timing of the lane inside the top, and the lane port budgets, which were still
-the starting 55% and 35% shares in both runs.
+In the second run the routed estimate still read the far scan enable pins at 248 ps against 323.5 ps after
+extraction at FF, so the 20% margin was not enough. Run 007 repairs with 40%.

@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Slack is the worst at SS in the ``func`` mode, hold at FF,
-both with an ideal clock until a clock tree exists. Records are beside this file.
+both with an ideal clock until a clock tree exists and from the sign-off command where a whole sign-off run
+exists. Records are beside this file, and ``signoff.csv`` holds the figures that the last recorded sign-off
+run wrote (the lane of run 006).
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +69,33 @@ both with an ideal clock until a clock tree exists. Records are beside this file
      - none
      - none
      - a LOAD latency check in the bench
+   * - 006
+     - lane
+     - GDS, whole sign-off (SIGNOFF OPEN)
+     - +79.4
+     - 0
+     - +5.5
+     - 0
+     - 0 router markers, DRC passed
+     - 56.7% of 8,621.7 um2 (25,756 placed cells)
+     - banks on the register tree; the top is built on this lane
+   * - 007
+     - lane
+     - GDS, whole sign-off (every check passed)
+     - +53.2
+     - 0
+     - +14.6
+     - 0
+     - 0 router markers, DRC passed
+     - 56.9% of 8,621.7 um2 (25,842 placed cells)
+     - budget file and a 40% slew margin
+   * - 008
+     - top
+     - detailed route, unfinished
+     - +4.5 (global route)
+     - 0
+     - +1.9 (global route)
+     - 0
+     - 4,078 router markers at 90% of the second pass
+     - 427.38 x 308.88 um bounding box, 32,339 cells
+     - separate tree for the lane clock pins; the hub is too dense

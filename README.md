@@ -7,33 +7,39 @@ two 256-bit streams to the adjacent mesh router. The design is built in ASAP7 at
 one hardened lane (`svu_lane`, four 256x32 SRAMs) placed eight times in an L-shaped top (`svu_cluster`)
 around the router.
 
-<img src="doc/images/svu_lane_place.png" width="320" alt="placed svu_lane: banks at the west and east edges, logic between, ports on the south edge">
+<img src="doc/images/svu_lane_routed.png" width="320" alt="routed svu_lane: banks at the west and east edges, logic between, M6 supply straps across, ports on the south edge">
 
-The picture shows the placed lane of run 003: the SRAM banks at the west and east edges with their pin edges
-facing the logic, and the ports along the south edge.
+The picture shows the routed lane of run 006: the SRAM banks at the west and east edges with their pin
+edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
-**The design is not signed off.** Both levels are placed and the top is globally routed without overflow; the clock trees, routing, GDS and the whole
-sign-off runs are still to come. Open items stand in `signoff/pending`.
+**The design is not signed off.** The lane is routed and streamed, and its whole sign-off run is open on
+nine scan enable pins that are 3.5 ps over the slew limit (run 006); the committed flow's lane passes every
+check (run 007) but the top was built on run 006's views. The top is placed, has its clock trees and is
+globally routed; its detailed route had not finished, so it has no GDS, whole sign-off run or flat timing
+yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV | lane +86 ps setup at detailed placement, top +8.8 ps after global route, with an ideal clock | runs 003, 004 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +79.4 ps at SS, hold +5.5 ps at FF, extracted (sign-off) | run 006 |
+| Top clock | as the lane | setup +4.5 ps at SS, hold +1.9 ps at FF after global route, not extracted | run 008 |
+| Flat timing | setup and hold at SS and FF across both levels | not run on routed views | |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | not run on routed views | |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | 8 cycles a tile (requirement 3) | 3,130 cycles, 12.2 a tile: listed miss | bench run workload |
-| Lane size | about 24,000 cells, limit 48,000 | 23,254 cells, `NUM_PE` = 2 | run 001 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,341 cells | run 001 |
-| Lane starting utilization | 54% | 53.9% (core 92.826 x 92.880 um) | run 003 |
-| Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 004 |
-| SLVT share | at most 28% of cells | 0% in the lane and the top | runs 003, 004 |
-| Exchange latency (requirement 5) | at most 8 cycles | 7 cycles by the EXCHANGE schedule; no script measures it yet | specification |
-| Static IR drop | lane 1.0%, top 1.5% | not run | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass at both levels; nothing after placement has run | CI |
+| Exchange latency (requirement 5) | at most 8 cycles | 7 cycles on all 24 lane pairs (`make exchange-latency`) | RTL simulation |
+| Lane size | about 24,000 cells, limit 48,000 | 23,250 synthesized, 25,756 placed | run 006 |
+| Top's own size | about 15,000 cells, limit 30,000 | 20,341 synthesized, 32,339 after global route | run 008 |
+| Lane starting utilization | 54% | 53.9% at the floorplan (die 94.986 x 95.040 um, 9,027.5 um2) | run 003 |
+| Top outline | L around the router quarter | 427.38 x 308.88 um bounding box (132,009 um2) | run 008 |
+| Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 008 |
+| SLVT share | at most 28% of cells | 0% in the lane and the top | runs 006, 008 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.36% (sign-off); top not run | run 006 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (run 006), every check passed in run 007; top not run | runs 006 to 008 |
 
 Bench figures come from the eleven testbench runs under the sign-off tool at the commit that carries this
-file. Timing figures before routing rest on the platform's SRAM model, which has a typical view only, and on
-an ideal clock, so they are estimates.
+file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
 
 ## What you need
 
@@ -47,12 +53,16 @@ an ideal clock, so they are estimates.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its early sign-off and floorplan check; the top's synthesis with its early sign-off). It ends with `N passed, N failed`. |
+| `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make svu_lane-place` | the lane from synthesis to detailed placement (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`) |
-| `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top |
-| `make svu_cluster-place`, `make svu_cluster-grt` | the top through placement and global route |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane and the top, and the project's own checks (hours) |
+| `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
+| `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
+| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, `-final`) |
+| `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
+| `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
+| `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the placed top, and the SLVT share |
 
 Each stage is redone when the content of its inputs changes, not their dates. Results go to `build/`.
 
@@ -72,10 +82,14 @@ Each stage is redone when the content of its inputs changes, not their dates. Re
 
 ## Status
 
-Closed: the specification and review table, the reference model, the RTL of both levels, the testbench
-(eleven runs, all passing, with mutants and coverage at the bars), constraints by mode, and both levels
-through detailed placement within 45 ps of the period.
+The RTL is frozen (the specification, section RTL freeze). From then on an RTL change needs a reason from a
+report, a review finding or a failing test.
 
-Open: clock trees, routing, GDS and views, whole sign-off runs, flat timing across both levels, the lane
-port budget file, and the project's scan shift, four-state reset and exchange latency scripts. The gate on
-two lane-select bits misses the 8-cycle tile rate and stays a listed miss.
+Closed: the specification and review table, the reference model, the RTL of both levels, the testbench
+(eleven runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane port budget file
+from the eight placed contexts, the lane routed and streamed with whole sign-off runs (open on slew in run 006,
+every check passed in run 007), and the scan shift, four-state reset and exchange latency checks.
+
+Open: the top's detailed route, GDS and whole sign-off run, flat timing and the port budget comparison on
+routed views, the top's IR drop with its bump points, and the rebuild of the top on the lane of run 007.
+The gate on two lane-select bits misses the 8-cycle tile rate and stays a listed miss.
