@@ -937,7 +937,7 @@ drop inside a lane adds to the drop of the top's grid above it. At the typical 0
    * - M6
      - horizontal
      - 0.288
-     - 10.8
+     - 5.4
      - straps and the lane's supply pins
 
 .. list-table:: Top grid
@@ -948,11 +948,16 @@ drop inside a lane adds to the drop of the top's grid above it. At the typical 0
      - Width (um)
      - Pitch of a pair (um)
      - Role
-   * - M1, M2, M5, M6
+   * - M1, M2
      - as in the lane
      -
      -
      - hub and channel rows
+   * - M5, M6
+     - vertical, horizontal
+     - 0.12, 0.288
+     - 5.4, 8.64
+     - hub and channel straps, kept clear of the lane pin fronts on M5
    * - M7
      - vertical
      - 0.544
@@ -960,13 +965,13 @@ drop inside a lane adds to the drop of the top's grid above it. At the typical 0
      - over the whole L, joined to every lane's M6 pins where they cross
    * - M8
      - horizontal
-     - 1.0
-     - 10.0
+     - 1.6
+     - 25.0
      - spreads the bump current
    * - M9
      - vertical
-     - 1.0
-     - 10.0
+     - 1.6
+     - 25.0
      - carries the bumps
 
 The supply is fed at bump points on M9, each rail's bumps 50 um apart, and given to sign-off as
