@@ -62,8 +62,9 @@ Global route ended without overflow, but the congestion map shows the hub strip 
 and more of its tracks over most of its length, and 2,939 routing cells over their capacity after the 25%
 track adjustment. The hub region holds 16,066 cells in 190 x 57 um and the crossbar region 3,601 cells in 23.5
 x 57 um. Detailed routing started with 13,317 violations after its first pass (32 minutes) and had 2,251 after
-the second (about 45 minutes more), so it was converging, but slowly. The next top run should give the hub
-more area or a lower placement density before detailed routing is tried again.
+the second (about 45 minutes more) and 1,824 after the third (25 minutes more), so it was converging too
+slowly to finish in this pass. The next top run should give the hub more area or a lower placement density
+before detailed routing is tried again.
 
 Not run: the final stage (fill and GDS), the whole sign-off run, flat timing with the routed top, the scan
 shift simulation on the routed top, and the IR-drop run with the bump points as power sources.

@@ -96,6 +96,6 @@ run wrote (the lane of run 006).
      - 0
      - +1.9 (global route)
      - 0
-     - 2,251 router markers after the second pass
+     - 1,824 router markers after the third pass
      - 427.38 x 308.88 um bounding box, 32,339 cells
      - separate tree for the lane clock pins; the hub is too dense
