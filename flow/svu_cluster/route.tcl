@@ -22,6 +22,10 @@ while {[check_antennas] && $round < 3} {
 }
 check_antennas -report_file $reports/8_route_antennas.rpt
 
+# Save the routed database before anything else can fail
+write_db $build/8_route.odb
+puts "wrote $build/8_route.odb"
+
 # Count the router's remaining markers
 set markers 0
 if {[file exists $drc_report]} {
@@ -33,17 +37,5 @@ if {[file exists $drc_report]} {
 }
 puts "detailed route markers: $markers"
 
-# Measure the signal wiring
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { set wire_length [expr {$wire_length + [$wire getLength]}] }
-}
-set wire_length [expr {$wire_length / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-
 estimate_parasitics -global_routing
-write_stage_report 8_route [list drc_markers $markers wire_length_um [format %.0f $wire_length]]
-
-write_db $build/8_route.odb
-puts "wrote $build/8_route.odb"
+write_stage_report 8_route [list drc_markers $markers]
