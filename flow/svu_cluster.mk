@@ -40,7 +40,7 @@ define svu_cluster_stage
 endef
 
 .PHONY: svu_cluster-synth svu_cluster-floorplan svu_cluster-scan svu_cluster-pdn svu_cluster-gpl svu_cluster-place \
-        svu_cluster-cts svu_cluster-grt svu_cluster-route svu_cluster-final svu_cluster-handoff svu_cluster-power-sources \
+        svu_cluster-cts svu_cluster-grt svu_cluster-route svu_cluster-eco svu_cluster-final svu_cluster-handoff svu_cluster-power-sources \
         svu_cluster-check-floorplan
 
 # Lane ports, as synthesis sees them
@@ -109,6 +109,12 @@ $(svu_cluster_build)/8_route.odb: $(svu_cluster_build)/7_grt.odb $(svu_cluster_h
 	$(call svu_cluster_stage,flow/svu_cluster/route.tcl,8_route)
 svu_cluster-route: $(svu_cluster_build)/8_route.odb
 
+# Timing ECO on the extracted routed wires, outside the chain to the final database until it has routed clean
+$(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(svu_cluster_build)/8_eco.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/eco.sha
+	$(call svu_cluster_stage,flow/svu_cluster/eco.tcl,8_eco)
+svu_cluster-eco: $(svu_cluster_build)/8_eco.odb
+
 # Fill, supply connections and the final database
 $(eval $(call content_hash,$(svu_cluster_hashes)/final.sha,flow/svu_cluster/final.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
 $(svu_cluster_build)/final.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/final.sha
@@ -145,9 +151,12 @@ $(svu_cluster_build)/handoff/svu_cluster.v: $(svu_cluster_build)/final.odb $(svu
 svu_cluster-handoff: $(svu_cluster_build)/handoff/svu_cluster.v
 
 # Supply bumps for sign-off
+# The committed file that the sign-off configuration includes must equal the one drawn from the final database.
 $(svu_cluster_build)/power_sources.toml: $(svu_cluster_build)/final.odb flow/svu_cluster/power_sources.tcl
 	$(call svu_cluster_stage,flow/svu_cluster/power_sources.tcl,power_sources)
 svu_cluster-power-sources: $(svu_cluster_build)/power_sources.toml
+	@cmp $< constraints/svu_cluster_power_sources.toml || \
+	  { echo "constraints/svu_cluster_power_sources.toml differs from the final database's bumps: copy $<"; exit 1; }
 
 # Floorplan and scan targets of the placed top
 svu_cluster-check-floorplan: $(svu_cluster_build)/5_place.odb

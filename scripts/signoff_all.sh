@@ -3,6 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 export NUM_THREADS=${NUM_THREADS:-8}
+jobs=${SIGNOFF_JOBS:-8}
 log_dir=build/signoff_all
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -38,14 +39,15 @@ verdict() {
 step lane_build make svu_lane-final svu_lane-abstract
 
 # Sign off the lane, in both modes
-step lane_signoff signoff run signoff/svu_lane.toml
+step lane_signoff signoff run signoff/svu_lane.toml -j "$jobs"
 verdict svu_lane
 
 # Build the top to GDS, with the lane's layout merged in
-step cluster_build make svu_cluster-final
+step cluster_build make svu_cluster-final svu_cluster-handoff
+step power_sources make svu_cluster-power-sources
 
 # Sign off the top, in both modes
-step cluster_signoff signoff run signoff/svu_cluster.toml
+step cluster_signoff signoff run signoff/svu_cluster.toml -j "$jobs"
 verdict svu_cluster
 
 # Run the project's own checks

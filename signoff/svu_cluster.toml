@@ -1,5 +1,5 @@
 # Cluster sign-off configuration
-include = "signoff/svu_cluster.limits.toml"
+include = ["signoff/svu_cluster.limits.toml", "constraints/svu_cluster_power_sources.toml"]
 design = "designs/svu_cluster.json"
 patience = 4
 
