@@ -17,10 +17,13 @@ puts "worst setup slack at SS after global route: [format %.1f [sta::worst_slack
 puts "worst hold slack at FF after global route: [format %.1f [sta::worst_slack -corner FF -min]] ps"
 
 # Repair on the routed wires
-# Cells that repair adds or moves are legalized and their nets routed again.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+# Cells that repair adds or moves are legalized and their nets routed again. The slew and setup margins cover
+# the gap to the extracted layout, which read slews up to 100 ps higher and setup slack about 25 ps lower than
+# this estimate on the same routes (run 008). A hold margin of 25 ps would take over 9,000 endpoints into the
+# crowded hub, so hold keeps a 10 ps margin here and is finished on the extracted layout.
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 join_regions
 global_route -start_incremental
 detailed_placement -max_displacement {100 100}
