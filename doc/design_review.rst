@@ -175,7 +175,7 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - The top's IR-drop check had no figure for the lanes' current.
      - medium
      - The top's sign-off power for ``svu_lane`` is the lane's own sustained-workload run with its four
-       SRAMs, drawn at the lane's M6 supply pins. It is not built yet, because the top's grid comes with the
-       first full pass.
+       SRAMs (32.69 mW each), which the IR check applies at one node of each lane. The top's supply enters at
+       bump points on M9, each rail's bumps 50 um apart.
      - sign-off run of ``svu_cluster`` (ir), after the lane's workload run
-     - open, not built
+     - open, failed: VDD 9.12% and VSS 5.60% against 1.5% (runs 008 and 009); the grid is to be redesigned

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack is the worst at SS in the ``func`` mode, hold at FF,
 both with an ideal clock until a clock tree exists and from the sign-off command where a whole sign-off run
 exists. Records are beside this file, and ``signoff.csv`` holds the figures that the last recorded sign-off
-run wrote (the lane of run 006).
+run wrote.
 
 .. list-table::
    :header-rows: 1
@@ -91,11 +91,21 @@ run wrote (the lane of run 006).
      - budget file and a 40% slew margin
    * - 008
      - top
-     - detailed route, unfinished
-     - +4.5 (global route)
+     - GDS and whole sign-off run (on lane run 006)
+     - -22.2
+     - -65.7
+     - -20.6
      - 0
-     - +1.9 (global route)
-     - 0
-     - 1,824 router markers after the third pass
+     - 0 router markers, DRC passed
      - 427.38 x 308.88 um bounding box, 32,339 cells
-     - separate tree for the lane clock pins; the hub is too dense
+     - separate tree for the lane clock pins; repair margins too small for the extraction; IR 9.12%
+   * - 009
+     - both
+     - lane SIGNOFF PASS; top GDS, whole sign-off run without DRC finished (on lane run 007)
+     - -5.1
+     - -6.4
+     - -13.4
+     - 0
+     - 0 router markers
+     - 427.38 x 308.88 um bounding box, 34,460 cells
+     - wider repair margins at global route; the timing ECO breaks connectivity; grid to be redesigned

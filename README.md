@@ -12,31 +12,31 @@ around the router.
 The picture shows the routed lane of run 006: the SRAM banks at the west and east edges with their pin
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
-**The design is not signed off.** The lane is routed and streamed, and its whole sign-off run is open on
-nine scan enable pins that are 3.5 ps over the slew limit (run 006); the committed flow's lane passes every
-check (run 007) but the top was built on run 006's views. The top is placed, has its clock trees and is
-globally routed; its detailed route had not finished, so it has no GDS, whole sign-off run or flat timing
-yet. Open items stand in `signoff/pending`.
+**The design is not signed off.** The lane passes its whole sign-off run (run 009, the committed flow). The
+top is routed and streamed with the lane merged in, on that lane's views, and its whole sign-off run is
+open on setup and hold slack after extraction, a few slew misses, static IR drop, the decoder's register
+matching against the RTL, and items where the sign-off command cannot take the design as built (run 009;
+its DRC had not finished when this pass ended, and run 008's passed). Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +79.4 ps at SS, hold +5.5 ps at FF, extracted (sign-off) | run 006 |
-| Top clock | as the lane | setup +4.5 ps at SS, hold +1.9 ps at FF after global route, not extracted | run 008 |
-| Flat timing | setup and hold at SS and FF across both levels | not run on routed views | |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | not run on routed views | |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | run 009 |
+| Top clock | as the lane | setup -5.1 ps at SS, hold -13.4 ps at FF, extracted (sign-off): open | run 009 |
+| Flat timing | setup and hold at SS and FF across both levels | setup -5.1 ps at SS, hold -15.6 ps at SS and -13.4 ps at FF: open | run 009 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | 88 of 1,232 pins outside, worst 95 ps below budget: open | run 009 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | 8 cycles a tile (requirement 3) | 3,130 cycles, 12.2 a tile: listed miss | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | 7 cycles on all 24 lane pairs (`make exchange-latency`) | RTL simulation |
-| Lane size | about 24,000 cells, limit 48,000 | 23,250 synthesized, 25,756 placed | run 006 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,341 synthesized, 32,339 after global route | run 008 |
+| Lane size | about 24,000 cells, limit 48,000 | 23,250 synthesized, 25,842 placed | run 009 |
+| Top's own size | about 15,000 cells, limit 30,000 | 20,341 synthesized, 34,460 routed | run 009 |
 | Lane starting utilization | 54% | 53.9% at the floorplan (die 94.986 x 95.040 um, 9,027.5 um2) | run 003 |
 | Top outline | L around the router quarter | 427.38 x 308.88 um bounding box (132,009 um2) | run 008 |
 | Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 008 |
-| SLVT share | at most 28% of cells | 0% in the lane and the top | runs 006, 008 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.36% (sign-off); top not run | run 006 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (run 006), every check passed in run 007; top not run | runs 006 to 008 |
+| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 009 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.39% (sign-off); top VDD 9.12%, VSS 5.60% (sign-off): open | runs 008, 009 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top open | run 009 |
 
 Bench figures come from the eleven testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
@@ -87,9 +87,15 @@ report, a review finding or a failing test.
 
 Closed: the specification and review table, the reference model, the RTL of both levels, the testbench
 (eleven runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane port budget file
-from the eight placed contexts, the lane routed and streamed with whole sign-off runs (open on slew in run 006,
-every check passed in run 007), and the scan shift, four-state reset and exchange latency checks.
+from the eight placed contexts, the lane routed, streamed and signed off (run 009), the top routed and
+streamed with the lane merged in, and the scan shift, four-state reset and exchange latency checks, which pass
+on the routed layouts.
 
-Open: the top's detailed route, GDS and whole sign-off run, flat timing and the port budget comparison on
-routed views, the top's IR drop with its bump points, and the rebuild of the top on the lane of run 007.
-The gate on two lane-select bits misses the 8-cycle tile rate and stays a listed miss.
+Open: the top's slack after extraction and its slew misses (the timing ECO stage does not yet route clean),
+the top's power grid, which misses the IR-drop share by a factor of six, the port budgets drawn again from
+the routed top, the synthesis hook that keeps the decoder's state encoding for the RTL comparison, and one
+run of `make signoff` from a clean checkout. Two sign-off items are open because the command cannot take
+the design as built (lane scan inputs rewired by scan insertion, and the taps inside the lanes' GDS); their
+rows in `signoff/pending` start with "tool:" and name the check that stands in (the scan shift simulation,
+and the lane's own whole run). The gate on two lane-select
+bits misses the 8-cycle tile rate and stays a listed miss.
