@@ -9,6 +9,7 @@ svu_cluster_netlist := $(svu_cluster_orfs)/results/asap7/svu_cluster/base/1_2_yo
 svu_cluster_hashes  := $(svu_cluster_build)/hash
 svu_cluster_logs    := $(svu_cluster_build)/logs
 svu_cluster_config  := flow/svu_cluster/config.mk
+svu_cluster_synth_hook := flow/svu_cluster/synth_canonicalize.tcl
 svu_cluster_rtl     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 svu_cluster_sdc     := constraints/svu_cluster_func.sdc constraints/svu_cluster_shift.sdc
 svu_cluster_load    := flow/svu_cluster/load.tcl
@@ -50,7 +51,7 @@ $(svu_cluster_lane_ports): FORCE | $(svu_cluster_lane_lef)
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
-$(eval $(call content_hash,$(svu_cluster_hashes)/synth.sha,$(svu_cluster_config) $(svu_cluster_rtl) constraints/svu_cluster_func.sdc $(svu_cluster_lane_ports)))
+$(eval $(call content_hash,$(svu_cluster_hashes)/synth.sha,$(svu_cluster_config) $(svu_cluster_synth_hook) $(svu_cluster_rtl) constraints/svu_cluster_func.sdc $(svu_cluster_lane_ports)))
 $(svu_cluster_hashes)/synth.sha: $(svu_cluster_lane_ports)
 $(svu_cluster_hashes)/floorplan.sha $(svu_cluster_hashes)/place.sha: | $(svu_cluster_lane)
 $(svu_cluster_netlist): $(svu_cluster_hashes)/synth.sha

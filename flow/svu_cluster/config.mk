@@ -28,6 +28,8 @@ export ADDER_MAP_FILE =
 # Hierarchy is kept so that the floorplan can find each unit's cells by instance name.
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
+# The decoder's state machine keeps its encoding (see the hook).
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/svu_cluster/synth_canonicalize.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # The store FIFO (16 beats of 257 bits) is built from flops, since the kit has no SRAM of that shape.

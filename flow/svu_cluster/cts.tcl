@@ -92,7 +92,6 @@ for {set round 0} {$round < 3} {incr round} {
     if {$leaf eq ""} continue
     set leaf_name [$leaf getName]
     set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-    set head [expr {[dict exists $branches $leaf_name] ? [dict get $branches $leaf_name] : $leaf}]
     if {$offset > $trim_limit && ![dict exists $branches $leaf_name]} {
       # Only a leaf whose ancestors up to the clock port are all buffers is ungated.
       set net [[$leaf findITerm A] getNet]
@@ -112,7 +111,11 @@ for {set round 0} {$round < 3} {incr round} {
       dict set branches $leaf_name [$block findInst ${leaf_name}_branch_1]
       incr lagging
     } elseif {$offset < -$trim_limit} {
+      # The delay buffers go in front of the leaf buffer itself, beside it. Put in front of a branch's first
+      # stage, they piled up beside the root: in run 009 about 100 of them stood in one 10 x 19 um patch,
+      # the hottest spot of the supply grid.
       set count [expr {max(1, int(-$offset / $delay_step))}]
+      set head $leaf
       lassign [$head getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
         set head_input [$head findITerm A]
@@ -122,7 +125,6 @@ for {set round 0} {$round < 3} {incr round} {
         $head_input connect [add_clock_buffer $name $delay_master $x $y $input_net]
         set head [$block findInst $name]
       }
-      if {[dict exists $branches $leaf_name]} { dict set branches $leaf_name $head }
       incr leading
     }
   }

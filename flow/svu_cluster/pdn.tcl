@@ -24,7 +24,10 @@ foreach layer_name {M8 M9} {
 }
 
 # Keep M5 straps off the lane pin fronts while the grid is built
-# A strap across a pin column would block the straight M5 entry to that pin, so each channel in front of the pins is cleared.
+# A strap in line with a pin column would block the straight M5 entry to that pin, so the straps in front of
+# the pins stop 3.24 um short of the lane's edge, which leaves the router about 20 M4 tracks to fan the pins
+# out. Runs 008 and 009 cleared 14 um, and the rows in that depth were fed only along their rails, which
+# was one of the causes of their supply drop.
 set pin_fronts {}
 set lane_master [[ord::get_db] findMaster svu_lane]
 foreach inst [$block getInsts] {
@@ -38,7 +41,7 @@ foreach inst [$block getInsts] {
     if {$x_max eq "" || [$box xMax] > $x_max} { set x_max [$box xMax] }
   }
   set lane_box [$inst getBBox]
-  set depth [expr {14 * $dbu}]
+  set depth [expr {int(3.24 * $dbu)}]
   if {[$inst getOrient] eq "MX"} {
     set front [list [expr {$x_min - $dbu}] [$lane_box yMax] [expr {$x_max + $dbu}] [expr {[$lane_box yMax] + $depth}]]
   } else {
@@ -47,15 +50,34 @@ foreach inst [$block getInsts] {
   lappend pin_fronts [odb::dbObstruction_create $block [$tech findLayer M5] {*}$front]
 }
 
+# Narrow the lane halos while the grid is built
+# With the placement halo of 2.16 um, the straps stopped short of the outermost rows beside each lane, whose
+# rails then had no via stack. At 1.62 um the straps reach those rows; the halo is put back afterwards.
+set lane_halo {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $lane_master} continue
+  set box [$inst getHalo]
+  if {$box eq "NULL"} { error "[$inst getName] has no halo" }
+  set lane_halo [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $inst {*}[lrepeat 4 [expr {int(1.62 * $dbu)}]]
+}
+
 # Standard cell rails and straps
+# M5 straps stand one VDD and VSS pair every 5.335 um, a twentieth of the lane column pitch (106.704 um),
+# so that every vertical channel between lanes gets the same straps; at 5.4 um they slid past the channel
+# rows of every second column. M7 pairs stand every 10.67 um, a tenth of the column pitch, to meet the lane
+# supply pins evenly. M8 and M9 take the widest straps that the technology allows (2 um), as dense as their
+# spacing rules let the two nets lie: the 1.6 um straps every 25 um of runs 008 and 009 carried most of
+# their drop.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.48 -pitch 5.335 -offset 1.4 -starts_with POWER
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.67 -offset 4.413 -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 10.25
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -70,6 +92,11 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 foreach obstruction $pin_fronts { odb::dbObstruction_destroy $obstruction }
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $lane_master} continue
+  odb::dbBox_destroy [$inst getHalo]
+  odb::dbBox_create $inst {*}$lane_halo
+}
 
 # Check the grid
 check_power_grid -net VDD

@@ -35,8 +35,8 @@ foreach net_name {VDD VSS} {
 }
 
 # Place the bump array
-# VDD columns take every second VDD strap from the first one, and VSS columns the VSS strap just past
-# halfway between them. VSS rows lie halfway between the VDD rows.
+# VDD columns take one VDD strap in each bump pitch, from the first one on, and VSS columns the first VSS
+# strap from halfway between them. VSS rows lie halfway between the VDD rows.
 set die [$block getDieArea]
 set along_low [expr {$upright ? [$die yMin] : [$die xMin]}]
 set along_high [expr {$upright ? [$die yMax] : [$die xMax]}]
@@ -45,9 +45,14 @@ set sources {}
 foreach net_name {VDD VSS} offset [list 0 [expr {$bump_pitch / 2}]] {
   set points {}
   set bumps 0
+  # The strap pitch of the rail: the smallest step between its distinct strap centres
+  set centres [lsort -integer -unique [lmap strap $straps($net_name) { lindex $strap 0 }]]
+  if {[llength $centres] < 2} { error "$net_name has fewer than two M9 strap columns in $database" }
+  set strap_pitch [tcl::mathfunc::min {*}[lmap a [lrange $centres 0 end-1] b [lrange $centres 1 end] { expr {$b - $a} }]]
+  if {$strap_pitch > $bump_pitch} { error "$net_name M9 straps stand [expr {$strap_pitch / $dbu}] um apart, wider than the bump pitch" }
   foreach strap $straps($net_name) {
     lassign $strap centre low high
-    if {($centre - $first - $offset) % $bump_pitch >= $bump_pitch / 2} continue
+    if {($centre - $first - $offset) % $bump_pitch >= $strap_pitch} continue
     for {set along [expr {$along_low + $bump_pitch / 2 + $offset}]} {$along < $along_high} {incr along $bump_pitch} {
       # A bump lands only where its whole pad lies on the strap.
       if {$along - $end_margin < $low || $along + $end_margin > $high} continue
