@@ -1,10 +1,4 @@
 # Cluster timing ECO on the routed database
-#
-# The global route's wire estimate read the top's worst setup and hold slack a few ps positive, while the
-# extracted layout of the same database missed both by about 20 ps (run 008: setup -22.0 ps at SS on an
-# output port path, hold -20.6 ps at FF on scan paths between registers whose clock arrivals differ). This
-# stage extracts the routed wires, repairs on the extracted parasitics, legalizes only the new and resized
-# cells, takes the wires off every net whose pins changed or moved, and routes those nets again.
 
 source flow/svu_cluster/load.tcl
 set input [expr {[info exists ::env(SVU_CLUSTER_ECO_IN)] ? $::env(SVU_CLUSTER_ECO_IN) : "$build/8_route.odb"}]
@@ -16,16 +10,26 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 if {![grt::have_routes]} { error "$input holds no global route" }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Estimate the wires of placed nets, so that nets which repair changes are timed with estimated wires
+# rather than none, and the extracted wires of every other net are read over them below
+estimate_parasitics -placement
+
 # Extract the routed wires as the final stage does, and time each corner on them
 proc extract {name} {
-  global platform build
+  global platform
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach corner {SS FF} { read_spef -corner $corner $build/$name.spef }
+  set spef [file dirname $::output]/$name.spef
+  write_spef $spef
+  foreach corner {SS FF} { read_spef -corner $corner $spef }
+  # Read the constraints again, because the port budgets count from the mean register clock arrival, which
+  # the SDC measures when it is read. Read before extraction, they put the ports about 9 ps off sign-off.
+  read_sdc constraints/svu_cluster_func.sdc
+  unset_case_analysis [get_ports scan_en]
 }
 extract eco_before
-set before [list setup_SS [worst_slack SS max] hold_FF [worst_slack FF min] hold_SS [worst_slack SS min]]
+set before [list setup_SS [worst_slack SS max] hold_FF [worst_slack FF min] hold_SS [worst_slack SS min] \
+  slew_violators [sta::max_slew_violation_count]]
 puts "before the ECO on extracted wires: $before"
 
 # Record each cell's master and place, and each net's pins
@@ -90,15 +94,128 @@ set removed_cells 0
 dict for {name state} $cells_before { if {![dict exists $cells_after $name]} { incr removed_cells } }
 puts "ECO: [dict size $changed_cells] cells added, resized or moved, $removed_cells removed, [llength $changed_nets] nets to route again"
 
-# Route the changed nets again
+# Take the wires off the changed nets and route them globally
 foreach name $changed_nets {
-  set net [$block findNet $name]
-  set wire [$net getWire]
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Find the cells whose pins need fresh access
+proc cell_buckets {insts} {
+  set buckets {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - 100}]
+    set y1 [expr {[$box yMin] - 100}]
+    set x2 [expr {[$box xMax] + 100}]
+    set y2 [expr {[$box yMax] + 100}]
+    for {set i [expr {$x1 / 5000}]} {$i <= $x2 / 5000} {incr i} {
+      for {set j [expr {$y1 / 5000}]} {$j <= $y2 / 5000} {incr j} {
+        dict lappend buckets $i,$j [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $buckets
+}
+proc over_cells {buckets x1 y1 x2 y2} {
+  for {set i [expr {$x1 / 5000}]} {$i <= $x2 / 5000} {incr i} {
+    for {set j [expr {$y1 / 5000}]} {$j <= $y2 / 5000} {incr j} {
+      if {![dict exists $buckets $i,$j]} continue
+      foreach box [dict get $buckets $i,$j] {
+        lassign $box a b c d
+        if {$x1 < $c && $x2 > $a && $y1 < $d && $y2 > $b} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set changed_insts {}
+foreach name [dict keys $changed_cells] { lappend changed_insts [$block findInst $name] }
+set buckets [cell_buckets $changed_insts]
+
+# Hold every other routed net as a special net
+# On a database read from disk, detailed_route assigns tracks over every guide and its first pass works the
+# whole die at full cost (over an hour at 4 threads), and with edits it broke nets that had not changed. The
+# router treats special wires as fixed, so held nets keep their wires and only the changed nets are routed.
+# A net with M1 or M2 metal over a new, moved or resized cell is routed again instead, to keep that cell's
+# pins reachable. The held nets' guides are removed, because the router rejects guides of special nets
+# (DRT-0218), so only the nets routed here keep guides in the output.
+set changed_set {}
+foreach name $changed_nets { dict set changed_set $name 1 }
+set held {}
+set freed 0
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_set [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shapes {}
+  set over 0
+  set walker [odb::new_dbWirePathItr]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list $via {*}[$shape getViaXY]]
+        continue
+      }
+      set box [$shape getBox]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set layer [$shape getTechLayer]
+      lappend shapes [list $layer {*}$rect]
+      if {!$over && [$layer getName] in {M1 M2} && [over_cells $buckets {*}$rect]} { set over 1 }
+    }
+  }
+  odb::delete_dbWirePathItr $walker
+  if {$over} {
+    odb::dbWire_destroy $wire
+    lappend changed_nets [$net getName]
+    incr freed
+    continue
+  }
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes { odb::dbSBox_create $special_wire {*}$shape NONE }
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire $special_wire]
+}
+puts "ECO: [llength $held] nets held, $freed nets over changed cells routed again"
+
+# Take off the access points of the first route
+# With them kept, the router crashed after routing around held nets, so pin access is computed afresh.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+}
+foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
+
+# Route the changed nets
 set drc_report $reports/8_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+
+# Give the held nets back their own wires
+foreach item $held {
+  lassign $item net wire special_wire
+  odb::dbSWire_destroy $special_wire
+  $net clearSpecial
+  $wire attach $net
+}
+
+# Check that every net with two or more pins has wires
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    puts "open net: [$net getName]"
+    incr open_nets
+  }
+}
+puts "nets with two or more pins and no wires: $open_nets"
 check_antennas -report_file $reports/8_eco_antennas.rpt
 
 write_db $output
@@ -120,6 +237,9 @@ extract eco_after
 report_checks -corner SS -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/8_eco_timing.rpt
 report_checks -corner FF -path_delay min -group_path_count 10 -digits 1 >> $reports/8_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/8_eco_timing.rpt
-set extra [list drc_markers $markers changed_cells [dict size $changed_cells] changed_nets [llength $changed_nets]]
-foreach {name value} $before { lappend extra ${name}_before_ps [format %.1f $value] }
+set extra [list drc_markers $markers open_nets $open_nets changed_cells [dict size $changed_cells] changed_nets [llength $changed_nets] \
+  nets_over_cells $freed]
+foreach {name value} [lrange $before 0 5] { lappend extra ${name}_before_ps [format %.1f $value] }
+lappend extra slew_violators_before [lindex $before 7] slew_violators [sta::max_slew_violation_count]
 write_stage_report 8_eco $extra
+if {$open_nets || $markers} { error "the ECO route left $markers markers and $open_nets nets without wires" }
