@@ -178,4 +178,4 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        SRAMs (32.69 mW each), which the IR check applies at one node of each lane. The top's supply enters at
        bump points on M9, each rail's bumps 50 um apart.
      - sign-off run of ``svu_cluster`` (ir), after the lane's workload run
-     - open, failed: VDD 9.12% and VSS 5.60% against 1.5% (runs 008 and 009); the grid is to be redesigned
+     - open, failed: VDD 3.63% and VSS 1.96% against 1.5% (run 010, from 9.12% and 5.60% in runs 008 and 009); the worst rows lie in front of the lane pins, where M5 is cleared
