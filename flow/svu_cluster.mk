@@ -110,7 +110,9 @@ $(svu_cluster_build)/8_route.odb: $(svu_cluster_build)/7_grt.odb $(svu_cluster_h
 	$(call svu_cluster_stage,flow/svu_cluster/route.tcl,8_route)
 svu_cluster-route: $(svu_cluster_build)/8_route.odb
 
-# Timing ECO on the extracted routed wires
+# Timing ECO on the extracted routed wires, outside the chain to the final database
+# Its layout of run 010 routed without a router marker but failed the sign-off routing check (minimum area
+# and corner spacing on M2 to M6), with the cause not yet found.
 $(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
 $(svu_cluster_build)/8_eco.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/eco.sha
 	$(call svu_cluster_stage,flow/svu_cluster/eco.tcl,8_eco)
@@ -118,7 +120,7 @@ svu_cluster-eco: $(svu_cluster_build)/8_eco.odb
 
 # Fill, supply connections and the final database
 $(eval $(call content_hash,$(svu_cluster_hashes)/final.sha,flow/svu_cluster/final.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
-$(svu_cluster_build)/final.odb: $(svu_cluster_build)/8_eco.odb $(svu_cluster_hashes)/final.sha
+$(svu_cluster_build)/final.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/final.sha
 	$(call svu_cluster_stage,flow/svu_cluster/final.tcl,9_final)
 $(svu_cluster_build)/final.def: $(svu_cluster_build)/final.odb
 

@@ -109,3 +109,13 @@ run wrote.
      - 0 router markers
      - 427.38 x 308.88 um bounding box, 34,460 cells
      - wider repair margins at global route; the timing ECO breaks connectivity; grid to be redesigned
+   * - 010
+     - top
+     - GDS and whole sign-off run (on lane run 007); timing ECO and a whole run on its layout
+     - -18.4
+     - -55.1
+     - -18.5
+     - 0
+     - 0 router markers, DRC passed
+     - 427.38 x 308.88 um bounding box, 34,054 cells
+     - new supply grid (IR 3.63%); decoder encoding kept; the ECO meets hold but fails the routing check

@@ -1,7 +1,7 @@
 # Cluster fill and final database
 
 source flow/svu_cluster/load.tcl
-read_db $build/8_eco.odb
+read_db $build/8_route.odb
 set block [ord::get_db_block]
 
 # Fill every free site

@@ -13,30 +13,31 @@ The picture shows the routed lane of run 006: the SRAM banks at the west and eas
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
 **The design is not signed off.** The lane passes its whole sign-off run (run 009, the committed flow). The
-top is routed and streamed with the lane merged in, on that lane's views, and its whole sign-off run is
-open on setup and hold slack after extraction, a few slew misses, static IR drop, the decoder's register
-matching against the RTL, and items where the sign-off command cannot take the design as built (run 009;
-its DRC had not finished when this pass ended, and run 008's passed). Open items stand in `signoff/pending`.
+top is routed and streamed with the lane merged in, on that lane's views (run 010). Its whole sign-off
+run passes DRC, routing and the level check, and is open on setup and hold slack after extraction, 13 slew
+misses, static IR drop (3.63% against 1.5%), and items where the sign-off command cannot take the design as
+built. A timing ECO on the routed database meets hold and halves the setup miss, but its layout fails the
+sign-off routing check, so it is not in the flow's chain. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | run 009 |
-| Top clock | as the lane | setup -5.1 ps at SS, hold -13.4 ps at FF, extracted (sign-off): open | run 009 |
-| Flat timing | setup and hold at SS and FF across both levels | setup -5.1 ps at SS, hold -15.6 ps at SS and -13.4 ps at FF: open | run 009 |
+| Top clock | as the lane | setup -18.4 ps at SS, hold -21.1 ps at SS and -18.5 ps at FF, extracted (sign-off): open; after the timing ECO, which is outside the chain, setup -10.0 ps and hold met | run 010 |
+| Flat timing | setup and hold at SS and FF across both levels | setup -5.1 ps at SS, hold -15.6 ps at SS and -13.4 ps at FF: open (not run on run 010) | run 009 |
 | Lane ports, flat against budget | within 40 ps, or the budget file says why | 88 of 1,232 pins outside, worst 95 ps below budget: open | run 009 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | 8 cycles a tile (requirement 3) | 3,130 cycles, 12.2 a tile: listed miss | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | 7 cycles on all 24 lane pairs (`make exchange-latency`) | RTL simulation |
 | Lane size | about 24,000 cells, limit 48,000 | 23,250 synthesized, 25,842 placed | run 009 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,341 synthesized, 34,460 routed | run 009 |
+| Top's own size | about 15,000 cells, limit 30,000 | 20,307 synthesized, 34,054 routed | run 010 |
 | Lane starting utilization | 54% | 53.9% at the floorplan (die 94.986 x 95.040 um, 9,027.5 um2) | run 003 |
 | Top outline | L around the router quarter | 427.38 x 308.88 um bounding box (132,009 um2) | run 008 |
 | Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 008 |
-| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 009 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.39% (sign-off); top VDD 9.12%, VSS 5.60% (sign-off): open | runs 008, 009 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top open | run 009 |
+| SLVT share | at most 28% of cells | 0% in the lane (`make slvt-share`, run 009) and the top (final stage report, run 010) | runs 009, 010 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.39% (sign-off, run 009); top VDD 3.63%, VSS 1.96% (sign-off): open | run 010 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (run 009); top open (run 010) | runs 009, 010 |
 
 Bench figures come from the eleven testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
@@ -59,7 +60,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane and the top, and the project's own checks (hours) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
-| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, `-final`) |
+| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, `-final`; the timing ECO `-eco` stands outside this chain) |
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
 | `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the placed top, and the SLVT share |
@@ -87,15 +88,18 @@ report, a review finding or a failing test.
 
 Closed: the specification and review table, the reference model, the RTL of both levels, the testbench
 (eleven runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane port budget file
-from the eight placed contexts, the lane routed, streamed and signed off (run 009), the top routed and
-streamed with the lane merged in, and the scan shift, four-state reset and exchange latency checks, which pass
-on the routed layouts.
+from the eight placed contexts, the lane routed, streamed and signed off (run 009), the top routed
+and streamed with the lane merged in, with DRC, routing and levels passing at sign-off (run 010), and the
+scan shift, four-state reset and exchange latency checks, which pass on the routed
+layouts of run 009.
 
-Open: the top's slack after extraction and its slew misses (the timing ECO stage does not yet route clean),
-the top's power grid, which misses the IR-drop share by a factor of six, the port budgets drawn again from
-the routed top, the synthesis hook that keeps the decoder's state encoding for the RTL comparison, and one
-run of `make signoff` from a clean checkout. Two sign-off items are open because the command cannot take
-the design as built (lane scan inputs rewired by scan insertion, and the taps inside the lanes' GDS); their
-rows in `signoff/pending` start with "tool:" and name the check that stands in (the scan shift simulation,
-and the lane's own whole run). The gate on two lane-select
+Open: the top's slack after extraction and its slew misses (the timing ECO stage routes with no router
+marker and meets hold, but its layout fails the sign-off routing check, and 10 ps of setup on the unitary
+broadcast to the far lanes remain), the top's power grid, which misses the IR-drop share by a factor of 2.4 in the rows in front
+of the lane pins, the port budgets drawn again from the routed top, flat timing on the current top, and one
+run of `make signoff` from a clean checkout. Three sign-off items are open because the command cannot take
+the design as built (lane scan inputs rewired by scan insertion, which also leaves five registers
+undecided in the RTL comparison, and the taps inside the lanes' GDS); their rows in `signoff/pending` start
+with "tool:" and name the check that stands in (the scan shift simulation, the gate-level simulation of the
+bench, and the lane's own whole run). The signoff 1.6d release was tried on them with the same findings. The gate on two lane-select
 bits misses the 8-cycle tile rate and stays a listed miss.
