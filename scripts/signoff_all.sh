@@ -4,6 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 export NUM_THREADS=${NUM_THREADS:-8}
 jobs=${SIGNOFF_JOBS:-8}
+# jobs of the lane's sign-off run, which shares the machine with the top's build
+lane_jobs=${LANE_SIGNOFF_JOBS:-4}
 log_dir=build/signoff_all
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -38,13 +40,14 @@ verdict() {
 # Build the lane to GDS and write its views
 step lane_build make svu_lane-final svu_lane-abstract
 
-# Sign off the lane, in both modes
-step lane_signoff signoff run signoff/svu_lane.toml -j "$jobs"
-verdict svu_lane
+# Sign off the lane, in both modes, beside the top's build, which needs only the lane's views
+( step lane_signoff signoff run signoff/svu_lane.toml -j "$lane_jobs"; verdict svu_lane ) &
+lane_signoff=$!
 
 # Build the top to GDS, with the lane's layout merged in
 step cluster_build make svu_cluster-final svu_cluster-handoff
 step power_sources make svu_cluster-power-sources
+wait "$lane_signoff"
 
 # Sign off the top, in both modes
 step cluster_signoff signoff run signoff/svu_cluster.toml -j "$jobs"

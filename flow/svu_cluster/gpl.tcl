@@ -10,7 +10,22 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # density negative (GPL-0302, then GPL-0304). The rows stand there during global placement only. Every
 # top cell belongs to a region outside the router, or feeds a lane pin, and the few that stray there
 # are moved out to the router's edge for the legalizer.
-set router_blockage [lindex [$block getBlockages] 0]
+# The router's blockage is the one with the bounds of the router's M2 obstruction; the others cover the lane
+# pin fronts and stay.
+set router_obstruction {}
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq "NULL" || [[[$obstruction getBBox] getTechLayer] getName] ne "M2"} continue
+  set box [$obstruction getBBox]
+  lappend router_obstruction [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[llength $router_obstruction] != 1} { error "expected one M2 obstruction over the router, found [llength $router_obstruction]" }
+set router_blockage {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq [lindex $router_obstruction 0]} { lappend router_blockage $blockage }
+}
+if {[llength $router_blockage] != 1} { error "expected one placement blockage over the router, found [llength $router_blockage]" }
+set router_blockage [lindex $router_blockage 0]
 set router [$router_blockage getBBox]
 set router_box [list [$router xMin] [$router yMin] [$router xMax] [$router yMax]]
 odb::dbBlockage_destroy $router_blockage

@@ -23,7 +23,16 @@ puts "worst hold slack at FF after global route: [format %.1f [sta::worst_slack 
 # crowded hub, so hold keeps a 10 ps margin here and is finished on the extracted layout.
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 25 -repair_tns 100
+# Input ports get 20 ps more hold margin than the rest. Their budgets count from the mean register clock
+# arrival, which the extracted layout puts later than this estimate does: run 010 read +6.1 ps of hold at FF
+# here and -18.5 ps at sign-off, worst from scan_in and ld_data ports. The lowered minimum input delays
+# live in this session only; later stages read the constraints as written.
+set port_hold_margin 20
+set port_reference [at_mean_arrival clk]
+set input_ports [get_ports {ld_valid ld_last ld_data[*] st_ready stat_ready scan_in[*]}]
+set_input_delay {*}$port_reference -min [expr {-$port_hold_margin}] $input_ports
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_input_delay {*}$port_reference -min 0 $input_ports
 join_regions
 global_route -start_incremental
 detailed_placement -max_displacement {100 100}

@@ -91,7 +91,19 @@ define_pdn_grid -macro -cells svu_lane -name lane -voltage_domains CORE
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
-foreach obstruction $pin_fronts { odb::dbObstruction_destroy $obstruction }
+
+# Keep cells out of the cleared pin fronts
+# The rows between the halo and the end of the M5 clearing are fed only along their rails, from the straps
+# beyond the pin columns. In run 010 every node over 15 mV of drop lay in those rows in front of one lane's
+# pins, so a placement blockage now covers each clearing; the rows stay free for the pins' fan-out.
+set front_blockages 0
+foreach obstruction $pin_fronts {
+  set box [$obstruction getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr front_blockages
+  odb::dbObstruction_destroy $obstruction
+}
+puts "placement blockages over the lane pin fronts: $front_blockages"
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $lane_master} continue
   odb::dbBox_destroy [$inst getHalo]
