@@ -15,19 +15,32 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
 # Extract the routed wires as the final stage does, and time each corner on them
-proc extract {name} {
+# extract_parasitics drops the router's patches from the database it runs on, which cost the ECO layout of
+# run 010 16,706 minimum-area faults on M2 at sign-off. The wires before the ECO are therefore extracted by
+# a session of its own (extract.tcl) from the input file; the wires after it are extracted here once the
+# output is written.
+proc extract {name {odb ""}} {
   global platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef [file dirname $::output]/$name.spef
-  write_spef $spef
+  if {$odb ne ""} {
+    set ::env(SVU_CLUSTER_EXTRACT_IN) $odb
+    set ::env(SVU_CLUSTER_EXTRACT_OUT) $spef
+    exec -ignorestderr openroad -no_init -no_splash -threads $::env(NUM_THREADS) -exit flow/svu_cluster/extract.tcl \
+      >@ stdout 2>@ stderr
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $odb]} { error "extract.tcl wrote no $spef" }
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  }
   foreach corner {SS FF} { read_spef -corner $corner $spef }
   # Read the constraints again, because the port budgets count from the mean register clock arrival, which
   # the SDC measures when it is read. Read before extraction, they put the ports about 9 ps off sign-off.
   read_sdc constraints/svu_cluster_func.sdc
   unset_case_analysis [get_ports scan_en]
 }
-extract eco_before
+file delete -force [file dirname $output]/eco_before.spef
+extract eco_before $input
 set before [list setup_SS [worst_slack SS max] hold_FF [worst_slack FF min] hold_SS [worst_slack SS min] \
   slew_violators [sta::max_slew_violation_count]]
 puts "before the ECO on extracted wires: $before"
