@@ -29,6 +29,16 @@ set router_blockage [lindex $router_blockage 0]
 set router [$router_blockage getBBox]
 set router_box [list [$router xMin] [$router yMin] [$router xMax] [$router yMax]]
 odb::dbBlockage_destroy $router_blockage
+# The blockages over the lane pin fronts overlap the crossbar and status edge regions, whose densities the
+# placer then drives negative and diverges on (GPL-0305, run 011). They stand aside during global placement
+# and come back before legalization, which moves the few cells placed on them.
+set front_boxes {}
+set front_blockages [$block getBlockages]
+foreach blockage $front_blockages {
+  set box [$blockage getBBox]
+  lappend front_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach blockage $front_blockages { odb::dbBlockage_destroy $blockage }
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
@@ -47,6 +57,8 @@ global_placement -density 0.6 -pad_left 1 -pad_right 1
 # Take the rows out again and move any cell that strayed onto them to the router's nearest edge
 foreach row $placer_rows { odb::dbRow_destroy $row }
 odb::dbBlockage_create $block {*}$router_box
+foreach box $front_boxes { odb::dbBlockage_create $block {*}$box }
+puts "placement blockages over the lane pin fronts restored: [llength $front_boxes]"
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
