@@ -95,13 +95,48 @@ pdngen
 # Keep cells out of the cleared pin fronts
 # The rows between the halo and the end of the M5 clearing are fed only along their rails, from the straps
 # beyond the pin columns. In run 010 every node over 15 mV of drop lay in those rows in front of one lane's
-# pins, so a placement blockage now covers each clearing; the rows stay free for the pins' fan-out.
+# pins, so placement blockages now cover each clearing, row by row, between the tap cells already placed
+# there: a blockage over a tap fails the legalizer's row check (DPL-0004 in run 011's second start).
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set front_blockages 0
 foreach obstruction $pin_fronts {
   set box [$obstruction getBBox]
-  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  incr front_blockages
+  set fx1 [$box xMin]; set fy1 [$box yMin]; set fx2 [$box xMax]; set fy2 [$box yMax]
   odb::dbObstruction_destroy $obstruction
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y1 [expr {max([$row_box yMin], $fy1)}]
+    set y2 [expr {min([$row_box yMax], $fy2)}]
+    if {$y2 <= $y1} continue
+    set x1 [expr {max([$row_box xMin], $fx1)}]
+    set x2 [expr {min([$row_box xMax], $fx2)}]
+    if {$x2 <= $x1} continue
+    # The row's stretch inside the front, less the fixed cells on it
+    set cuts {}
+    foreach fixed $fixed_boxes {
+      lassign $fixed a b c d
+      if {$d <= $y1 || $b >= $y2 || $c <= $x1 || $a >= $x2} continue
+      lappend cuts [list $a $c]
+    }
+    set start $x1
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut a c
+      if {$a > $start} {
+        odb::dbBlockage_create $block $start $y1 $a $y2
+        incr front_blockages
+      }
+      set start [expr {max($start, $c)}]
+    }
+    if {$start < $x2} {
+      odb::dbBlockage_create $block $start $y1 $x2 $y2
+      incr front_blockages
+    }
+  }
 }
 puts "placement blockages over the lane pin fronts: $front_blockages"
 foreach inst [$block getInsts] {
