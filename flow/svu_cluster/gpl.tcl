@@ -30,8 +30,9 @@ set router [$router_blockage getBBox]
 set router_box [list [$router xMin] [$router yMin] [$router xMax] [$router yMax]]
 odb::dbBlockage_destroy $router_blockage
 # The blockages over the lane pin fronts overlap the crossbar and status edge regions, whose densities the
-# placer then drives negative and diverges on (GPL-0305, run 011). They stand aside during global placement
-# and come back before legalization, which moves the few cells placed on them.
+# placer then drives negative and diverges on (GPL-0305, run 011). They stand aside during global placement,
+# and fixed decap cells take their place before legalization, which moves the cells placed there: the
+# legalizer left region cells on the blockages themselves (DPL-0004, run 011), but keeps them off fixed cells.
 set front_boxes {}
 set front_blockages [$block getBlockages]
 foreach blockage $front_blockages {
@@ -57,8 +58,60 @@ global_placement -density 0.6 -pad_left 1 -pad_right 1
 # Take the rows out again and move any cell that strayed onto them to the router's nearest edge
 foreach row $placer_rows { odb::dbRow_destroy $row }
 odb::dbBlockage_create $block {*}$router_box
-foreach box $front_boxes { odb::dbBlockage_create $block {*}$box }
-puts "placement blockages over the lane pin fronts restored: [llength $front_boxes]"
+set db [ord::get_db]
+set vt_tag [string map {VT ""} [lindex $::env(SVU_CLUSTER_VT) 0]]
+set decaps {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+  set master [$db findMaster ${name}_ASAP7_75t_$vt_tag]
+  if {$master eq "NULL"} { error "no master ${name}_ASAP7_75t_$vt_tag" }
+  lappend decaps $master
+}
+# Rows inside a lane's halo take no cells anyway, so the decap cells go only beyond the halos.
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  lappend halo_boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+set front_cells 0
+set front_gaps 0
+set front_skipped 0
+foreach box $front_boxes {
+  lassign $box x1 y1 x2 y2
+  set in_halo 0
+  foreach halo_box $halo_boxes {
+    lassign $halo_box a b c d
+    if {$x1 < $c && $x2 > $a && $y1 < $d && $y2 > $b} { set in_halo 1 }
+  }
+  set row {}
+  foreach candidate [$block getRows] {
+    set row_box [$candidate getBBox]
+    if {[$row_box yMin] == $y1 && [$row_box yMax] == $y2 && [$row_box xMin] <= $x1 && [$row_box xMax] >= $x2} {
+      set row $candidate
+    }
+  }
+  if {$in_halo || $row eq ""} {
+    incr front_skipped
+    continue
+  }
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {$origin + (($x1 - $origin + $site_width - 1) / $site_width) * $site_width}]
+  foreach master $decaps {
+    while {$x + [$master getWidth] <= $x2} {
+      set inst [odb::dbInst_create $block $master pin_front_decap_$front_cells]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y1
+      $inst setPlacementStatus FIRM
+      incr front_cells
+      incr x [$master getWidth]
+    }
+  }
+  if {$x < $x2} { incr front_gaps }
+}
+puts "fixed decap cells over the lane pin fronts: $front_cells in [expr {[llength $front_boxes] - $front_skipped}] row stretches ($front_gaps end short of a site); $front_skipped stretches in a halo or short of a row skipped"
+if {!$front_cells} { error "no decap cell was placed over the lane pin fronts" }
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
