@@ -30,7 +30,10 @@ svu_cluster_lane_gds   := $(SVU_LANE_VIEWS)/final.gds
 svu_cluster_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 svu_cluster_vt := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(svu_cluster_config))
 
-svu_cluster_env := NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) SVU_LANE_VIEWS=$(abspath $(SVU_LANE_VIEWS)) \
+# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_route, or 8_eco for the
+# timing ECO's layout), and a change of source makes it again.
+SVU_CLUSTER_FINAL_SOURCE ?= 8_route
+svu_cluster_env := NUM_THREADS=$(NUM_THREADS) SVU_CLUSTER_FINAL_SOURCE=$(SVU_CLUSTER_FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) SVU_LANE_VIEWS=$(abspath $(SVU_LANE_VIEWS)) \
                    SVU_CLUSTER_NETLIST=$(svu_cluster_netlist) SVU_CLUSTER_VT="$(svu_cluster_vt)" \
                    SVU_CLUSTER_DONT_USE="$(svu_cluster_dont_use)"
 
@@ -120,8 +123,11 @@ $(svu_cluster_build)/8_eco.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_h
 svu_cluster-eco: $(svu_cluster_build)/8_eco.odb
 
 # Fill, supply connections and the final database
+$(svu_cluster_build)/final_source: FORCE
+	@mkdir -p $(svu_cluster_build); echo $(SVU_CLUSTER_FINAL_SOURCE) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call content_hash,$(svu_cluster_hashes)/final.sha,flow/svu_cluster/final.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
-$(svu_cluster_build)/final.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/final.sha
+$(svu_cluster_build)/final.odb: $(svu_cluster_build)/$(SVU_CLUSTER_FINAL_SOURCE).odb $(svu_cluster_build)/final_source \
+    $(svu_cluster_hashes)/final.sha
 	$(call svu_cluster_stage,flow/svu_cluster/final.tcl,9_final)
 $(svu_cluster_build)/final.def: $(svu_cluster_build)/final.odb
 

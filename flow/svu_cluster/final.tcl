@@ -1,7 +1,8 @@
 # Cluster fill and final database
 
 source flow/svu_cluster/load.tcl
-read_db $build/8_route.odb
+# The routed database, or the timing ECO's (SVU_CLUSTER_FINAL_SOURCE)
+read_db $build/$::env(SVU_CLUSTER_FINAL_SOURCE).odb
 set block [ord::get_db_block]
 
 # Fill every free site
