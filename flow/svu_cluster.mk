@@ -117,7 +117,7 @@ svu_cluster-route: $(svu_cluster_build)/8_route.odb
 # Its layout of run 010 routed without a router marker but failed the sign-off routing check (minimum area
 # and corner spacing on M2 to M6): the stage had extracted the database that it then wrote, and extraction
 # drops the router's patches. It now extracts its input in a session of its own (extract.tcl).
-$(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl flow/svu_cluster/extract.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_skew.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
 $(svu_cluster_build)/8_eco.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/eco.sha
 	$(call svu_cluster_stage,flow/svu_cluster/eco.tcl,8_eco)
 svu_cluster-eco: $(svu_cluster_build)/8_eco.odb

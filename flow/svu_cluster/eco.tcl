@@ -66,6 +66,7 @@ lassign [snapshot] cells_before nets_before
 # The incremental global route must start before the edits, or it sees no changed net and routes none.
 # scan_en stays free, so the shift paths are repaired too.
 global_route -start_incremental
+source flow/svu_cluster/eco_skew.tcl
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
@@ -251,7 +252,7 @@ report_checks -corner SS -path_delay max -group_path_count 10 -fields {slew cap 
 report_checks -corner FF -path_delay min -group_path_count 10 -digits 1 >> $reports/8_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/8_eco_timing.rpt
 set extra [list drc_markers $markers open_nets $open_nets changed_cells [dict size $changed_cells] changed_nets [llength $changed_nets] \
-  nets_over_cells $freed]
+  nets_over_cells $freed clock_delay_buffers_removed [expr {$::skew_removed - $::skew_hoisted}] clock_leaves_hoisted $::skew_hoisted]
 foreach {name value} [lrange $before 0 5] { lappend extra ${name}_before_ps [format %.1f $value] }
 lappend extra slew_violators_before [lindex $before 7] slew_violators [sta::max_slew_violation_count]
 write_stage_report 8_eco $extra

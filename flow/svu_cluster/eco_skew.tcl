@@ -1,0 +1,130 @@
+# Launch the late broadcast registers earlier
+# The tree builder's trim (cts.tcl) brings every leaf to the mean register arrival, so a leaf that its own
+# branch made early is put behind delay buffers, and a deep leaf can stay late. Where a leaf's registers
+# launch paths with less than 10 ps of setup slack (in run 011 the unitary broadcast from u_ustore to
+# u_lane6, launched 42 ps after the mean behind five delay buffers of about 27 ps each), the leaf is
+# clocked earlier: some of its delay buffers are taken out, as many as the worst launch needs at 25 ps
+# each, or a leaf without them is fed from one level higher in the tree, and in both cases no more than
+# the leaf's registers can spare on their own inputs. Up to three rounds. Hold repair, which runs after
+# this, mends the paths that the earlier clock shortens. On the global-route estimate of run 011 this
+# took setup at SS from -62.3 to +1.6 ps (3 buffers out, 2 leaves fed higher) and hold at FF from +8.5
+# to -28.0 ps before hold repair. Sourced by eco.tcl inside the incremental global route; it sets
+# ::skew_removed and ::skew_hoisted.
+
+set skew_step 25.0
+set skew_margin 10.0
+set ::skew_removed 0
+set ::skew_hoisted 0
+set ::skew_leaves {}
+
+# The instance that drives a net, or "" for a port or no driver
+proc skew_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Worst setup slack at SS of the paths that end at any of these pins, in ps
+proc skew_worst_into {pins} {
+  set worst 1e9
+  foreach path [find_timing_paths -corner SS -path_delay max -to $pins -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Up to three rounds, since the next worst path may start at another leaf or need more of the same chain
+for {set skew_round 0} {$skew_round < 3} {incr skew_round} {
+  set removed_before $::skew_removed
+  # The data pins of the registers that a leaf drives
+proc skew_register_inputs {leaf} {
+  set inputs {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $leaf} {
+      foreach pin_name {D SI} {
+        set pin [get_pins -quiet [string map {[ \[ ] \]} "[[$iterm getInst] getName]/$pin_name"]]
+        if {[llength $pin]} { lappend inputs $pin }
+      }
+    }
+  }
+  return $inputs
+}
+
+# The leaves whose registers launch failing setup paths, with the worst slack that each launches
+  set launch {}
+  foreach path [find_timing_paths -corner SS -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $skew_margin] {
+    # The startpoint is the register's output pin; its leaf drives the register's CLK pin
+    set start_pin [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$start_pin eq "NULL" || $start_pin eq ""} continue
+    set clock_pin [[$start_pin getInst] findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set leaf [skew_driver [$clock_pin getNet]]
+    if {$leaf eq "" || ![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set slack [get_property $path slack]
+    set name [$leaf getName]
+    if {![dict exists $launch $name] || $slack < [dict get $launch $name]} { dict set launch $name $slack }
+  }
+
+  dict for {leaf_name launch_slack} $launch {
+    set leaf [$block findInst $leaf_name]
+    # The chain of delay buffers in front of the leaf, nearest first
+    set chain {}
+    set head $leaf
+    while {1} {
+      set driver [skew_driver [[$head findITerm A] getNet]]
+      if {$driver eq "" || ![string match ${leaf_name}_delay_* [$driver getName]]} break
+      lappend chain $driver
+      set head $driver
+    }
+    if {![llength $chain]} {
+      # A leaf with no delay buffers is fed one level higher in the tree instead, once a round, where its
+      # driver is a clock buffer of the tree whose own input comes from another buffer or the clock port
+      set driver [skew_driver [[$leaf findITerm A] getNet]]
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+      set upper [[$driver findITerm A] getNet]
+      if {$upper eq "NULL"} continue
+      set inputs [skew_register_inputs $leaf]
+      set spare [expr {[llength $inputs] ? [skew_worst_into $inputs] - $skew_margin : 0}]
+      set hoist [expr {$spare >= $skew_step}]
+      puts [format "skew round $skew_round: %s launches %.1f ps, has no delay buffer, its inputs spare %.1f ps: %s" \
+        $leaf_name $launch_slack $spare [expr {$hoist ? "fed from [$upper getName]" : "left"}]]
+      if {$hoist} {
+        set leaf_input [$leaf findITerm A]
+        $leaf_input disconnect
+        $leaf_input connect $upper
+        incr ::skew_removed
+        incr ::skew_hoisted
+        if {$leaf_name ni $::skew_leaves} { lappend ::skew_leaves $leaf_name }
+      }
+      continue
+    }
+    # What the leaf's registers can spare on their own inputs
+    set inputs [skew_register_inputs $leaf]
+    set spare [expr {[llength $inputs] ? [skew_worst_into $inputs] - $skew_margin : 0}]
+    set needed [expr {int(ceil((-$launch_slack + $skew_margin) / $skew_step))}]
+    set allowed [expr {max(0, int(floor($spare / $skew_step)))}]
+    set count [expr {min($needed, $allowed, [llength $chain])}]
+    puts [format "skew round $skew_round: %s launches %.1f ps, has %d delay buffers, its inputs spare %.1f ps: %d taken out" \
+      $leaf_name $launch_slack [llength $chain] $spare $count]
+    # Take out the buffers nearest the leaf: each one's loads move to its input net
+    foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+      set in_net [[$buffer findITerm A] getNet]
+      set out_net [[$buffer findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $buffer} { lappend loads $iterm }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+      incr ::skew_removed
+    }
+    if {$count && $leaf_name ni $::skew_leaves} { lappend ::skew_leaves $leaf_name }
+  }
+  if {$::skew_removed == $removed_before} break
+}
+puts "skew: [expr {$::skew_removed - $::skew_hoisted}] clock delay buffers taken out and $::skew_hoisted leaves fed a level higher, at [llength $::skew_leaves] leaves"
