@@ -33,6 +33,12 @@ proc extract {name {odb ""}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
   }
+  annotate $name
+}
+
+# Time each corner on an extracted SPEF
+proc annotate {name} {
+  set spef [file dirname $::output]/$name.spef
   foreach corner {SS FF} { read_spef -corner $corner $spef }
   # Read the constraints again, because the port budgets count from the mean register clock arrival, which
   # the SDC measures when it is read. Read before extraction, they put the ports about 9 ps off sign-off.
@@ -67,6 +73,13 @@ lassign [snapshot] cells_before nets_before
 # scan_en stays free, so the shift paths are repaired too.
 global_route -start_incremental
 source flow/svu_cluster/eco_skew.tcl
+# The clock edits were made in the database, which leaves the wire estimator inconsistent (EST-0104 in
+# run 011's first ECO): estimate again and read the extracted wires over the estimate, so that only the
+# changed clock nets keep estimated wires.
+if {$::skew_removed || $::skew_delayed} {
+  estimate_parasitics -placement
+  annotate eco_before
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
@@ -252,7 +265,7 @@ report_checks -corner SS -path_delay max -group_path_count 10 -fields {slew cap 
 report_checks -corner FF -path_delay min -group_path_count 10 -digits 1 >> $reports/8_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/8_eco_timing.rpt
 set extra [list drc_markers $markers open_nets $open_nets changed_cells [dict size $changed_cells] changed_nets [llength $changed_nets] \
-  nets_over_cells $freed clock_delay_buffers_removed [expr {$::skew_removed - $::skew_hoisted}] clock_leaves_hoisted $::skew_hoisted]
+  nets_over_cells $freed clock_delay_buffers_removed [expr {$::skew_removed - $::skew_hoisted}] clock_leaves_hoisted $::skew_hoisted port_leaf_delay_buffers $::skew_delayed]
 foreach {name value} [lrange $before 0 5] { lappend extra ${name}_before_ps [format %.1f $value] }
 lappend extra slew_violators_before [lindex $before 7] slew_violators [sta::max_slew_violation_count]
 write_stage_report 8_eco $extra

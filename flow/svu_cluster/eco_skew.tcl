@@ -1,3 +1,7 @@
+# Clock skew edits of the timing ECO
+# Two edits on the routed tree, ahead of repair: early leaves of port registers get delay buffers (below),
+# and leaves that launch setup misses are clocked earlier.
+#
 # Launch the late broadcast registers earlier
 # The tree builder's trim (cts.tcl) brings every leaf to the mean register arrival, so a leaf that its own
 # branch made early is put behind delay buffers, and a deep leaf can stay late. Where a leaf's registers
@@ -9,7 +13,7 @@
 # this, mends the paths that the earlier clock shortens. On the global-route estimate of run 011 this
 # took setup at SS from -62.3 to +1.6 ps (3 buffers out, 2 leaves fed higher) and hold at FF from +8.5
 # to -28.0 ps before hold repair. Sourced by eco.tcl inside the incremental global route; it sets
-# ::skew_removed and ::skew_hoisted.
+# ::skew_removed, ::skew_hoisted and ::skew_delayed.
 
 set skew_step 25.0
 set skew_margin 10.0
@@ -33,6 +37,62 @@ proc skew_worst_into {pins} {
   }
   return $worst
 }
+
+# Port registers clocked far ahead of the mean
+# Sign-off wants every register on a port path within 5% of the period (44.45 ps) of the mean register
+# clock arrival. The tree's trim can leave a leaf that it gave a branch of its own in its last round early
+# (in run 011 the leaf of u_st_if/st_data[154..158], 120 ps ahead at SS). Such a leaf gets delay buffers in
+# front of it, one for each 25 ps of its registers' mean lead, beside it, as the tree's trim does.
+set skew_port_limit 30.0
+set ::skew_delayed 0
+set port_cells {}
+set outputs [all_outputs]
+set inputs [all_inputs -no_clocks]
+set data_inputs {}
+foreach port $inputs {
+  if {[get_full_name $port] ni {rst_n scan_en}} { lappend data_inputs $port }
+}
+foreach cell [concat [get_fanin -to $outputs -startpoints_only -only_cells] [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "" && $inst ne "NULL"} { dict set port_cells [$inst getName] 1 }
+}
+lassign [::clock_arrival::measure clk] clock_name arrival_pins arrival_means
+set skew_mean [sta::time_sta_ui [dict get $arrival_means SS]]
+set port_leaf_offsets {}
+dict for {pin times} $arrival_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} continue
+  if {![dict exists $port_cells [[$iterm getInst] getName]]} continue
+  set leaf [skew_driver [$iterm getNet]]
+  if {$leaf eq "" || ![string match clkbuf_leaf_* [$leaf getName]]} continue
+  dict lappend port_leaf_offsets [$leaf getName] [expr {[sta::time_sta_ui [dict get $times SS]] - $skew_mean}]
+}
+set ::skew_port_leaves [dict keys $port_leaf_offsets]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {leaf_name offsets} $port_leaf_offsets {
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {$offset >= -$skew_port_limit} continue
+  set count [expr {int(-$offset / $skew_step)}]
+  set leaf [$block findInst $leaf_name]
+  lassign [$leaf getLocation] x y
+  puts [format "skew: port leaf %s leads the mean by %.1f ps at SS: %d delay buffers" $leaf_name [expr {-$offset}] $count]
+  for {set index 0} {$index < $count} {incr index} {
+    set head_input [$leaf findITerm A]
+    set input_net [$head_input getNet]
+    set name ${leaf_name}_eco_delay_$index
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $head_input disconnect
+    $head_input connect $net
+    incr ::skew_delayed
+  }
+}
+puts "skew: [dict size $port_cells] port registers on [llength $::skew_port_leaves] leaves; $::skew_delayed delay buffers in front of early port register leaves"
 
 # Up to three rounds, since the next worst path may start at another leaf or need more of the same chain
 for {set skew_round 0} {$skew_round < 3} {incr skew_round} {
@@ -60,7 +120,7 @@ proc skew_register_inputs {leaf} {
     set clock_pin [[$start_pin getInst] findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set leaf [skew_driver [$clock_pin getNet]]
-    if {$leaf eq "" || ![string match clkbuf_leaf_* [$leaf getName]]} continue
+    if {$leaf eq "" || ![string match clkbuf_leaf_* [$leaf getName]] || [$leaf getName] in $::skew_port_leaves} continue
     set slack [get_property $path slack]
     set name [$leaf getName]
     if {![dict exists $launch $name] || $slack < [dict get $launch $name]} { dict set launch $name $slack }
