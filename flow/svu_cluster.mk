@@ -116,7 +116,10 @@ svu_cluster-route: $(svu_cluster_build)/8_route.odb
 # Timing ECO on the extracted routed wires, outside the chain to the final database
 # Its layout of run 010 routed without a router marker but failed the sign-off routing check (minimum area
 # and corner spacing on M2 to M6): the stage had extracted the database that it then wrote, and extraction
-# drops the router's patches. It now extracts its input in a session of its own (extract.tcl).
+# drops the router's patches. It now extracts its input in a session of its own (extract.tcl). Its layout of
+# run 011 still fails that check on 249 faults (corner spacing, end-of-line keep-out and spacing on M2 to
+# M5), each between a net that the stage routed again and a neighbour that it held as a special net, which
+# the router does not check against those rules.
 $(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_skew.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
 $(svu_cluster_build)/8_eco.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/eco.sha
 	$(call svu_cluster_stage,flow/svu_cluster/eco.tcl,8_eco)

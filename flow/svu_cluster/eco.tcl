@@ -167,7 +167,9 @@ set buckets [cell_buckets $changed_insts]
 # router treats special wires as fixed, so held nets keep their wires and only the changed nets are routed.
 # A net with M1 or M2 metal over a new, moved or resized cell is routed again instead, to keep that cell's
 # pins reachable. The held nets' guides are removed, because the router rejects guides of special nets
-# (DRT-0218), so only the nets routed here keep guides in the output.
+# (DRT-0218), so only the nets routed here keep guides in the output. The router does not hold its routes to
+# the corner spacing and end-of-line rules against special wires: in run 011 the sign-off routing check
+# found 249 such faults, every one that could be traced between a re-routed and a held net.
 set changed_set {}
 foreach name $changed_nets { dict set changed_set $name 1 }
 set held {}
