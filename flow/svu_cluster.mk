@@ -103,7 +103,14 @@ svu_cluster-cts: $(svu_cluster_build)/6_cts.odb
 
 # Global route, repair and antennas
 $(eval $(call content_hash,$(svu_cluster_hashes)/grt.sha,flow/svu_cluster/grt.tcl flow/svu_cluster/congestion_map.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
-$(svu_cluster_build)/7_grt.odb: $(svu_cluster_build)/6_cts.odb $(svu_cluster_hashes)/grt.sha
+# SVU_CLUSTER_GRT_RESISTANCE_AWARE (0 or 1) chooses the router's resistance-aware mode, and a change of it
+# routes again.
+SVU_CLUSTER_GRT_RESISTANCE_AWARE ?= 0
+export SVU_CLUSTER_GRT_RESISTANCE_AWARE
+$(svu_cluster_build)/grt_options: FORCE
+	@mkdir -p $(svu_cluster_build); echo resistance_aware=$(SVU_CLUSTER_GRT_RESISTANCE_AWARE) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(svu_cluster_build)/7_grt.odb: $(svu_cluster_build)/6_cts.odb $(svu_cluster_hashes)/grt.sha $(svu_cluster_build)/grt_options
 	$(call svu_cluster_stage,flow/svu_cluster/grt.tcl,7_grt)
 svu_cluster-grt: $(svu_cluster_build)/7_grt.odb
 

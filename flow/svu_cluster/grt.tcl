@@ -11,7 +11,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set adjustment 0.25
 set_global_routing_layer_adjustment M2-M7 $adjustment
 file delete -force $reports/congestion_overflow.rpt
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_overflow.rpt -allow_congestion -verbose
+# SVU_CLUSTER_GRT_RESISTANCE_AWARE=1 lets the router weigh layer resistance for critical nets. In a trial
+# on run 011's tree (4 threads, not routed further) it took setup at SS before repair from -53.6 to
+# -16.1 ps and after repair from -62.3 to -6.6 ps, with no overflow; the default stays off until a routed
+# run has used it.
+set resistance_aware [expr {[info exists ::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)] && $::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)}]
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_overflow.rpt -allow_congestion -verbose \
+  {*}[expr {$resistance_aware ? "-resistance_aware" : ""}]
 estimate_parasitics -global_routing
 puts "worst setup slack at SS after global route: [format %.1f [sta::worst_slack -corner SS -max]] ps"
 puts "worst hold slack at FF after global route: [format %.1f [sta::worst_slack -corner FF -min]] ps"
