@@ -119,3 +119,13 @@ run wrote.
      - 0 router markers, DRC passed
      - 427.38 x 308.88 um bounding box, 34,054 cells
      - new supply grid (IR 3.63%); decoder encoding kept; the ECO meets hold but fails the routing check
+   * - 011
+     - both
+     - ``make signoff`` once (lane SIGNOFF PASS; top GDS and whole sign-off run); timing ECO and a whole run on its layout
+     - -97.7
+     - -184.2
+     - -5.1
+     - 0
+     - 0 router markers, DRC passed
+     - 427.38 x 308.88 um bounding box, 34,381 cells
+     - decap rows at the pin fronts (IR 1.65% and 1.88%); port hold margin; the ECO's clock edits meet register setup and hold but its layout fails the routing check (249 faults against held nets)

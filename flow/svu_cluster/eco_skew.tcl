@@ -40,8 +40,8 @@ proc skew_worst_into {pins} {
 
 # Port registers clocked far ahead of the mean
 # Sign-off wants every register on a port path within 5% of the period (44.45 ps) of the mean register
-# clock arrival. The tree's trim can leave a leaf that it gave a branch of its own in its last round early
-# (in run 011 the leaf of u_st_if/st_data[154..158], 120 ps ahead at SS). Such a leaf gets delay buffers in
+# clock arrival. The tree's trim can leave a leaf early that its last round gave a branch of its own
+# (in run 011 the leaf of four u_st_if st_data registers, 120 ps ahead at SS). Such a leaf gets delay buffers in
 # front of it, one for each 25 ps of its registers' mean lead, beside it, as the tree's trim does.
 set skew_port_limit 30.0
 set ::skew_delayed 0

@@ -12,32 +12,34 @@ around the router.
 The picture shows the routed lane of run 006: the SRAM banks at the west and east edges with their pin
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
-**The design is not signed off.** The lane passes its whole sign-off run (run 009, the committed flow). The
-top is routed and streamed with the lane merged in, on that lane's views (run 010). Its whole sign-off
-run passes DRC, routing and the level check, and is open on setup and hold slack after extraction, 13 slew
-misses, static IR drop (3.63% against 1.5%), and items where the sign-off command cannot take the design as
-built. A timing ECO on the routed database meets hold and halves the setup miss, but its layout fails the
-sign-off routing check, so it is not in the flow's chain. Open items stand in `signoff/pending`.
+**The design is not signed off.** `make signoff` rebuilt both levels from an empty build folder in run 011.
+The lane passes its whole sign-off run. The top is routed and streamed with the lane merged in, and its
+whole sign-off run passes DRC, routing and the level check. It fails on port clock skew. It is open on
+setup and hold slack after extraction, 11 slew misses, static IR drop (1.65% and 1.88% against 1.5%, only
+at the lanes' own supply nodes), and on items where the sign-off command cannot take the design as built.
+A timing ECO on the routed database clocks the late broadcast registers earlier. Its layout meets setup on
+every register path, hold at every corner and the clock checks, but it fails the sign-off routing check,
+so it is not in the flow's chain. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | run 009 |
-| Top clock | as the lane | setup -18.4 ps at SS, hold -21.1 ps at SS and -18.5 ps at FF, extracted (sign-off): open; after the timing ECO, which is outside the chain, setup -10.0 ps and hold met | run 010 |
-| Flat timing | setup and hold at SS and FF across both levels | setup -5.1 ps at SS, hold -15.6 ps at SS and -13.4 ps at FF: open (not run on run 010) | run 009 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | 88 of 1,232 pins outside, worst 95 ps below budget: open | run 009 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | runs 009, 011 |
+| Top clock | as the lane | setup -97.7 ps at SS (4 endpoints) and -18.9 ps at the st_valid output, hold -0.6 ps at TT and -5.1 ps at FF, extracted (sign-off): open; after the timing ECO, which is outside the chain, every register path meets setup and hold, and st_valid misses by 9.1 ps | run 011 |
+| Flat timing | setup and hold at SS and FF across both levels | setup -100.1 ps at SS, hold -5.1 ps at FF: open | run 011 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | 108 of 1,232 pins outside: open | run 011 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | 8 cycles a tile (requirement 3) | 3,130 cycles, 12.2 a tile: listed miss | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | 7 cycles on all 24 lane pairs (`make exchange-latency`) | RTL simulation |
 | Lane size | about 24,000 cells, limit 48,000 | 23,250 synthesized, 25,842 placed | run 009 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,307 synthesized, 34,054 routed | run 010 |
+| Top's own size | about 15,000 cells, limit 30,000 | 20,307 synthesized, 34,381 routed | run 011 |
 | Lane starting utilization | 54% | 53.9% at the floorplan (die 94.986 x 95.040 um, 9,027.5 um2) | run 003 |
 | Top outline | L around the router quarter | 427.38 x 308.88 um bounding box (132,009 um2) | run 008 |
 | Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 008 |
-| SLVT share | at most 28% of cells | 0% in the lane (`make slvt-share`, run 009) and the top (final stage report, run 010) | runs 009, 010 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.39% (sign-off, run 009); top VDD 3.63%, VSS 1.96% (sign-off): open | run 010 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (run 009); top open (run 010) | runs 009, 010 |
+| SLVT share | at most 28% of cells | 0% in the lane (`make slvt-share`) and the top (final stage report) | run 011 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.39% (sign-off, run 009); top VDD 1.65%, VSS 1.88% (sign-off): open | run 011 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 009 and 011); top SIGNOFF FAIL (run 011) | runs 009, 011 |
 
 Bench figures come from the eleven testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
@@ -57,10 +59,10 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane and the top, and the project's own checks (hours) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks (about 2 hours at `NUM_THREADS=10`, run 011) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
-| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, `-final`; the timing ECO `-eco` stands outside this chain) |
+| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, `-final`; the timing ECO `-eco` stands outside this chain, and `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database from it) |
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
 | `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the placed top, and the SLVT share |
@@ -88,18 +90,22 @@ report, a review finding or a failing test.
 
 Closed: the specification and review table, the reference model, the RTL of both levels, the testbench
 (eleven runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane port budget file
-from the eight placed contexts, the lane routed, streamed and signed off (run 009), the top routed
-and streamed with the lane merged in, with DRC, routing and levels passing at sign-off (run 010), and the
-scan shift, four-state reset and exchange latency checks, which pass on the routed
-layouts of run 009.
+from the eight placed contexts, the lane routed, streamed and signed off (runs 009 and 011), the top routed
+and streamed with the lane merged in, with DRC, routing and levels passing at sign-off (run 011), the
+scan shift, four-state reset and exchange latency checks, which pass on the routed layouts of run 011, and
+one run of `make signoff` from an empty build folder (run 011).
 
-Open: the top's slack after extraction and its slew misses (the timing ECO stage routes with no router
-marker and meets hold, but its layout fails the sign-off routing check, and 10 ps of setup on the unitary
-broadcast to the far lanes remain), the top's power grid, which misses the IR-drop share by a factor of 2.4 in the rows in front
-of the lane pins, the port budgets drawn again from the routed top, flat timing on the current top, and one
-run of `make signoff` from a clean checkout. Three sign-off items are open because the command cannot take
-the design as built (lane scan inputs rewired by scan insertion, which also leaves five registers
-undecided in the RTL comparison, and the taps inside the lanes' GDS); their rows in `signoff/pending` start
+Open:
+- The top's slack after extraction, its port clock skew and its slew misses. The timing ECO stage clocks
+  the late broadcast leaf earlier and delays the early port leaf. Its layout meets setup on every register
+  path, hold and the clock checks, with 9.1 ps left at the st_valid output and 7 slew pins. It fails the
+  sign-off routing check on 249 spacing faults between the nets it routes again and the nets it holds as
+  special wires.
+- The top's power grid: only the lanes' own supply nodes are over the share.
+- The port budgets drawn again from the routed top, and flat timing, which fails with the top.
+
+Three sign-off items are open because the command cannot take the design as built (lane scan inputs
+rewired by scan insertion, and the taps inside the lanes' GDS); their rows in `signoff/pending` start
 with "tool:" and name the check that stands in (the scan shift simulation, the gate-level simulation of the
 bench, and the lane's own whole run). The signoff 1.6d release was tried on them with the same findings. The gate on two lane-select
 bits misses the 8-cycle tile rate and stays a listed miss.
