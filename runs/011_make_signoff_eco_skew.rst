@@ -75,9 +75,15 @@ The top's whole run (``runs/excerpts/011_svu_cluster_signoff_route.txt``):
 
    SIGNOFF FAIL svu_cluster (not signed off): 22 passed; failed: clocks, record; open: equiv, rtl, ir, lvs, slack, electrical
 
-DRC (267 windows), routing, levels, power, gatesim and mutants passed. ``rtl`` no longer reports the five
-``u_status`` registers of run 010; only the 16 lane ``scan_in`` pins of the tool limit remain. ``record``
-failed because ``runs/signoff.csv`` held run 010's figures. ``clocks`` failed on port skew: four
+DRC (267 windows), routing, levels, power, gatesim and mutants passed. ``rtl`` did not report the five
+``u_status`` registers of run 010, only the 16 lane ``scan_in`` pins of the tool limit. ``record``
+failed because ``runs/signoff.csv`` held run 010's figures.
+
+A second whole run on the same layout, with ``--record`` at commit 960f5a7 (whose open items are run 011's),
+wrote ``runs/signoff.csv`` and ended ``SIGNOFF OPEN svu_cluster (not signed off): 22 passed; open: equiv,
+rtl, ir, lvs, slack, clocks, electrical``: every failure stands under an open item
+(``runs/excerpts/011_svu_cluster_signoff_record.txt``). Its rtl check left the five ``u_status`` registers
+undecided again, so that proof does not repeat from run to run on one netlist. ``clocks`` failed on port skew: four
 ``u_st_if/st_data`` registers are clocked 120 ps before the register mean at SS (limit 44.45 ps). Their
 leaf has a branch of its own from the tree's trim (``cts.tcl``), whose third and last round gave four
 lagging leaves branches and had no round after it to check them (``6_cts.log``).
@@ -145,8 +151,7 @@ final database made from ``8_eco``; ``runs/excerpts/011_svu_cluster_signoff_eco.
   corner spacing (206), end-of-line keep-out (30), end-of-line spacing (10) and spacing (3) on M2 to M5.
   DRC failed on the same places (corner-to-corner spacing on M2 and M3, 187 markers, and spacing on M4 and
   M5, 16).
-- rtl reported the five ``u_status`` registers as undecided again, which the run before the ECO had
-  proved, so that proof is not stable from run to run.
+- rtl reported the five ``u_status`` registers as undecided, as the second run before the ECO did.
 - The ECO's build folder held no sign-off run of the lane. So ``levels`` failed, and power and IR drop
   left the lanes' 32.68 mW each out (8.46 mW in all). The IR drop passed, but only because of that, and
   those three lines judge nothing about the layout.
@@ -169,6 +174,5 @@ the one drawn from the placed top.
 Not done
 --------
 
-The whole run of the routed layout with ``--record`` (which rewrites ``runs/signoff.csv``) was made at
-commit 960f5a7 on the same build. The ECO's routing faults, the IR grid, the tree's last-round trim and the
+The ECO's routing faults, the IR grid, the tree's last-round trim and the
 budget file are open. They are listed in ``signoff/pending``.

@@ -14,8 +14,8 @@ edges facing the logic, the M6 supply straps that the top joins from M7, and the
 
 **The design is not signed off.** `make signoff` rebuilt both levels from an empty build folder in run 011.
 The lane passes its whole sign-off run. The top is routed and streamed with the lane merged in, and its
-whole sign-off run passes DRC, routing and the level check. It fails on port clock skew. It is open on
-setup and hold slack after extraction, 11 slew misses, static IR drop (1.65% and 1.88% against 1.5%, only
+whole sign-off run passes DRC, routing and the level check, and ends SIGNOFF OPEN. It is open on port
+clock skew, setup and hold slack after extraction, 11 slew misses, static IR drop (1.65% and 1.88% against 1.5%, only
 at the lanes' own supply nodes), and on items where the sign-off command cannot take the design as built.
 A timing ECO on the routed database clocks the late broadcast registers earlier. Its layout meets setup on
 every register path, hold at every corner and the clock checks, but it fails the sign-off routing check,
@@ -39,7 +39,7 @@ so it is not in the flow's chain. Open items stand in `signoff/pending`.
 | Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 008 |
 | SLVT share | at most 28% of cells | 0% in the lane (`make slvt-share`) and the top (final stage report) | run 011 |
 | Static IR drop | lane 1.0%, top 1.5% | lane 0.39% (sign-off, run 009); top VDD 1.65%, VSS 1.88% (sign-off): open | run 011 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 009 and 011); top SIGNOFF FAIL (run 011) | runs 009, 011 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 009 and 011); top SIGNOFF OPEN, every failure under an open item (run 011) | runs 009, 011 |
 
 Bench figures come from the eleven testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
