@@ -128,7 +128,14 @@ svu_cluster-route: $(svu_cluster_build)/8_route.odb
 # M5), each between a net that the stage routed again and a neighbour that it held as a special net, which
 # the router does not check against those rules.
 $(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_skew.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
-$(svu_cluster_build)/8_eco.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/eco.sha
+# SVU_CLUSTER_ECO_REROUTE_ALL (0 or 1) routes the whole design again instead of holding the untouched nets,
+# and a change of it makes the ECO again.
+SVU_CLUSTER_ECO_REROUTE_ALL ?= 0
+export SVU_CLUSTER_ECO_REROUTE_ALL
+$(svu_cluster_build)/eco_options: FORCE
+	@mkdir -p $(svu_cluster_build); echo reroute_all=$(SVU_CLUSTER_ECO_REROUTE_ALL) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(svu_cluster_build)/8_eco.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/eco.sha $(svu_cluster_build)/eco_options
 	$(call svu_cluster_stage,flow/svu_cluster/eco.tcl,8_eco)
 svu_cluster-eco: $(svu_cluster_build)/8_eco.odb
 

@@ -163,6 +163,30 @@ against special wires for these rules. So the ECO stays outside the chain, and t
 routed one. The fix still to be made is to route the nets in each faulting pair again with their
 neighbours as ordinary nets, or to route the whole design again on the kept guides.
 
+Timing ECO with the whole design routed again
+---------------------------------------------
+
+The same ECO was run again with ``SVU_CLUSTER_ECO_REROUTE_ALL=1``, which holds no net. It takes every
+signal net's wires off and routes the whole design again on the kept guides. The checkout was 8a77dcb
+with that option added to ``eco.tcl`` as committed later, run at 8 threads.
+
+- The edits and repairs were the same as above.
+- The route took 58 minutes for 34,040 nets, with violations 13,351, 2,215, 1,663, 34, 7, 7 and none.
+  It left no marker and no net without wires.
+- On its own extraction: setup +0.2 ps at SS, hold +4.3 ps at FF and +14.2 ps at SS, 8 slew pins.
+
+With the final database made from it, ``signoff run --only routing,slack,clocks,electrical``
+(``runs/excerpts/011_svu_cluster_signoff_eco_reroute.txt``) gave:
+
+- routing and clocks passed;
+- slack passed in every mode and corner, setup and hold, ports included; its only failure is the open-item
+  row, which nothing under it fails;
+- electrical reported 8 slew pins over the limit, worst 357 ps at ``u_pass_seq/_680_/Y``.
+
+No whole run has been made on this layout, so DRC, lvs, IR drop and the rest have not judged it. The
+chain to the final database still takes the routed layout. The option is off by default until a whole
+run passes on it.
+
 Flat timing
 -----------
 
@@ -174,5 +198,5 @@ the one drawn from the placed top.
 Not done
 --------
 
-The ECO's routing faults, the IR grid, the tree's last-round trim and the
-budget file are open. They are listed in ``signoff/pending``.
+Still open: a whole sign-off run on the re-routed ECO layout and its place in the chain, the 8 slew
+pins, the IR grid, the tree's last-round trim and the budget file. They are listed in ``signoff/pending``.

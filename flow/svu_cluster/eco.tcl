@@ -176,10 +176,19 @@ set held {}
 set freed 0
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
+# SVU_CLUSTER_ECO_REROUTE_ALL=1 holds no net: every signal net's wires are taken off and the router routes the
+# whole design again on the kept guides. On run 011 that took 58 minutes at 8 threads (against 19 for the
+# held route) and ended with no marker, setup +0.2 ps at SS and hold +4.3 ps at FF on extracted wires.
+set reroute_all [expr {[info exists ::env(SVU_CLUSTER_ECO_REROUTE_ALL)] && $::env(SVU_CLUSTER_ECO_REROUTE_ALL)}]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed_set [$net getName]]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
+  if {$reroute_all} {
+    odb::dbWire_destroy $wire
+    incr freed
+    continue
+  }
   set shapes {}
   set over 0
   set walker [odb::new_dbWirePathItr]

@@ -17,16 +17,18 @@ The lane passes its whole sign-off run. The top is routed and streamed with the 
 whole sign-off run passes DRC, routing and the level check, and ends SIGNOFF OPEN. It is open on port
 clock skew, setup and hold slack after extraction, 11 slew misses, static IR drop (1.65% and 1.88% against 1.5%, only
 at the lanes' own supply nodes), and on items where the sign-off command cannot take the design as built.
-A timing ECO on the routed database clocks the late broadcast registers earlier. Its layout meets setup on
-every register path, hold at every corner and the clock checks, but it fails the sign-off routing check,
-so it is not in the flow's chain. Open items stand in `signoff/pending`.
+A timing ECO on the routed database clocks the late broadcast registers earlier and delays an early port
+leaf. Its held-net route fails the sign-off routing check. With the whole design routed again
+(`SVU_CLUSTER_ECO_REROUTE_ALL=1`), its layout passed the routing, slack and clock checks in a partial
+sign-off run (8 slew pins remain). No whole run has judged it yet, so it is not in the flow's chain. Open
+items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | runs 009, 011 |
-| Top clock | as the lane | setup -97.7 ps at SS (4 endpoints) and -18.9 ps at the st_valid output, hold -0.6 ps at TT and -5.1 ps at FF, extracted (sign-off): open; after the timing ECO, which is outside the chain, every register path meets setup and hold, and st_valid misses by 9.1 ps | run 011 |
+| Top clock | as the lane | setup -97.7 ps at SS (4 endpoints) and -18.9 ps at the st_valid output, hold -0.6 ps at TT and -5.1 ps at FF, extracted (sign-off): open; after the timing ECO with the whole design routed again, which is outside the chain, setup and hold pass at every corner (partial sign-off run: slack, clocks, routing) | run 011 |
 | Flat timing | setup and hold at SS and FF across both levels | setup -100.1 ps at SS, hold -5.1 ps at FF: open | run 011 |
 | Lane ports, flat against budget | within 40 ps, or the budget file says why | 108 of 1,232 pins outside: open | run 011 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
@@ -97,10 +99,11 @@ one run of `make signoff` from an empty build folder (run 011).
 
 Open:
 - The top's slack after extraction, its port clock skew and its slew misses. The timing ECO stage clocks
-  the late broadcast leaf earlier and delays the early port leaf. Its layout meets setup on every register
-  path, hold and the clock checks, with 9.1 ps left at the st_valid output and 7 slew pins. It fails the
-  sign-off routing check on 249 spacing faults between the nets it routes again and the nets it holds as
-  special wires.
+  the late broadcast leaf earlier and delays the early port leaf.
+  - With the untouched nets held as special wires, its layout fails the sign-off routing check: 249
+    spacing faults between the nets it routes again and the held ones.
+  - With the whole design routed again, routing, slack and clocks passed in a partial run, leaving 8 slew
+    pins. The next step is a whole run on that layout and then the chain.
 - The top's power grid: only the lanes' own supply nodes are over the share.
 - The port budgets drawn again from the routed top, and flat timing, which fails with the top.
 
