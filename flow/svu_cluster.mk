@@ -30,9 +30,9 @@ svu_cluster_lane_gds   := $(SVU_LANE_VIEWS)/final.gds
 svu_cluster_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 svu_cluster_vt := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(svu_cluster_config))
 
-# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_route, or 8_eco for the
-# timing ECO's layout), and a change of source makes it again.
-SVU_CLUSTER_FINAL_SOURCE ?= 8_route
+# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco, the timing ECO's
+# layout, or 8_route), and a change of source makes it again.
+SVU_CLUSTER_FINAL_SOURCE ?= 8_eco
 svu_cluster_env := NUM_THREADS=$(NUM_THREADS) SVU_CLUSTER_FINAL_SOURCE=$(SVU_CLUSTER_FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) SVU_LANE_VIEWS=$(abspath $(SVU_LANE_VIEWS)) \
                    SVU_CLUSTER_NETLIST=$(svu_cluster_netlist) SVU_CLUSTER_VT="$(svu_cluster_vt)" \
                    SVU_CLUSTER_DONT_USE="$(svu_cluster_dont_use)"
@@ -120,17 +120,18 @@ $(svu_cluster_build)/8_route.odb: $(svu_cluster_build)/7_grt.odb $(svu_cluster_h
 	$(call svu_cluster_stage,flow/svu_cluster/route.tcl,8_route)
 svu_cluster-route: $(svu_cluster_build)/8_route.odb
 
-# Timing ECO on the extracted routed wires, outside the chain to the final database
+# Timing ECO on the extracted routed wires
 # Its layout of run 010 routed without a router marker but failed the sign-off routing check (minimum area
 # and corner spacing on M2 to M6): the stage had extracted the database that it then wrote, and extraction
-# drops the router's patches. It now extracts its input in a session of its own (extract.tcl). Its layout of
-# run 011 still fails that check on 249 faults (corner spacing, end-of-line keep-out and spacing on M2 to
-# M5), each between a net that the stage routed again and a neighbour that it held as a special net, which
-# the router does not check against those rules.
+# drops the router's patches. It now extracts its input in a session of its own (extract.tcl). With the
+# untouched nets held as special wires, its layout of run 011 still failed that check on 249 faults (corner
+# spacing, end-of-line keep-out and spacing on M2 to M5), each between a net that the stage routed again and
+# a neighbour that it held, which the router does not check against those rules. The stage therefore routes
+# the whole design again by default.
 $(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_skew.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
-# SVU_CLUSTER_ECO_REROUTE_ALL (0 or 1) routes the whole design again instead of holding the untouched nets,
-# and a change of it makes the ECO again.
-SVU_CLUSTER_ECO_REROUTE_ALL ?= 0
+# SVU_CLUSTER_ECO_REROUTE_ALL (1 or 0) routes the whole design again or holds the untouched nets, and a
+# change of it makes the ECO again.
+SVU_CLUSTER_ECO_REROUTE_ALL ?= 1
 export SVU_CLUSTER_ECO_REROUTE_ALL
 $(svu_cluster_build)/eco_options: FORCE
 	@mkdir -p $(svu_cluster_build); echo reroute_all=$(SVU_CLUSTER_ECO_REROUTE_ALL) > $@.new; \

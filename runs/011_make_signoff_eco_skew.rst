@@ -183,9 +183,18 @@ With the final database made from it, ``signoff run --only routing,slack,clocks,
   row, which nothing under it fails;
 - electrical reported 8 slew pins over the limit, worst 357 ps at ``u_pass_seq/_680_/Y``.
 
-No whole run has been made on this layout, so DRC, lvs, IR drop and the rest have not judged it. The
-chain to the final database still takes the routed layout. The option is off by default until a whole
-run passes on it.
+A whole run followed (``signoff run signoff/svu_cluster.toml -j 6 --record``, in a checkout of commit
+3e36dd5 with the open items of the next commit, and the lane's sign-off run of this record copied into
+its build folder; ``runs/excerpts/011_svu_cluster_signoff_eco_reroute_whole.txt``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN svu_cluster (not signed off): 24 passed; open: equiv, rtl, ir, lvs, electrical
+
+DRC, routing, levels, slack, clocks, power, gatesim and mutants passed, and every failure stands under an
+open item: the three tool items, IR drop (the same 1.65% and 1.88%, since the grid did not change) and the
+8 slew pins. ``runs/signoff.csv`` holds its figures. The chain to the final database now takes this stage,
+with the whole design routed again by default, and this layout is the top's layout of record.
 
 Flat timing
 -----------
@@ -198,5 +207,5 @@ the one drawn from the placed top.
 Not done
 --------
 
-Still open: a whole sign-off run on the re-routed ECO layout and its place in the chain, the 8 slew
-pins, the IR grid, the tree's last-round trim and the budget file. They are listed in ``signoff/pending``.
+Still open: the 8 slew pins, the IR grid, the tree's last-round trim and the budget file. They are listed
+in ``signoff/pending``. ``make signoff`` has not run with the ECO in the chain.

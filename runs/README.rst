@@ -121,11 +121,11 @@ run wrote.
      - new supply grid (IR 3.63%); decoder encoding kept; the ECO meets hold but fails the routing check
    * - 011
      - both
-     - ``make signoff`` once (lane SIGNOFF PASS; top GDS and whole sign-off run); timing ECO and a whole run on its layout
-     - -97.7
-     - -184.2
-     - -5.1
+     - ``make signoff`` once (lane SIGNOFF PASS; top GDS and whole sign-off run); timing ECO, held and with the whole design routed again, and a whole run on each layout
+     - -97.7 (+0.2 after the ECO)
+     - -184.2 (0 after the ECO)
+     - -5.1 (+4.3 after the ECO)
      - 0
      - 0 router markers, DRC passed
      - 427.38 x 308.88 um bounding box, 34,381 cells
-     - decap rows at the pin fronts (IR 1.65% and 1.88%); port hold margin; the ECO's clock edits meet register setup and hold but its layout fails the routing check (249 faults against held nets)
+     - decap rows at the pin fronts (IR 1.65% and 1.88%); port hold margin; the held ECO fails the routing check (249 faults against held nets); the ECO that routes the whole design again passes setup, hold, clocks, routing and DRC (SIGNOFF OPEN) and joins the chain

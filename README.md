@@ -13,22 +13,19 @@ The picture shows the routed lane of run 006: the SRAM banks at the west and eas
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
 **The design is not signed off.** `make signoff` rebuilt both levels from an empty build folder in run 011.
-The lane passes its whole sign-off run. The top is routed and streamed with the lane merged in, and its
-whole sign-off run passes DRC, routing and the level check, and ends SIGNOFF OPEN. It is open on port
-clock skew, setup and hold slack after extraction, 11 slew misses, static IR drop (1.65% and 1.88% against 1.5%, only
-at the lanes' own supply nodes), and on items where the sign-off command cannot take the design as built.
-A timing ECO on the routed database clocks the late broadcast registers earlier and delays an early port
-leaf. Its held-net route fails the sign-off routing check. With the whole design routed again
-(`SVU_CLUSTER_ECO_REROUTE_ALL=1`), its layout passed the routing, slack and clock checks in a partial
-sign-off run (8 slew pins remain). No whole run has judged it yet, so it is not in the flow's chain. Open
-items stand in `signoff/pending`.
+The lane passes its whole sign-off run. The top is routed and streamed with the lane merged in, and a
+timing ECO on the routed database then clocks the late broadcast registers earlier, delays an early port
+leaf, repairs, and routes the whole design again. On that layout the top's whole sign-off run ends SIGNOFF
+OPEN with setup, hold, port clock skew, DRC, routing and the level check passing. It is open on static IR
+drop (1.65% and 1.88% against 1.5%, only at the lanes' own supply nodes), 8 slew misses, and on items where
+the sign-off command cannot take the design as built. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | runs 009, 011 |
-| Top clock | as the lane | setup -97.7 ps at SS (4 endpoints) and -18.9 ps at the st_valid output, hold -0.6 ps at TT and -5.1 ps at FF, extracted (sign-off): open; after the timing ECO with the whole design routed again, which is outside the chain, setup and hold pass at every corner (partial sign-off run: slack, clocks, routing) | run 011 |
+| Top clock | as the lane | setup +0.2 ps at SS, hold +4.3 ps at FF, extracted (sign-off, after the timing ECO); before the ECO setup -97.7 ps at SS and hold -5.1 ps at FF | run 011 |
 | Flat timing | setup and hold at SS and FF across both levels | setup -100.1 ps at SS, hold -5.1 ps at FF: open | run 011 |
 | Lane ports, flat against budget | within 40 ps, or the budget file says why | 108 of 1,232 pins outside: open | run 011 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
@@ -41,7 +38,7 @@ items stand in `signoff/pending`.
 | Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 008 |
 | SLVT share | at most 28% of cells | 0% in the lane (`make slvt-share`) and the top (final stage report) | run 011 |
 | Static IR drop | lane 1.0%, top 1.5% | lane 0.39% (sign-off, run 009); top VDD 1.65%, VSS 1.88% (sign-off): open | run 011 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 009 and 011); top SIGNOFF OPEN, every failure under an open item (run 011) | runs 009, 011 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 009 and 011); top SIGNOFF OPEN on the timing ECO's layout, open on IR drop, 8 slew pins and the three tool items (run 011) | runs 009, 011 |
 
 Bench figures come from the eleven testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
@@ -61,10 +58,10 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks (about 2 hours at `NUM_THREADS=10`, run 011) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks (about 2 hours at `NUM_THREADS=10` in run 011, before the timing ECO joined the chain; the ECO took 58 minutes at 8 threads) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
-| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, `-final`; the timing ECO `-eco` stands outside this chain, and `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database from it) |
+| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO `-eco`, `-final`; `SVU_CLUSTER_FINAL_SOURCE=8_route` makes the final database without the ECO) |
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
 | `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the placed top, and the SLVT share |
@@ -93,19 +90,14 @@ report, a review finding or a failing test.
 Closed: the specification and review table, the reference model, the RTL of both levels, the testbench
 (eleven runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane port budget file
 from the eight placed contexts, the lane routed, streamed and signed off (runs 009 and 011), the top routed
-and streamed with the lane merged in, with DRC, routing and levels passing at sign-off (run 011), the
-scan shift, four-state reset and exchange latency checks, which pass on the routed layouts of run 011, and
+and streamed with the lane merged in, with DRC, routing, levels, setup, hold and clock skew passing at
+sign-off after the timing ECO (run 011), the scan shift, four-state reset and exchange latency checks, which pass on the routed layouts of run 011, and
 one run of `make signoff` from an empty build folder (run 011).
 
 Open:
-- The top's slack after extraction, its port clock skew and its slew misses. The timing ECO stage clocks
-  the late broadcast leaf earlier and delays the early port leaf.
-  - With the untouched nets held as special wires, its layout fails the sign-off routing check: 249
-    spacing faults between the nets it routes again and the held ones.
-  - With the whole design routed again, routing, slack and clocks passed in a partial run, leaving 8 slew
-    pins. The next step is a whole run on that layout and then the chain.
+- The top's slew misses: 8 pins on the u_pass_seq control fanout and two lane inputs.
 - The top's power grid: only the lanes' own supply nodes are over the share.
-- The port budgets drawn again from the routed top, and flat timing, which fails with the top.
+- The port budgets drawn again from the routed top, and flat timing.
 
 Three sign-off items are open because the command cannot take the design as built (lane scan inputs
 rewired by scan insertion, and the taps inside the lanes' GDS); their rows in `signoff/pending` start
