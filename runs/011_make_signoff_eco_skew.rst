@@ -204,6 +204,14 @@ in the functional mode, the same paths as the top's own sign-off. The lane's own
 1,232 lane pins, 108 are neither within 40 ps of their budget nor explained, and the budget file is still
 the one drawn from the placed top.
 
+On the timing ECO's layout (``make flat-timing NUM_THREADS=4`` in the checkout of that whole run, with its
+sign-off runs of both levels; ``runs/excerpts/011_flat_timing_eco.txt``): setup -9.1 ps at SS on the output
+``st_valid`` and -2.3 ps from ``u_ustore/ub_data[452]`` into ``u_lane6``, which the top's own sign-off run
+reads as met against the lane's timing view; hold passes in every mode and corner (+4.3 ps at FF). 98 lane
+pins lie outside their budgets. Its checks report lists 77 max-slew misses, worst 561 ps at the first
+cells behind lane input pins: the lane's timing views carry no slew limit on their input pins, so the top's
+sign-off run does not see these transitions.
+
 Not done
 --------
 

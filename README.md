@@ -26,8 +26,8 @@ the sign-off command cannot take the design as built. Open items stand in `signo
 |---|---|---|---|
 | Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | runs 009, 011 |
 | Top clock | as the lane | setup +0.2 ps at SS, hold +4.3 ps at FF, extracted (sign-off, after the timing ECO); before the ECO setup -97.7 ps at SS and hold -5.1 ps at FF | run 011 |
-| Flat timing | setup and hold at SS and FF across both levels | setup -100.1 ps at SS, hold -5.1 ps at FF: open | run 011 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | 108 of 1,232 pins outside: open | run 011 |
+| Flat timing | setup and hold at SS and FF across both levels | setup -9.1 ps at SS (output `st_valid`; top to lane -2.3 ps), hold +4.3 ps at FF: open | run 011 with the timing ECO |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | 98 of 1,232 pins outside: open | run 011 with the timing ECO |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | 8 cycles a tile (requirement 3) | 3,130 cycles, 12.2 a tile: listed miss | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | 7 cycles on all 24 lane pairs (`make exchange-latency`) | RTL simulation |
