@@ -30,9 +30,9 @@ svu_cluster_lane_gds   := $(SVU_LANE_VIEWS)/final.gds
 svu_cluster_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 svu_cluster_vt := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(svu_cluster_config))
 
-# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco, the timing ECO's
-# layout, or 8_route), and a change of source makes it again.
-SVU_CLUSTER_FINAL_SOURCE ?= 8_eco
+# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco2, the timing ECO's
+# second round, 8_eco, its first, or 8_route), and a change of source makes it again.
+SVU_CLUSTER_FINAL_SOURCE ?= 8_eco2
 svu_cluster_env := NUM_THREADS=$(NUM_THREADS) SVU_CLUSTER_FINAL_SOURCE=$(SVU_CLUSTER_FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) SVU_LANE_VIEWS=$(abspath $(SVU_LANE_VIEWS)) \
                    SVU_CLUSTER_NETLIST=$(svu_cluster_netlist) SVU_CLUSTER_VT="$(svu_cluster_vt)" \
                    SVU_CLUSTER_DONT_USE="$(svu_cluster_dont_use)"
@@ -128,7 +128,7 @@ svu_cluster-route: $(svu_cluster_build)/8_route.odb
 # spacing, end-of-line keep-out and spacing on M2 to M5), each between a net that the stage routed again and
 # a neighbour that it held, which the router does not check against those rules. The stage therefore routes
 # the whole design again by default.
-$(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_skew.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_skew.tcl flow/svu_cluster/eco_slew.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
 # SVU_CLUSTER_ECO_REROUTE_ALL (1 or 0) routes the whole design again or holds the untouched nets, and a
 # change of it makes the ECO again.
 SVU_CLUSTER_ECO_REROUTE_ALL ?= 1
@@ -138,7 +138,17 @@ $(svu_cluster_build)/eco_options: FORCE
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(svu_cluster_build)/8_eco.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_hashes)/eco.sha $(svu_cluster_build)/eco_options
 	$(call svu_cluster_stage,flow/svu_cluster/eco.tcl,8_eco)
-svu_cluster-eco: $(svu_cluster_build)/8_eco.odb
+
+# Second ECO round, on the first round's extracted layout
+# The first round times the nets that it changes on estimated wires; on run 012 its own repair added wire
+# buffers to a broadcast path whose clock leaf it had not moved, and its extracted layout missed setup by
+# 23.5 ps and hold by 9.8 ps. The second round starts from that layout and extracts it again.
+$(svu_cluster_build)/8_eco2.odb: $(svu_cluster_build)/8_eco.odb $(svu_cluster_hashes)/eco.sha $(svu_cluster_build)/eco_options
+	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
+	set -o pipefail; SVU_CLUSTER_ECO_IN=$(svu_cluster_build)/8_eco.odb SVU_CLUSTER_ECO_OUT=$(svu_cluster_build)/8_eco2.odb \
+	  $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/eco.tcl 2>&1 \
+	  | tee $(svu_cluster_logs)/8_eco2.log
+svu_cluster-eco: $(svu_cluster_build)/8_eco2.odb
 
 # Fill, supply connections and the final database
 $(svu_cluster_build)/final_source: FORCE
@@ -157,7 +167,8 @@ svu_cluster_lefs := $(svu_cluster_platform)/lef/asap7_tech_1x_201209.lef \
   $(svu_cluster_lane_lef)
 svu_cluster_gds := $(foreach vt,$(svu_cluster_vt),$(svu_cluster_platform)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) \
   $(svu_cluster_lane_gds) $(wildcard $(svu_cluster_platform)/gds/fakeram7_256x32.gds)
-$(svu_cluster_build)/final.gds: $(svu_cluster_build)/final.def $(svu_cluster_lane_gds)
+# final.odb is named too, since make does not see final.def, which has no recipe of its own, as remade.
+$(svu_cluster_build)/final.gds: $(svu_cluster_build)/final.odb $(svu_cluster_build)/final.def $(svu_cluster_lane_gds)
 	@mkdir -p $(svu_cluster_logs)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(svu_cluster_platform)/KLayout/asap7.lyt \
 	  --output $(svu_cluster_build)/klayout.lyt --lef-files $(svu_cluster_lefs) --reference-dir $(svu_cluster_build)

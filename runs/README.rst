@@ -129,3 +129,13 @@ run wrote.
      - 0 router markers, DRC passed
      - 427.38 x 308.88 um bounding box, 34,381 cells
      - decap rows at the pin fronts (IR 1.65% and 1.88%); port hold margin; the held ECO fails the routing check (249 faults against held nets); the ECO that routes the whole design again passes setup, hold, clocks, routing and DRC (SIGNOFF OPEN) and joins the chain
+   * - 012
+     - both
+     - both levels from an empty build folder; top GDS after two ECO rounds and its whole sign-off run; lane whole sign-off run
+     - +6.4
+     - 0
+     - +4.0
+     - 0
+     - 0 router markers, DRC passed
+     - 427.38 x 308.88 um bounding box, 34,921 cells
+     - denser M7 and M9 straps over the lanes (IR 1.24% and 1.44%, passing); lane input slew held in the ECO; a second ECO round; SIGNOFF OPEN on 2 slew pins and the three tool items

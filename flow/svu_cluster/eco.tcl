@@ -3,6 +3,9 @@
 source flow/svu_cluster/load.tcl
 set input [expr {[info exists ::env(SVU_CLUSTER_ECO_IN)] ? $::env(SVU_CLUSTER_ECO_IN) : "$build/8_route.odb"}]
 set output [expr {[info exists ::env(SVU_CLUSTER_ECO_OUT)] ? $::env(SVU_CLUSTER_ECO_OUT) : "$build/8_eco.odb"}]
+# Name the round's files and cells after its output (8_eco, 8_eco2)
+set stage [file rootname [file tail $output]]
+set ::eco_tag [expr {$stage eq "8_eco" ? "eco" : [string range $stage 2 end]}]
 set ::clock_tree_built 1
 read_stage $input
 set block [ord::get_db_block]
@@ -45,8 +48,8 @@ proc annotate {name} {
   read_sdc constraints/svu_cluster_func.sdc
   unset_case_analysis [get_ports scan_en]
 }
-file delete -force [file dirname $output]/eco_before.spef
-extract eco_before $input
+file delete -force [file dirname $output]/${::eco_tag}_before.spef
+extract ${::eco_tag}_before $input
 set before [list setup_SS [worst_slack SS max] hold_FF [worst_slack FF min] hold_SS [worst_slack SS min] \
   slew_violators [sta::max_slew_violation_count]]
 puts "before the ECO on extracted wires: $before"
@@ -78,9 +81,11 @@ source flow/svu_cluster/eco_skew.tcl
 # changed clock nets keep estimated wires.
 if {$::skew_removed || $::skew_delayed} {
   estimate_parasitics -placement
-  annotate eco_before
+  annotate ${::eco_tag}_before
 }
-repair_design -slew_margin 10 -cap_margin 10
+# Repair slew with a wide margin, since the estimate of a repaired net runs below its extracted slew
+repair_design -slew_margin 30 -cap_margin 10
+source flow/svu_cluster/eco_slew.tcl
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
@@ -233,7 +238,7 @@ foreach inst [$block getInsts] {
 foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 
 # Route the changed nets
-set drc_report $reports/8_eco_drc.rpt
+set drc_report $reports/${stage}_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # Give the held nets back their own wires
@@ -254,7 +259,7 @@ foreach net [$block getNets] {
   }
 }
 puts "nets with two or more pins and no wires: $open_nets"
-check_antennas -report_file $reports/8_eco_antennas.rpt
+check_antennas -report_file $reports/${stage}_antennas.rpt
 
 write_db $output
 puts "wrote $output"
@@ -271,13 +276,16 @@ if {[file exists $drc_report]} {
 puts "detailed route markers after the ECO: $markers"
 
 # Time the patched layout on extracted wires
-extract eco_after
-report_checks -corner SS -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/8_eco_timing.rpt
-report_checks -corner FF -path_delay min -group_path_count 10 -digits 1 >> $reports/8_eco_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/8_eco_timing.rpt
+extract ${::eco_tag}_after
+report_checks -corner SS -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/${stage}_timing.rpt
+report_checks -corner FF -path_delay min -group_path_count 10 -digits 1 >> $reports/${stage}_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/${stage}_timing.rpt
 set extra [list drc_markers $markers open_nets $open_nets changed_cells [dict size $changed_cells] changed_nets [llength $changed_nets] \
-  nets_over_cells $freed clock_delay_buffers_removed [expr {$::skew_removed - $::skew_hoisted}] clock_leaves_hoisted $::skew_hoisted port_leaf_delay_buffers $::skew_delayed]
+  nets_over_cells $freed slew_drivers_sized [expr {$::slew_resized - $::slew_split}] slew_wires_split $::slew_split \
+  lane_inputs_over_250ps_before $::slew_lane_before lane_inputs_over_250ps_after $::slew_lane_after \
+  clock_delay_buffers_removed [expr {$::skew_removed - $::skew_hoisted}] clock_leaves_hoisted $::skew_hoisted port_leaf_delay_buffers $::skew_delayed]
 foreach {name value} [lrange $before 0 5] { lappend extra ${name}_before_ps [format %.1f $value] }
-lappend extra slew_violators_before [lindex $before 7] slew_violators [sta::max_slew_violation_count]
-write_stage_report 8_eco $extra
+lappend extra slew_violators_before [lindex $before 7] slew_violators [sta::max_slew_violation_count] \
+  lane_inputs_over_250ps_extracted [dict size [slew_lane_inputs]]
+write_stage_report $stage $extra
 if {$open_nets || $markers} { error "the ECO route left $markers markers and $open_nets nets without wires" }

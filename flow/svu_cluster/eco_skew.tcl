@@ -79,7 +79,7 @@ dict for {leaf_name offsets} $port_leaf_offsets {
   for {set index 0} {$index < $count} {incr index} {
     set head_input [$leaf findITerm A]
     set input_net [$head_input getNet]
-    set name ${leaf_name}_eco_delay_$index
+    set name ${leaf_name}_${::eco_tag}_delay_$index
     set buffer [odb::dbInst_create $block $delay_master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -66,18 +66,23 @@ foreach inst [$block getInsts] {
 # Standard cell rails and straps
 # M5 straps stand one VDD and VSS pair every 5.335 um, a twentieth of the lane column pitch (106.704 um),
 # so that every vertical channel between lanes gets the same straps; at 5.4 um they slid past the channel
-# rows of every second column. M7 pairs stand every 10.67 um, a tenth of the column pitch, to meet the lane
-# supply pins evenly. M8 and M9 take the widest straps that the technology allows (2 um), as dense as their
-# spacing rules let the two nets lie: the 1.6 um straps every 25 um of runs 008 and 009 carried most of
-# their drop.
+# rows of every second column. M7 pairs stand every 2.6675 um, a fortieth of the column pitch, to meet the
+# lane supply pins evenly. M7 takes at most 0.544 um (its width table), and the top routes little on it.
+# M8 and M9 take the widest straps that the technology allows (2 um), as dense as their spacing rules let
+# the two nets lie.
+# Sign-off applies each lane's power where each of its M6 supply straps crosses the lane's centre line, so
+# the drop at a lane is set by the V6 arrays and M7 straps near that line and by how M8 and M9 spread the
+# current to the bumps. On run 011's grid (M7 pairs every 10.67 um, M9 pairs every 12.5 um) the lanes read
+# up to 13.1 mV on VSS. Probes on that layout with the lanes' power alone put M7 pairs every 2.6675 um and
+# M9 pairs every 6.25 um at 10.0 mV on VSS and 8.7 mV on VDD, against 10.5 mV (1.5%).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.48 -pitch 5.335 -offset 1.4 -starts_with POWER
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.67 -offset 4.413 -starts_with POWER
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 2.6675 -offset 4.413 -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 10.25
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 10.25
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

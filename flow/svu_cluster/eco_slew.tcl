@@ -1,0 +1,137 @@
+# Slew misses of the timing ECO that repair leaves on extracted wires
+# repair_design judges the wires by its own estimate, and on run 011's ECO layout it left 8 pins over the
+# 320 ps limit on the extracted wires at SS: u_pass_seq/_680_/Y (a BUFx2 driving a lane's ctl_side pin over
+# about 250 um, 357 ps) and the inputs of the wire repeaters that repair had put on the u_pass_seq control
+# fanout (up to 338 ps). The lanes' input pins carry no slew limit in the lane's timing views, so neither
+# repair nor the top's sign-off sees them, and on that layout 204 of them read over 200 ps (worst 561 ps at
+# u_lane6/win_data[17]), which flat timing then finds on the lanes' first cells. The lane was signed off
+# with its inputs driven by a BUFx4, so the top holds them to 250 ps here.
+# Each such pin has its net's driver sized up one step where that driver is a buffer or an inverter, up to
+# eight rounds, each read again from the timer. Where the pin is a cell or lane input over 120 um from its
+# driver, or its driver cannot be sized up, the wire is split by a buffer halfway between driver and pin.
+# Any other pin is listed and left.
+# Sourced by eco.tcl after repair_design; it sets ::slew_resized, ::slew_split, ::slew_left,
+# ::slew_lane_before and ::slew_lane_after.
+
+set slew_ladders {
+  BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+  INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+}
+set slew_buffers [lrange $slew_ladders 0 11]
+set slew_inverters [lrange $slew_ladders 12 end]
+set ::slew_resized 0
+set ::slew_split 0
+set ::slew_left {}
+
+# The place of a pin in microns
+proc slew_pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { set box [[$iterm getInst] getBBox]; set x [$box xCenter]; set y [$box yCenter] }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# The pins over the limit, from the timer's own report
+# Every line of the report must be a header, a rule or a pin line, or the stage stops.
+proc slew_violators {} {
+  set file [file dirname $::output]/eco_slew_check.rpt
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack*" $line] || [regexp {^-+$} $line]} continue
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit slew slack]} {
+      if {$slew > $limit} { dict set pins $pin $slew }
+      continue
+    }
+    error "eco_slew.tcl: unparsed line in the slew report: $line"
+  }
+  return $pins
+}
+
+# The lane input pins over the lane's input slew target
+set slew_lane_target 250.0
+set slew_lane_pins [get_pins -of_objects [get_cells -filter "ref_name == svu_lane"] -filter "direction == input"]
+if {![llength $slew_lane_pins]} { error "eco_slew.tcl: no svu_lane input pin found" }
+proc slew_lane_inputs {} {
+  set pins {}
+  foreach pin $::slew_lane_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::slew_lane_target} { dict set pins [get_full_name $pin] $slew }
+  }
+  return $pins
+}
+set ::slew_lane_before [dict size [slew_lane_inputs]]
+puts "slew: $::slew_lane_before lane input pins over $slew_lane_target ps before"
+
+set slew_split_length 120.0
+for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
+  set violators [dict merge [slew_lane_inputs] [slew_violators]]
+  if {![dict size $violators]} break
+  set resized_before $::slew_resized
+  set done {}
+  dict for {pin_name slew} $violators {
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} { error "eco_slew.tcl: [llength $pin] pins named $pin_name" }
+    # The net's driving cell pin, from the database, since the timer also lists hierarchical pins
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+    set drivers {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    if {[llength $drivers] != 1} {
+      lappend ::slew_left "$pin_name ([llength $drivers] drivers)"
+      continue
+    }
+    set driver [get_pins [lindex $drivers 0]]
+    set net [get_nets -of_objects $driver]
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $done $cell_name]} continue
+    dict set done $cell_name 1
+    set master [get_property $cell ref_name]
+    if {$master eq "svu_lane"} {
+      lappend ::slew_left "$pin_name (driven by $cell_name)"
+      continue
+    }
+    set suffix {}
+    set bigger {}
+    if {[regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_.*)$} $master -> size suffix]} {
+      set ladder [expr {[string match BUF* $size] ? $slew_buffers : ([string match INV* $size] ? $slew_inverters : {})}]
+      set index [lsearch -exact $ladder $size]
+      if {$index >= 0 && $index < [llength $ladder] - 1} { set bigger [lindex $ladder [expr {$index + 1}]]$suffix }
+    } else {
+      regexp {(_ASAP7_.*)$} $master -> suffix
+    }
+    # Split a long wire first, since a bigger driver barely speeds a resistive wire
+    lassign [slew_pin_xy $driver] x1 y1
+    lassign [slew_pin_xy $pin] x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$bigger ne "" && $length <= $::slew_split_length && [llength [get_lib_cells -quiet */$bigger]]} {
+      puts [format "slew round %d: %s at %.1f ps: %s %s -> %s" $slew_round $pin_name $slew $cell_name $master $bigger]
+      replace_cell $cell $bigger
+      incr ::slew_resized
+      continue
+    }
+    # Split the wire to an input pin halfway
+    if {[get_property $pin direction] eq "input" && $suffix ne ""} {
+      set name ${::eco_tag}_slew_split_$::slew_split
+      puts [format "slew round %d: %s at %.1f ps, %.0f um from %s %s: %s halfway" $slew_round $pin_name $slew $length $cell_name $master $name]
+      insert_buffer -buffer_cell BUFx12f$suffix -net [get_full_name $net] -load_pins [list $pin_name] \
+        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] -buffer_name $name -net_name ${name}_net
+      incr ::slew_split
+      incr ::slew_resized
+      continue
+    }
+    lappend ::slew_left "$pin_name (driver $cell_name is $master)"
+  }
+  if {$::slew_resized == $resized_before} break
+}
+set ::slew_left [lsort -unique $::slew_left]
+puts "slew: [expr {$::slew_resized - $::slew_split}] drivers sized up, $::slew_split wires split; left: [llength $::slew_left] [join $::slew_left {; }]"
+set ::slew_lane_after [dict size [slew_lane_inputs]]
+puts "slew: $::slew_lane_after lane input pins over $slew_lane_target ps after"

@@ -12,33 +12,33 @@ around the router.
 The picture shows the routed lane of run 006: the SRAM banks at the west and east edges with their pin
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
-**The design is not signed off.** `make signoff` rebuilt both levels from an empty build folder in run 011.
-The lane passes its whole sign-off run. The top is routed and streamed with the lane merged in, and a
-timing ECO on the routed database then clocks the late broadcast registers earlier, delays an early port
-leaf, repairs, and routes the whole design again. On that layout the top's whole sign-off run ends SIGNOFF
-OPEN with setup, hold, port clock skew, DRC, routing and the level check passing. It is open on static IR
-drop (1.65% and 1.88% against 1.5%, only at the lanes' own supply nodes), 8 slew misses, and on items where
-the sign-off command cannot take the design as built. Open items stand in `signoff/pending`.
+**The design is not signed off.** Run 012 rebuilt both levels from an empty build folder. The lane passes
+its whole sign-off run. The top is routed and streamed with the lane merged in, and two rounds of a timing
+ECO on the routed database then clock the late broadcast registers earlier, delay an early port leaf,
+hold the transitions at the lane inputs, repair, and route the whole design again. On that layout the top's
+whole sign-off run ends SIGNOFF OPEN with setup, hold, port clock skew, static IR drop, DRC, routing and
+the level check passing. It is open on 2 slew misses (333 and 328 ps against 320 ps) and on three items
+where the sign-off command cannot take the design as built. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | runs 009, 011 |
-| Top clock | as the lane | setup +0.2 ps at SS, hold +4.3 ps at FF, extracted (sign-off, after the timing ECO); before the ECO setup -97.7 ps at SS and hold -5.1 ps at FF | run 011 |
-| Flat timing | setup and hold at SS and FF across both levels | setup -9.1 ps at SS (output `st_valid`; top to lane -2.3 ps), hold +4.3 ps at FF: open | run 011 with the timing ECO |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | 98 of 1,232 pins outside: open | run 011 with the timing ECO |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | runs 009, 011, 012 |
+| Top clock | as the lane | setup +6.4 ps at SS, hold +4.0 ps at FF, extracted (sign-off, after two ECO rounds); at the ECO's own timing -39.1 ps and -2.1 ps before it | run 012 |
+| Flat timing | setup and hold at SS and FF across both levels | setup -13.5 ps at SS (one broadcast path into `u_lane6`), hold +4.0 ps at FF: open | run 012 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | 87 of 1,232 pins outside: open | run 012 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | 8 cycles a tile (requirement 3) | 3,130 cycles, 12.2 a tile: listed miss | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | 7 cycles on all 24 lane pairs (`make exchange-latency`) | RTL simulation |
 | Lane size | about 24,000 cells, limit 48,000 | 23,250 synthesized, 25,842 placed | run 009 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,307 synthesized, 34,381 routed | run 011 |
+| Top's own size | about 15,000 cells, limit 30,000 | 20,307 synthesized, 34,921 after the ECO rounds | run 012 |
 | Lane starting utilization | 54% | 53.9% at the floorplan (die 94.986 x 95.040 um, 9,027.5 um2) | run 003 |
 | Top outline | L around the router quarter | 427.38 x 308.88 um bounding box (132,009 um2) | run 008 |
 | Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 008 |
 | SLVT share | at most 28% of cells | 0% in the lane (`make slvt-share`) and the top (final stage report) | run 011 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.39% (sign-off, run 009); top VDD 1.65%, VSS 1.88% (sign-off): open | run 011 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 009 and 011); top SIGNOFF OPEN on the timing ECO's layout, open on IR drop, 8 slew pins and the three tool items (run 011) | runs 009, 011 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.39%; top VDD 1.24%, VSS 1.44% (sign-off) | run 012 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 009, 011 and 012); top SIGNOFF OPEN after two ECO rounds, open on 2 slew pins and the three tool items (run 012) | runs 009, 011, 012 |
 
 Bench figures come from the eleven testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
@@ -58,10 +58,10 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks (about 2 hours at `NUM_THREADS=10` in run 011, before the timing ECO joined the chain; the ECO took 58 minutes at 8 threads) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks (about 2 hours at `NUM_THREADS=10` in run 011, before the timing ECO joined the chain; in run 012 the lane took 22 minutes to its views at 14 threads, the top 2 hours 36 minutes to GDS with both ECO rounds at 12 threads, and the top's whole sign-off run 21 minutes at 14 jobs) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
-| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO `-eco`, `-final`; `SVU_CLUSTER_FINAL_SOURCE=8_route` makes the final database without the ECO) |
+| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds `-eco`, `-final`; `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database after the first round, `8_route` without the ECO) |
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
 | `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the placed top, and the SLVT share |
@@ -89,15 +89,20 @@ report, a review finding or a failing test.
 
 Closed: the specification and review table, the reference model, the RTL of both levels, the testbench
 (eleven runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane port budget file
-from the eight placed contexts, the lane routed, streamed and signed off (runs 009 and 011), the top routed
-and streamed with the lane merged in, with DRC, routing, levels, setup, hold and clock skew passing at
-sign-off after the timing ECO (run 011), the scan shift, four-state reset and exchange latency checks, which pass on the routed layouts of run 011, and
-one run of `make signoff` from an empty build folder (run 011).
+from the eight placed contexts, the lane routed, streamed and signed off (runs 009, 011 and 012), the top
+routed and streamed with the lane merged in, with DRC, routing, levels, setup, hold, clock skew and static
+IR drop passing at sign-off after two ECO rounds (run 012), the scan shift, four-state reset and exchange
+latency checks (the scan shift simulation passes on the routed layouts of run 012), and one run of
+`make signoff` from an empty build folder (run 011).
 
 Open:
-- The top's slew misses: 8 pins on the u_pass_seq control fanout and two lane inputs.
-- The top's power grid: only the lanes' own supply nodes are over the share.
-- The port budgets drawn again from the routed top, and flat timing.
+- The top's slew misses: 2 pins on the wire repeaters of one u_pass_seq control net.
+- Flat timing: one broadcast path into `u_lane6` misses setup by 13.5 ps flat while the top's sign-off run,
+  against the lane's timing view, reads +6.4 ps on the same broadcast.
+- The port budgets drawn again from the routed top.
+- `make signoff` with both ECO rounds in the chain.
+- The lane's timing views carry no slew limit on its input pins, so sign-off at the top does not judge
+  transitions at lane inputs; the ECO holds them to 250 ps on its own extraction.
 
 Three sign-off items are open because the command cannot take the design as built (lane scan inputs
 rewired by scan insertion, and the taps inside the lanes' GDS); their rows in `signoff/pending` start
