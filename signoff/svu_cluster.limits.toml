@@ -56,3 +56,14 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 2112
+
+# A gate on two lane-select bits keeps the same rate (requirement 3: any target qubits)
+[[goal]]
+figure = "bench_ls2_gate_cycles"
+max = 2112
+
+# The L's bounding box from the lane outline, 12 um channels and the east margin:
+# 132,009 um2 at RTL freeze, with 3% for the last RTL changes
+[[goal]]
+figure = "die_area_um2"
+max = 136000

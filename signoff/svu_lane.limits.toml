@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at 54% starting utilization of the scan-inserted netlist:
+# 9,027.5 um2 at RTL freeze, with 3% for the last RTL changes
+[[goal]]
+figure = "die_area_um2"
+max = 9300
