@@ -55,6 +55,7 @@
       "+test=reset_gate",
       "+test=reset_store",
       "+test=reset_min +seed=3",
+      "+test=lane_select +seed=7",
       "+test=random +seed=5"
     ],
     "timescale": "1ns/1ps",

@@ -19,7 +19,7 @@ module svu_cluster_tb;
   // Case file limits
   localparam int MAX_BEATS = 16384;
   localparam int MAX_STATUS = 1024;
-  localparam int MAX_IMAGES = 12;
+  localparam int MAX_IMAGES = 16;
   localparam int MAX_STORES = 64;
   localparam int MAX_SEGMENTS = 16;
   localparam int MAX_WAITS = 64;
@@ -28,6 +28,12 @@ module svu_cluster_tb;
   localparam longint IDLE_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 1000000;
   localparam longint TAIL_CYCLES = 200;
+
+  // Stalls of the lane-select run: st_ready low from inside the gate pass into its STORE, or in mid-STORE
+  localparam int PASS_STALL_DELAY = 400;
+  localparam int PASS_STALL_CYCLES = 4000;
+  localparam int STORE_STALL_BEAT = 300;
+  localparam int STORE_STALL_CYCLES = 1500;
 
   // Status run
   localparam longint STATUS_HOLD_CYCLES = 12000;
@@ -193,6 +199,11 @@ module svu_cluster_tb;
   bit stall_first_done;
   bit stall_last_done;
 
+  // Lane-select run
+  int gates_started;
+  int pass_stall_wait;
+  int store_stall_at;
+
   // Stop on a mismatch
   task automatic fail(input string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -264,6 +275,11 @@ module svu_cluster_tb;
         st_ready_pct = 60;
         stat_ready_pct = 60;
       end
+      "lane_select": begin
+        ld_gap_pct = 10;
+        st_ready_pct = 30;
+        stat_ready_pct = 80;
+      end
       "random": begin
         ld_gap_pct = 25;
         st_ready_pct = 50;
@@ -299,6 +315,8 @@ module svu_cluster_tb;
     store_done_words = 0;
     trigger_met = 0;
     trigger_left = 0;
+    pass_stall_wait = -1;
+    store_stall_at = -1;
     $display("[%0d] segment %0d of %0d: %0d beats, %0d status words, %0d stores", cycle, s + 1, segments,
              seg_field(s, 0), exp_count, seg_field(s, 2));
     if (mid) $display("[%0d] the rest of the cut packet is expected to give one header error", cycle);
@@ -351,6 +369,16 @@ module svu_cluster_tb;
       ls2_gate_cycles = cycle - last_status_cycle;
     end
     if (exp_mark[status_taken] != 0) has_marks = 1;
+
+    // Plan a stall for the gate that follows a LOAD or STORE in the first segment
+    if (test_name == "lane_select" && check_seg == 0 && (word == 8'h10 || word == 8'h30)) begin
+      if (gates_started % 2 == 0) begin
+        pass_stall_wait = PASS_STALL_DELAY;
+      end else begin
+        store_stall_at = store_beat + STORE_STALL_BEAT;
+      end
+      gates_started++;
+    end
     status_taken++;
     $display("[%0d] status %02h (word %0d of %0d)", cycle, word, status_taken, exp_count);
     last_status_cycle = cycle;
@@ -593,6 +621,9 @@ module svu_cluster_tb;
     stall_left = 0;
     stall_first_done = 0;
     stall_last_done = 0;
+    gates_started = 0;
+    pass_stall_wait = -1;
+    store_stall_at = -1;
     ld_ready_seen = 0;
     st_valid_seen = 0;
     st_last_seen = 0;
@@ -719,6 +750,18 @@ module svu_cluster_tb;
           stall_last_done = 1;
           stall_left = 1000;
           $display("[%0d] st_ready low for 1000 cycles at the last beat, LOAD queued", cycle);
+        end
+      end
+      if (test_name == "lane_select" && !in_reset) begin
+        if (pass_stall_wait == 0) begin
+          stall_left = PASS_STALL_CYCLES;
+          $display("[%0d] st_ready low for %0d cycles from inside the gate, STORE queued", cycle, stall_left);
+        end
+        if (pass_stall_wait >= 0) pass_stall_wait--;
+        if (store_stall_at >= 0 && store_beat == store_stall_at) begin
+          store_stall_at = -1;
+          stall_left = STORE_STALL_CYCLES;
+          $display("[%0d] st_ready low for %0d cycles at store beat %0d", cycle, stall_left, store_beat % STORE_BEATS);
         end
       end
       if (stall_left > 0) begin

@@ -264,7 +264,7 @@ def workload():
     rng.shuffle(single)
     single = [pair if rng.random() < 0.5 else pair[::-1] for pair in single]
     swapped = [pair[::-1] for pair in single[0:4]]
-    gates = single[0:38], single[38:] + swapped, double + [double[0][::-1]]
+    gates = single[0:38], single[38:] + swapped, double + [pair[::-1] for pair in double]
 
     kinds = [haar_unitary, haar_unitary, hadamard_pair, haar_unitary, rotation]
     count = 0
@@ -551,6 +551,50 @@ def reset_min():
     write_case("reset_min", segments)
 
 
+def lane_select():
+    rng = random.Random(1212)
+    segments = []
+    pairs = [(0, 1), (1, 0), (0, 2), (2, 0), (1, 2), (2, 1)]
+
+    # Every pair of lane-select bits in both orders, each gate followed by a STORE
+    segment = Segment()
+    segment.load(random_chunk(rng, 0.9))
+    kinds = [haar_unitary, hadamard_pair, rotation, haar_unitary, extreme, haar_unitary]
+    for (t0, t1), maker in zip(pairs, kinds):
+        segment.gate(t0, t1, maker(rng))
+        segment.store()
+    segment.gate(2, 1, cnot())
+    segment.store()
+    segment.reset_after(TRIGGER_STATUS, 1 + 1 + 2 * len(pairs) + 2, delay=50)
+    segments.append(segment)
+
+    # Reset early, midway and late in the gate, and once at a random point
+    for t0, t1, delay, spread in [(1, 2, 60, 0), (2, 0, 1000, 0), (0, 1, 1900, 0), (1, 0, 100, 1900)]:
+        segment = Segment()
+        segment.load(random_chunk(rng, 0.8))
+        segment.gate(t0, t1, haar_unitary(rng))
+        segment.store()
+        segment.reset_after(TRIGGER_BEATS, 1025 + 3 + 1, delay=delay, spread=spread)
+        segments.append(segment)
+
+    # Reset in the gate with the next LOAD cut off in the router
+    segment = Segment()
+    segment.load(random_chunk(rng, 0.8))
+    segment.gate(0, 2, haar_unitary(rng))
+    segment.load(random_chunk(rng, 0.8))
+    segment.reset_after(TRIGGER_BEATS, 1025 + 3 + 2, delay=700)
+    segments.append(segment)
+
+    # Gates on two lane-select bits between other gates, then a STORE
+    segment = Segment()
+    segment.load(random_chunk(rng, 0.8))
+    for t0, t1 in [(1, 2), (4, 0), (0, 1), (7, 9), (2, 0)]:
+        segment.gate(t0, t1, haar_unitary(rng))
+    segment.store()
+    segments.append(segment)
+    write_case("lane_select", segments)
+
+
 def random_mix():
     rng = random.Random(1111)
     segment = Segment()
@@ -596,7 +640,7 @@ def random_mix():
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (workload, backpressure, store_stall, unitary, errors, status, reset_load, reset_gate,
-                  reset_store, reset_min, random_mix):
+                  reset_store, reset_min, lane_select, random_mix):
         build()
     total = 0
     for folder, _, files in os.walk(CASES):
