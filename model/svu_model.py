@@ -163,8 +163,8 @@ def apply_gate(chunk, t0, t1, unitary):
     rows = [list(unitary[4 * r:4 * r + 4]) for r in range(4)]
     result = list(chunk)
 
-    # Compute every tile directly. Split and exchange passes only move amplitudes between lanes, so the
-    # hardware result does not depend on which pass kind runs the gate.
+    # Compute every tile directly. SPLIT and QUAD passes only decide which lane computes a tile, so the
+    # result does not depend on the pass kind that runs the gate.
     for base in range(CHUNK_WORDS):
         if base >> t0 & 1 or base >> t1 & 1:
             continue

@@ -13,6 +13,7 @@ import svu_model as svu
 ONE = 0x4000_0000
 HALF = 0x2000_0000
 TARGET_PAIRS = [(3, 4), (4, 3), (5, 11), (12, 7), (0, 6), (9, 2), (0, 1), (2, 1), (0, 12)]
+LANE_SELECT_PAIRS = [(0, 1), (1, 0), (0, 2), (2, 0), (1, 2), (2, 1)]
 
 
 def random_chunk(seed):
@@ -106,7 +107,7 @@ def test_complex_to_word():
 def test_identity_gate():
     chunk = random_chunk(2)
     identity = permutation_unitary([0, 1, 2, 3])
-    for t0, t1 in TARGET_PAIRS:
+    for t0, t1 in TARGET_PAIRS + LANE_SELECT_PAIRS:
         assert svu.apply_gate(chunk, t0, t1, identity) == chunk, (t0, t1)
 
 
@@ -115,7 +116,7 @@ def test_pauli_x_and_swap_permute():
     flip_slot0 = permutation_unitary([1, 0, 3, 2])
     flip_slot1 = permutation_unitary([2, 3, 0, 1])
     swap = permutation_unitary([0, 2, 1, 3])
-    for t0, t1 in TARGET_PAIRS:
+    for t0, t1 in TARGET_PAIRS + LANE_SELECT_PAIRS:
         result = svu.apply_gate(chunk, t0, t1, flip_slot0)
         assert result == [chunk[i ^ 1 << t0] for i in range(svu.CHUNK_WORDS)], (t0, t1)
         result = svu.apply_gate(chunk, t0, t1, flip_slot1)
@@ -204,6 +205,43 @@ def test_random_gates_through_packets():
     assert cluster.status == [svu.ST_LOAD_DONE] + [svu.ST_GATE_DONE] * len(TARGET_PAIRS) + [svu.ST_STORE_DONE]
     assert cluster.stores == [svu.chunk_to_store_beats(expected)]
     assert expected != chunk
+
+
+def test_quad_tiles():
+    # Rebuild each result from the lanes of its quad: position p = {lane bit t1, lane bit t0} holds component p
+    chunk = random_chunk(16)
+    for seed, (t0, t1) in enumerate(LANE_SELECT_PAIRS):
+        unitary = random_unitary(100 + seed)
+        result = svu.apply_gate(chunk, t0, t1, unitary)
+        for lane in range(svu.LANES):
+            position = (lane >> t0 & 1) | (lane >> t1 & 1) << 1
+            base = lane & ~(1 << t0 | 1 << t1)
+            members = [base | (c & 1) << t0 | (c >> 1) << t1 for c in range(4)]
+            for local in (0, 1, 2, 3, 517, 1023):
+                inputs = [chunk[svu.LANES * local + member] for member in members]
+                expected = svu.multiply_row(unitary[4 * position:4 * position + 4], inputs)
+                assert result[svu.LANES * local + lane] == expected, (t0, t1, lane, local)
+
+
+def test_lane_select_gates_back_to_back():
+    # Expect one GATE done word for each gate on two lane-select bits, whatever its pass
+    chunk = random_chunk(17)
+    expected = chunk
+    packets = [svu.load_packet(chunk)]
+    for seed, (t0, t1) in enumerate(LANE_SELECT_PAIRS):
+        unitary = random_unitary(200 + seed)
+        expected = svu.apply_gate(expected, t0, t1, unitary)
+        packets.append(svu.gate_packet(t0, t1, unitary))
+    packets.append(svu.store_packet())
+    cluster = fed(*packets)
+    assert cluster.status == [svu.ST_LOAD_DONE] + [svu.ST_GATE_DONE] * 6 + [svu.ST_STORE_DONE]
+    assert cluster.stores == [svu.chunk_to_store_beats(expected)]
+
+    # Check that the two orders of one pair differ, as slot bit 0 follows the first target
+    cnot = permutation_unitary([0, 3, 2, 1])
+    for t0, t1 in LANE_SELECT_PAIRS:
+        result = svu.apply_gate(chunk, t0, t1, cnot)
+        assert result == [chunk[i ^ 1 << t1] if i >> t0 & 1 else chunk[i] for i in range(svu.CHUNK_WORDS)]
 
 
 # Decoder errors
@@ -342,6 +380,20 @@ def test_reset_mid_load_sends_data_as_header():
     cluster.feed(svu.store_packet())
     assert cluster.status == [svu.ST_RESET, 0xE1, svu.ST_STORE_DONE]
     assert cluster.chunk == [None] * svu.CHUNK_WORDS
+
+
+def test_reset_mid_lane_select_gate():
+    # Drop the chunk of a gate on two lane-select bits whose pass a reset cuts, then load again
+    chunk = random_chunk(18)
+    cluster = fed(svu.gate_packet(2, 0, random_unitary(18)), chunk=chunk)
+    cluster.reset(keep_chunk=False)
+    cluster.feed(svu.store_packet())
+    assert cluster.status == [svu.ST_GATE_DONE, svu.ST_RESET, svu.ST_STORE_DONE]
+    assert cluster.stores == [[None] * 1024]
+    cluster.feed(svu.load_packet(chunk))
+    cluster.feed(svu.store_packet())
+    assert cluster.status[-2:] == [svu.ST_LOAD_DONE, svu.ST_STORE_DONE]
+    assert cluster.stores[-1] == svu.chunk_to_store_beats(chunk)
 
 
 def test_reset_mid_gate():
