@@ -29,11 +29,13 @@ module svu_cluster_tb;
   localparam longint CYCLE_LIMIT = 1000000;
   localparam longint TAIL_CYCLES = 200;
 
-  // Stalls of the lane-select run: st_ready low from inside the gate pass into its STORE, or in mid-STORE
+  // Stalls of the lane-select run: st_ready low from inside the gate pass into its STORE, in mid-STORE, or at
+  // the STORE's last beat with the next gate queued
   localparam int PASS_STALL_DELAY = 400;
   localparam int PASS_STALL_CYCLES = 4000;
   localparam int STORE_STALL_BEAT = 300;
   localparam int STORE_STALL_CYCLES = 1500;
+  localparam int LAST_STALL_CYCLES = 1000;
 
   // Status run
   localparam longint STATUS_HOLD_CYCLES = 12000;
@@ -203,6 +205,7 @@ module svu_cluster_tb;
   int gates_started;
   int pass_stall_wait;
   int store_stall_at;
+  int store_stall_cycles;
 
   // Stop on a mismatch
   task automatic fail(input string message);
@@ -372,10 +375,14 @@ module svu_cluster_tb;
 
     // Plan a stall for the gate that follows a LOAD or STORE in the first segment
     if (test_name == "lane_select" && check_seg == 0 && (word == 8'h10 || word == 8'h30)) begin
-      if (gates_started % 2 == 0) begin
+      if (gates_started % 3 == 0) begin
         pass_stall_wait = PASS_STALL_DELAY;
-      end else begin
+      end else if (gates_started % 3 == 1) begin
         store_stall_at = store_beat + STORE_STALL_BEAT;
+        store_stall_cycles = STORE_STALL_CYCLES;
+      end else begin
+        store_stall_at = store_beat + STORE_BEATS - 1;
+        store_stall_cycles = LAST_STALL_CYCLES;
       end
       gates_started++;
     end
@@ -624,6 +631,7 @@ module svu_cluster_tb;
     gates_started = 0;
     pass_stall_wait = -1;
     store_stall_at = -1;
+    store_stall_cycles = 0;
     ld_ready_seen = 0;
     st_valid_seen = 0;
     st_last_seen = 0;
@@ -760,7 +768,7 @@ module svu_cluster_tb;
         if (pass_stall_wait >= 0) pass_stall_wait--;
         if (store_stall_at >= 0 && store_beat == store_stall_at) begin
           store_stall_at = -1;
-          stall_left = STORE_STALL_CYCLES;
+          stall_left = store_stall_cycles;
           $display("[%0d] st_ready low for %0d cycles at store beat %0d", cycle, stall_left, store_beat % STORE_BEATS);
         end
       end
