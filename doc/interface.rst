@@ -239,7 +239,7 @@ Status words
      - after the 1,024th word is written in every lane
    * - 0x20
      - GATE done
-     - after the last pass of the gate (one pass, or EXCHANGE, SPLIT, EXCHANGE)
+     - after the gate's pass has made its last bank write in every lane
    * - 0x30
      - STORE done
      - after the beat with ``st_last`` has been accepted
@@ -285,13 +285,13 @@ drives every lane input from a top register with the same number of stages to ev
      - in
      - 3
      - as ``rst_n``
-     - 0 LOAD, 1 GATE, 2 SPLIT, 3 EXCHANGE, 4 STORE
+     - 0 LOAD, 1 GATE, 2 SPLIT, 3 EXCHANGE, 4 STORE, 5 QUAD
    * - ``ctl_t0``
      - in
      - 4
      - as ``rst_n``
      - GATE: local bit (0 to 9) of slot bit 0. SPLIT: local bit of the local target. EXCHANGE: local bit l
-       to swap
+       to swap. QUAD: 0
    * - ``ctl_t1``
      - in
      - 4
@@ -301,12 +301,14 @@ drives every lane input from a top register with the same number of stages to ev
      - in
      - 1
      - as ``rst_n``
-     - SPLIT: the slot bit of the lane-select target (0: t0, 1: t1)
+     - SPLIT: the slot bit of the lane-select target (0: t0, 1: t1). QUAD: the lane's value of chunk bit
+       t1, bit 1 of its quad position
    * - ``ctl_side``
      - in
      - 1
      - as ``rst_n``
-     - SPLIT, EXCHANGE: the lane's value of the lane-select bit involved
+     - SPLIT, EXCHANGE: the lane's value of the lane-select bit involved. QUAD: the lane's value of chunk
+       bit t0, bit 0 of its quad position
    * - ``ctl_hold``
      - in
      - 1
@@ -346,7 +348,7 @@ drives every lane input from a top register with the same number of stages to ev
      - in
      - 32
      - as ``rst_n``
-     - LOAD data, or the partner's word in SPLIT and EXCHANGE
+     - LOAD data, the partner's word in SPLIT and EXCHANGE, or a tile component or result row in QUAD
    * - ``wout_valid``
      - out
      - 1
@@ -356,7 +358,8 @@ drives every lane input from a top register with the same number of stages to ev
      - out
      - 32
      - as ``sts_idle``
-     - STORE data, or the word for the partner in SPLIT and EXCHANGE
+     - STORE data, the word for the partner in SPLIT and EXCHANGE, or a tile component or result row in
+       QUAD
    * - ``scan_en``
      - in
      - 1
@@ -381,8 +384,8 @@ Timing at the lane pins
 
 Cycle n is the cycle in which a value is on the pin.
 
-* **Start.** The top raises ``ctl_start`` only while the lane is idle. For GATE and SPLIT the unitary
-  broadcast has ended before ``ctl_start``. A lane that runs a pass ignores ``ctl_start``.
+* **Start.** The top raises ``ctl_start`` only while the lane is idle. For GATE, SPLIT and QUAD the
+  unitary broadcast has ended before ``ctl_start``. A lane that runs a pass ignores ``ctl_start``.
 * **Broadcast.** The top sends exactly 8 ``ub_valid`` beats for each gate, and only while every lane is
   idle. The lane counts beats b from 0 after reset, wrapping after 7.
 * **LOAD.** Each cycle with ``win_valid`` writes ``win_data`` to the next local index, from 0 to 1,023
@@ -393,14 +396,67 @@ Cycle n is the cycle in which a value is on the pin.
   ``ctl_hold`` is 0. Each word appears on ``wout_`` a fixed number of cycles after its read. At most 6 words
   come out after the first cycle in which ``ctl_hold`` is 1 at the pin, counting that cycle. ``sts_done``
   comes with or after the last word.
-* **SPLIT and EXCHANGE.** The top returns the partner's ``wout_valid`` and ``wout_data`` of cycle n on this
-  lane's ``win_`` in cycle n + 3, exactly, and the lane relies on it. The partner of lane L across
-  lane-select bit b is lane L xor 2^b.
+* **SPLIT, EXCHANGE and QUAD.** The top returns the ``wout_valid`` and ``wout_data`` of cycle n of lane
+  L xor m on lane L's ``win_`` in cycle n + 3, exactly, and the lane relies on it (section Crossbar
+  timing).
 * **EXCHANGE with bit l and side s.** The lane reads each of its 512 words whose local bit l is not s,
   sends it on ``wout_``, and writes the word received to the address that it read 7 cycles earlier. The
   lane counts over the other nine bits in ascending order, the same in every lane.
-* **Done.** ``sts_done`` pulses for one cycle when a LOAD, GATE, SPLIT or EXCHANGE pass has made its last
-  bank write, and when a STORE has sent its last word. ``sts_idle`` is 0 while a pass runs.
+* **QUAD with positions.** The lane's quad position is p = {``ctl_ls_slot``, ``ctl_side``}. In slot s
+  (0 to 255) it reads local indices 4s + (p xor 1), 4s + (p xor 2), 4s + (p xor 3) and 4s + p in
+  cycles C + 3 + 8s to C + 6 + 8s, where C is the cycle of ``ctl_start`` at the pin. It sends the first
+  three on ``wout_`` and computes the tile at local index 4s + p. It writes local indices
+  4s + (p xor 1), 4s + (p xor 2), 4s + p and 4s + (p xor 3) in cycles C + 24 + 8s, C + 25 + 8s,
+  C + 26 + 8s and C + 31 + 8s, the three received ones straight from the ``win_`` word of the same cycle.
+  The slot table of the specification (section QUAD pass) gives the rest of the schedule.
+* **Done.** ``sts_done`` pulses for one cycle when a LOAD, GATE, SPLIT, EXCHANGE or QUAD pass has made its
+  last bank write, and when a STORE has sent its last word. ``sts_idle`` is 0 while a pass runs.
+
+Crossbar timing
+---------------
+
+The crossbar returns the word that lane L drives on ``wout_`` in cycle n on ``win_`` of lane L xor m in
+cycle n + 3. Because every lane uses the same mask m in a cycle, the crossbar carries a permutation and no
+two lanes ever drive one output.
+
+In SPLIT and EXCHANGE passes m is 2^b for the whole pass, with b the lane-select bit of the pass. In a QUAD
+pass on targets t0 and t1, m changes every cycle through the 8-phase table below. The phase of ``wout_``
+cycle n is (n - C - 3) mod 8, where C is the cycle in which ``ctl_start`` of the QUAD pass is 1 at the lane
+pins. The lanes' first read address is at the bank pins in cycle C + 3, so phase 0 is the first cycle of
+every slot.
+
+.. list-table:: QUAD mask by phase of the ``wout_`` cycle
+   :header-rows: 1
+
+   * - Phase
+     - Word on ``wout_``
+     - m
+   * - 0
+     - result row for position p xor 3
+     - 2^t0 + 2^t1
+   * - 1
+     - result row for position p xor 1
+     - 2^t0
+   * - 2
+     - result row for position p xor 2
+     - 2^t1
+   * - 3
+     - tile component for position p xor 1
+     - 2^t0
+   * - 4
+     - tile component for position p xor 2
+     - 2^t1
+   * - 5
+     - tile component for position p xor 3
+     - 2^t0 + 2^t1
+   * - 6, 7
+     - none, ``wout_valid`` is 0
+     - unused
+
+Each lane at position p receives on ``win_`` (pin) in cycle n + 3 the word that the lane at position
+p xor d sent in cycle n, where d is 1, 2 or 3 as m selects t0, t1 or both. The crossbar's latency from a
+bank read to the partner's tile register is 8 cycles, and from ``wout_`` to the partner's bank write
+4 cycles.
 
 Visible state
 =============
@@ -418,7 +474,7 @@ status words and the handshakes.
      - Seen as
    * - chunk (lane banks)
      - 8 x 1,024 x 32 bits
-     - kept, undefined after a reset during LOAD, GATE, SPLIT or EXCHANGE
+     - kept, undefined after a reset during LOAD, GATE, SPLIT, QUAD or EXCHANGE
      - LOAD beats, gate passes
      - STORE beats
    * - unitary shadow half
@@ -498,13 +554,15 @@ Where requests meet
    * - A read and a write on one bank in one cycle during an EXCHANGE
      - Cannot happen. The reads alternate banks every cycle and a write goes to the bank read 7 cycles
        earlier, which is not the bank read in that cycle because 7 is odd.
-   * - A read and a write on one bank in one cycle during a GATE or SPLIT
+   * - A read and a write on one bank in one cycle during a GATE, SPLIT or QUAD
      - Cannot happen. A slot makes one bank access per cycle, reads in cycles 0 to 3 and writes in cycles 4
        to 7.
    * - Two lanes drive one crossbar output
-     - Cannot happen. The partner map is a swap of lane pairs.
+     - Cannot happen. In every cycle the map is lane L to lane L xor m with one mask m for all lanes.
+   * - A result row and a tile component on one lane's ``wout_`` in one cycle during a QUAD
+     - Cannot happen. Results leave in phases 0 to 2 and components in phases 3 to 5.
    * - Load data and partner words on one lane's ``win_``
-     - Cannot happen. LOAD, SPLIT and EXCHANGE passes never overlap.
+     - Cannot happen. LOAD, SPLIT, EXCHANGE and QUAD passes never overlap.
    * - A unitary broadcast while a lane runs a pass
      - Cannot happen. The top broadcasts only while every lane is idle.
    * - Order of tiles within a pass
@@ -554,7 +612,7 @@ the first rising edge after ``rst_n`` rises.
      - 0x01, no LOAD word
      - if the router goes on sending the LOAD's beats, they give one 0xE1 (or other error) word for the run
        up to ``ld_last``
-   * - GATE or SPLIT
+   * - GATE, SPLIT or QUAD
      - undefined
      - 0x01, no GATE word
      - the full flag is clear, so a GATE whose unitary was waiting must be sent again

@@ -176,7 +176,7 @@ Status words
    * - 0x10
      - LOAD done
    * - 0x20
-     - GATE done, after the whole gate including its EXCHANGE passes
+     - GATE done, after the gate's pass
    * - 0x30
      - STORE done, after the router has accepted the beat with ``st_last``
    * - 0xE1
@@ -210,11 +210,14 @@ The sequencer chooses the passes of a gate from its targets.
      - ``ctl_t0`` = local position of the local target, ``ctl_ls_slot`` = slot bit of the lane-select target,
        ``ctl_side`` = the lane's value of that bit
    * - two lane-select
-     - EXCHANGE, SPLIT, EXCHANGE
-     - EXCHANGE swaps t1 with chunk bit 3 (local bit 0). The SPLIT then uses targets (t0, chunk bit 3), so
-       t0 stays slot bit 0.
+     - QUAD
+     - ``ctl_side`` = the lane's value of chunk bit t0, ``ctl_ls_slot`` = the lane's value of chunk bit t1,
+       ``ctl_t0`` = ``ctl_t1`` = 0
 
-Before the first pass of a gate, the top broadcasts the unitary to every lane (section Unitary store).
+Every gate runs as exactly one pass. The lane still supports the EXCHANGE pass (``ctl_op`` 3), but no gate
+kind uses it.
+
+Before the pass of a gate, the top broadcasts the unitary to every lane (section Unitary store).
 
 Passes
 ======
@@ -225,8 +228,8 @@ pass starts only after the last write of the previous one has reached its bank. 
 disjoint, so a pass has no read-after-write hazard of its own.
 
 The order in which a lane walks its tiles is the lane's own, but it is the same in every lane. The lane
-counts over the bits that a pass does not fix, in ascending bit order, which SPLIT and EXCHANGE rely on to
-meet their partner's words.
+counts over the bits that a pass does not fix, in ascending bit order, which SPLIT, EXCHANGE and QUAD rely
+on to meet their partners' words.
 
 GATE pass
 ---------
@@ -320,17 +323,183 @@ multiple of 4, so that case is safe as well.
 The pass takes 512 reads, one a cycle, and its last write comes 7 cycles after its last read, 519 cycles
 in all.
 
-Gates on two lane-select bits
------------------------------
+QUAD pass
+---------
 
-A gate whose targets are both lane-select bits runs as EXCHANGE, SPLIT, EXCHANGE (section Gate kinds). It
-takes about 519 + 2,064 + 519 cycles plus the gaps between passes, about 3,150 cycles or 12.3 cycles a
-tile, and misses the 8-cycle tile rate of requirement 3. The testbench prints its length as
-``FIGURE ls2_gate_cycles``, and the miss stays listed with that figure.
+A QUAD pass applies a gate whose two targets t0 and t1 are both lane-select bits. The four lanes that
+differ only in bits t0 and t1 form a quad, and the cluster holds two quads. A lane's position in its quad
+is p = {its bit t1, its bit t0}, the same value as the slot index of the tile component that it holds. A
+tile is then the four words at one local index in the four lanes of a quad, and component c of the tile is
+in the lane at position c.
 
-A schedule that would meet the rate is known but not built. The four lanes that share such a tile can each
-compute one whole tile out of every four. In an 8-cycle slot each lane then makes 8 bank accesses and
-moves 6 words each way, which fits one 32-bit word port in each direction.
+The pass runs 256 slots of 8 cycles. Slot s covers local indices 4s to 4s + 3, which lie at word s of the
+four banks, and the lane at position p computes the whole tile at local index 4s + p. In each slot the lane
+reads its four words, keeps its own component and sends the other three, each to the lane that computes
+that tile. It receives the three other components of its own tile, computes all four output rows (16
+multiply-accumulates on both processing elements with the lane's own unitary copy), keeps row p and sends
+each other row to the lane that holds that component. It then writes its own row and the three rows that it
+receives. That is 8 bank accesses, one a cycle, and 6 words each way through ``wout_`` and ``win_`` in every
+slot.
+
+In every cycle all eight lanes send to the lane at the same distance d in the quad, so the crossbar carries
+a permutation, lane L to lane L xor m(d), with the lane mask below. Position p xor d is the lane whose
+number differs from this lane's in the bits that d selects.
+
+.. list-table:: Crossbar mask of a distance
+   :header-rows: 1
+
+   * - d
+     - Lane mask m(d)
+   * - 1
+     - 2^t0
+   * - 2
+     - 2^t1
+   * - 3
+     - 2^t0 + 2^t1
+
+The table below follows the tile of slot s in the lane at position p. Cycle 0 is the cycle in which its
+first read address is at the bank pins, and slot s starts 8s cycles after the pass's first read. The word
+ports are counted at the lane's port registers (``wout_`` output register, ``win_`` input register).
+
+.. list-table:: Tile of slot s in the lane at position p
+   :header-rows: 1
+
+   * - Cycle
+     - Banks
+     - Word ports
+     - Processing elements
+   * - 0
+     - read index 4s + (p xor 1)
+     -
+     -
+   * - 1
+     - read index 4s + (p xor 2)
+     -
+     -
+   * - 2
+     - read index 4s + (p xor 3)
+     -
+     -
+   * - 3
+     - read index 4s + p, kept as in[p]
+     - ``wout_``: the word read in cycle 0, for position p xor 1
+     -
+   * - 4, 5
+     -
+     - ``wout_``: the words read in cycles 1 and 2, for positions p xor 2 and p xor 3
+     -
+   * - 7, 8, 9
+     -
+     - ``win_``: in[p xor 1], in[p xor 2], in[p xor 3] of this lane's tile, each in a tile register one cycle
+       later
+     -
+   * - 7 to 10
+     -
+     -
+     - PE 0 row p xor 1, PE 1 row p xor 2, columns in the order p, p xor 1, p xor 2, p xor 3
+   * - 11 to 14
+     -
+     -
+     - PE 0 row p xor 3, PE 1 row p, same column order
+   * - 17, 18
+     -
+     - ``wout_``: rows p xor 1 and p xor 2, for those positions
+     -
+   * - 21, 22
+     - write index 4s + (p xor 1) and 4s + (p xor 2) with the rows received on ``win_`` in the same cycle
+     - ``win_``: row p of the tiles of positions p xor 1 and p xor 2
+     -
+   * - 23
+     - write index 4s + p with row p
+     -
+     -
+   * - 24
+     -
+     - ``wout_``: row p xor 3, for that position
+     -
+   * - 28
+     - write index 4s + (p xor 3) with the row received on ``win_`` in the same cycle
+     - ``win_``: row p of the tile of position p xor 3
+     -
+
+Slots overlap, so in each cycle of the pass the lane works on the tiles of up to four slots. The table
+below gives one 8-cycle phase of that steady state, phase 0 being the first cycle of slot s. The mask is
+the one that the crossbar applies to the word on ``wout_`` in that phase.
+
+.. list-table:: One slot in steady state
+   :header-rows: 1
+
+   * - Phase
+     - Bank access
+     - ``wout_`` word
+     - ``win_`` word
+     - Crossbar mask
+   * - 0
+     - read 4s + (p xor 1)
+     - row p xor 3 of slot s - 3
+     - in[p xor 2] of slot s - 1
+     - m(3)
+   * - 1
+     - read 4s + (p xor 2)
+     - row p xor 1 of slot s - 2
+     - in[p xor 3] of slot s - 1
+     - m(1)
+   * - 2
+     - read 4s + (p xor 3)
+     - row p xor 2 of slot s - 2
+     -
+     - m(2)
+   * - 3
+     - read 4s + p
+     - in[p xor 1] of slot s, read in phase 0
+     -
+     - m(1)
+   * - 4
+     - write 4(s - 3) + (p xor 3) from ``win_``
+     - in[p xor 2] of slot s, read in phase 1
+     - row p of slot s - 3
+     - m(2)
+   * - 5
+     - write 4(s - 2) + (p xor 1) from ``win_``
+     - in[p xor 3] of slot s, read in phase 2
+     - row p of slot s - 2
+     - m(3)
+   * - 6
+     - write 4(s - 2) + (p xor 2) from ``win_``
+     -
+     - row p of slot s - 2
+     - none
+   * - 7
+     - write 4(s - 2) + p, the lane's own row
+     -
+     - in[p xor 1] of slot s
+     - none
+
+The lane makes exactly one bank access in each cycle, reads in phases 0 to 3 and writes in phases 4 to 7,
+so no pattern of addresses can stall it. ``wout_`` is busy in 6 phases and idle (``wout_valid`` 0) in
+phases 6 and 7, and ``win_`` carries a word in phases 0, 1 and 4 to 7. The phases are counted from the
+pass start, the same in every lane, because all lanes start in one cycle and the crossbar counts its own
+8-phase table from the cycle in which the sequencer raises ``ctl_start`` (section Crossbar timing in the
+interface description).
+
+The exchange legs of the pass have these latencies:
+
+* A word read in cycle n is on the partner's ``win_`` input register in cycle n + 7, in its tile register
+  in cycle n + 8, and enters a multiply-accumulate in cycle n + 8 at the earliest. The path is the one of
+  the EXCHANGE pass, ending in the tile register instead of the bank.
+* A result on ``wout_`` in cycle n is written to the partner's bank in cycle n + 4, straight from its
+  ``win_`` input register. The result leaves the result buffer one cycle earlier, so the buffer to bank leg
+  takes 5 cycles.
+
+Requirement 5 allows 8 cycles from a bank read through the crossbar to the partner's bank write. No word
+of a QUAD pass goes from a bank read to a partner's bank without a multiply-accumulate between, and each
+crossbar leg is within the limit: 8 cycles from the bank read to the partner's tile register, and 5 from
+the result buffer to the partner's bank.
+
+The pass's first read is in cycle 0 and the last write of slot 255 in cycle 8 x 255 + 28 = 2,068, so the
+pass takes 2,069 cycles, 5 more than a GATE pass. The QUAD pass needs ``NUM_PE`` = 2, because the
+crossbar's phase table assumes 8-cycle slots. A lane built with ``NUM_PE`` = 1 takes ``ctl_op`` 5 as an
+unknown pass and ignores the start.
 
 LOAD pass
 ---------
@@ -360,10 +529,13 @@ packet's pass until its last beat has gone.
 Throughput
 ----------
 
-With local and one-lane-select gates sent back to back, the interval between GATE done words is at most
-2,112 cycles: 2,064 cycles of pass and at most 48 cycles for the unitary broadcast, the pass start and the
-done word. The testbench measures the largest such interval as ``FIGURE pass_cycles``, and the locked goal
-holds ``bench_pass_cycles`` to 2,112.
+Every gate runs as one pass of 256 slots, so each lane completes one tile every 8 cycles whatever the
+targets. With gates sent back to back, the interval between GATE done words is at most 2,112 cycles: 2,064
+cycles of GATE or SPLIT pass, or 2,069 of QUAD pass, plus the unitary broadcast, the pass start and the
+done word, which must fit in the remaining 43 cycles. The testbench measures the largest such interval over gates with at most one
+lane-select target as ``FIGURE pass_cycles``, and the interval that ends with the done word of a gate on
+two lane-select bits as ``FIGURE ls2_gate_cycles``. The locked goals hold ``bench_pass_cycles`` and
+``bench_ls2_gate_cycles`` to 2,112 each.
 
 Unitary store
 =============
@@ -377,7 +549,7 @@ Unitary store
 3. A gate's first pass starts when no pass runs and the full flag is set. The halves swap, the flag clears,
    and the active half is broadcast on ``ub_`` in 8 beats of two entries into every lane's copy. The first
    pass of the gate starts after the last beat.
-4. The lane's copy stays unchanged for the rest of the gate, including its EXCHANGE and SPLIT passes.
+4. The lane's copy stays unchanged for the rest of the gate.
 
 The halves swap only at the start of a gate. Because the unitary beats of the next GATE may arrive while a
 gate runs, the sequence LOAD, G1, G2, G3 sent back to back keeps one unitary per gate.
@@ -483,7 +655,7 @@ beat is dropped. No port accepts a transfer after that while the logic behind it
 **What a reset does.** It ends every pass, empties the load skid buffer, the store FIFO and the status
 FIFO, clears the unitary full flag, returns the decoder to expecting a header and the lanes to idle, and
 restarts each lane's broadcast beat count. Bank contents are kept. The chunk stays valid after a reset
-while idle or during a STORE, but it is undefined after a reset during a LOAD, GATE, SPLIT or EXCHANGE
+while idle or during a STORE, but it is undefined after a reset during a LOAD, GATE, SPLIT, QUAD or EXCHANGE
 pass. A partly sent packet is lost and gives no status word. If the router goes on sending its remaining
 beats, the decoder treats the first one as a header and discards the run up to ``ld_last`` with one error
 word.
