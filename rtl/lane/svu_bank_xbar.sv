@@ -4,7 +4,7 @@ module svu_bank_xbar (
   input  logic             clk,
   input  logic             reset,
   input  logic             load_mode,
-  input  logic             exchange_mode,
+  input  logic             quad_mode,
   input  logic             send_mode,
 
   // Requests, one cycle ahead of the bank pins
@@ -15,6 +15,8 @@ module svu_bank_xbar (
   input  logic             read_last,
   input  logic             write_request,
   input  logic [9:0]       write_address,
+  input  logic             write_received,
+  input  logic             send_result,
   input  logic [31:0]      result_word,
 
   // Banks
@@ -65,6 +67,7 @@ module svu_bank_xbar (
 
   // Register the write word
   logic [31:0] write_word;
+  logic        write_from_port;
 
   always_ff @(posedge clk) begin
     if (write_request) begin
@@ -72,8 +75,17 @@ module svu_bank_xbar (
     end
   end
 
-  // Exchange writes take the win_ register directly to keep the partner path at seven cycles
-  assign bank_write_data = exchange_mode ? word_in : write_word;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_from_port <= 1'b0;
+    end else begin
+      write_from_port <= write_request & write_received;
+    end
+  end
+
+  // Words from other lanes are written from the win_ register directly, which keeps the exchange path at
+  // seven cycles and a QUAD result at four cycles from the partner's wout_
+  assign bank_write_data = write_from_port ? word_in : write_word;
 
   // Follow each read to its data
   logic       issued_valid;
@@ -120,17 +132,23 @@ module svu_bank_xbar (
     end
   end
 
-  // Word out port
+  // Word out port. A QUAD pass keeps the word read in step 3 and sends result rows in other cycles.
+  logic send_word;
+
+  assign send_word = word_valid & send_mode & ~(quad_mode & (word_step == 2'd3));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       wout_valid <= 1'b0;
     end else begin
-      wout_valid <= word_valid & send_mode;
+      wout_valid <= send_word | send_result;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid && send_mode) begin
+    if (send_result) begin
+      wout_data <= result_word;
+    end else if (send_word) begin
       wout_data <= word_data;
     end
   end

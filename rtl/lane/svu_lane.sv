@@ -42,17 +42,20 @@ module svu_lane #(
   logic                    load_mode;
   logic                    tile_mode;
   logic                    split_mode;
-  logic                    exchange_mode;
+  logic                    quad_mode;
   logic                    send_mode;
 
   logic                    read_request;
   logic [1:0]              read_step;
+  logic [1:0]              read_slot;
   logic                    read_half;
   logic                    read_advance;
   logic                    read_last;
   logic                    write_request;
   logic [1:0]              write_step;
   logic                    write_advance;
+  logic                    write_received;
+  logic                    send_result;
   logic [9:0]              read_address;
   logic [9:0]              write_address;
 
@@ -111,19 +114,22 @@ module svu_lane #(
     .load_mode         (load_mode),
     .tile_mode         (tile_mode),
     .split_mode        (split_mode),
-    .exchange_mode     (exchange_mode),
+    .quad_mode         (quad_mode),
     .send_mode         (send_mode),
     .word_in_valid     (word_in_valid),
     .word_valid        (word_valid),
     .word_last         (word_last),
     .read_request      (read_request),
     .read_step         (read_step),
+    .read_slot         (read_slot),
     .read_half         (read_half),
     .read_advance      (read_advance),
     .read_last         (read_last),
     .write_request     (write_request),
     .write_step        (write_step),
     .write_advance     (write_advance),
+    .write_received    (write_received),
+    .send_result       (send_result),
     .issue_valid       (issue_valid),
     .issue_first       (issue_first),
     .issue_last        (issue_last),
@@ -143,7 +149,7 @@ module svu_lane #(
     .target1       (target1),
     .side          (side),
     .read_advance  (read_advance),
-    .read_step     (read_step),
+    .read_slot     (read_slot),
     .write_advance (write_advance),
     .write_step    (write_step),
     .read_address  (read_address),
@@ -155,7 +161,7 @@ module svu_lane #(
     .clk             (clk),
     .reset           (reset),
     .load_mode       (load_mode),
-    .exchange_mode   (exchange_mode),
+    .quad_mode       (quad_mode),
     .send_mode       (send_mode),
     .read_request    (read_request),
     .read_address    (read_address),
@@ -164,6 +170,8 @@ module svu_lane #(
     .read_last       (read_last),
     .write_request   (write_request),
     .write_address   (write_address),
+    .write_received  (write_received),
+    .send_result     (send_result),
     .result_word     (result_word),
     .bank_enable     (bank_enable),
     .bank_write      (bank_write),
@@ -204,6 +212,7 @@ module svu_lane #(
     .reset           (reset),
     .tile_mode       (tile_mode),
     .split_mode      (split_mode),
+    .quad_mode       (quad_mode),
     .read_valid      (word_valid),
     .read_step       (word_step),
     .read_half       (word_half),

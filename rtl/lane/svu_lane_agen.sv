@@ -9,7 +9,7 @@ module svu_lane_agen (
   input  logic       side,
 
   input  logic       read_advance,
-  input  logic [1:0] read_step,
+  input  logic [1:0] read_slot,
   input  logic       write_advance,
   input  logic [1:0] write_step,
 
@@ -20,6 +20,7 @@ module svu_lane_agen (
   localparam logic [2:0] OpGate = 3'd1;
   localparam logic [2:0] OpSplit = 3'd2;
   localparam logic [2:0] OpExchange = 3'd3;
+  localparam logic [2:0] OpQuad = 3'd5;
 
   // Decode the targets of the next pass
   logic [9:0] target0_bit;
@@ -52,6 +53,11 @@ module svu_lane_agen (
       OpExchange: begin
         fixed_next = target0_bit;
         forced_next = side ? 10'd0 : target0_bit;
+      end
+      OpQuad: begin
+        step0_next = 10'b01;
+        step1_next = 10'b10;
+        fixed_next = 10'b11;
       end
       default: begin
       end
@@ -98,7 +104,7 @@ module svu_lane_agen (
   end
 
   // Add the tile slot bits
-  assign read_address = read_base | (read_step[0] ? step0_bit : 10'd0) | (read_step[1] ? step1_bit : 10'd0);
+  assign read_address = read_base | (read_slot[0] ? step0_bit : 10'd0) | (read_slot[1] ? step1_bit : 10'd0);
   assign write_address = write_base | (write_step[0] ? step0_bit : 10'd0) | (write_step[1] ? step1_bit : 10'd0);
 
 endmodule

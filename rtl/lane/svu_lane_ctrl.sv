@@ -28,7 +28,7 @@ module svu_lane_ctrl #(
   output logic                   load_mode,
   output logic                   tile_mode,
   output logic                   split_mode,
-  output logic                   exchange_mode,
+  output logic                   quad_mode,
   output logic                   send_mode,
 
   // Status of the word paths
@@ -39,12 +39,15 @@ module svu_lane_ctrl #(
   // Bank requests, one cycle ahead of the pins
   output logic                   read_request,
   output logic [1:0]             read_step,
+  output logic [1:0]             read_slot,
   output logic                   read_half,
   output logic                   read_advance,
   output logic                   read_last,
   output logic                   write_request,
   output logic [1:0]             write_step,
   output logic                   write_advance,
+  output logic                   write_received,
+  output logic                   send_result,
 
   // MAC issue, one register per PE
   output logic [NUM_PE-1:0]      issue_valid,
@@ -62,6 +65,7 @@ module svu_lane_ctrl #(
   localparam logic [2:0] OpSplit = 3'd2;
   localparam logic [2:0] OpExchange = 3'd3;
   localparam logic [2:0] OpStore = 3'd4;
+  localparam logic [2:0] OpQuad = 3'd5;
 
   // Slot timing, counted from the first read request of a pass. The MACs of a tile start nine cycles after
   // its first read, when its partner words have arrived, and its results are written in the last four cycles
@@ -76,6 +80,16 @@ module svu_lane_ctrl #(
   localparam int CountBits = 14;
   localparam int TileBits = SlotBits + 8;
   localparam logic [CountBits-1:0] LastTileWrite = CountBits'(255 * SlotCycles + 3);
+
+  // A QUAD slot reads the three words that it sends first and its own last, so its MACs start a cycle
+  // earlier. Its writes start with the first row received from another lane, 21 cycles after the first
+  // read, and each row leaves on wout_ four cycles before the partner writes it.
+  localparam int QuadMacOffset = 7;
+  localparam int QuadWriteOffset = 21;
+  localparam int QuadSendLead = 4;
+  localparam logic [CountBits-1:0] LastQuadWrite = CountBits'(2047);
+  localparam logic signed [CountBits-1:0] FirstSend = -CountBits'(QuadSendLead);
+  localparam logic signed [CountBits-1:0] LastSend = LastQuadWrite - CountBits'(QuadSendLead);
 
   // Lane reset register
   logic rst_n_q;
@@ -108,10 +122,12 @@ module svu_lane_ctrl #(
   logic running;
   logic known_op;
 
-  assign known_op = ~pass_op[2] | (pass_op[1:0] == 2'd0);
+  // The QUAD schedule and the crossbar's phase table assume 8-cycle slots
+  assign known_op = ~pass_op[2] | (pass_op[1:0] == 2'd0) | ((NUM_PE == 2) && (pass_op[1:0] == 2'd1));
   assign pass_start = start_q & ~running & known_op;
 
   // Pass kind
+  logic exchange_mode;
   logic store_mode;
   logic split_side;
   logic split_slot;
@@ -122,12 +138,14 @@ module svu_lane_ctrl #(
       tile_mode <= 1'b0;
       split_mode <= 1'b0;
       exchange_mode <= 1'b0;
+      quad_mode <= 1'b0;
       store_mode <= 1'b0;
     end else if (pass_start) begin
       load_mode <= pass_op == OpLoad;
       tile_mode <= pass_op == OpGate || pass_op == OpSplit;
       split_mode <= pass_op == OpSplit;
       exchange_mode <= pass_op == OpExchange;
+      quad_mode <= pass_op == OpQuad;
       store_mode <= pass_op == OpStore;
     end
   end
@@ -139,24 +157,38 @@ module svu_lane_ctrl #(
     end
   end
 
-  assign send_mode = split_mode | exchange_mode | store_mode;
+  assign send_mode = split_mode | exchange_mode | quad_mode | store_mode;
+
+  // Quad position, bit 0 from the first target and bit 1 from the second
+  logic [1:0] position;
+
+  assign position = {split_slot, split_side};
 
   // Pass counters
   logic [CountBits-1:0] pass_count;
   logic [CountBits-1:0] mac_count;
   logic [CountBits-1:0] write_count;
+  logic                 slot_mode;
+
+  assign slot_mode = tile_mode | quad_mode;
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
       pass_count <= '0;
-      mac_count <= -CountBits'(MacOffset);
+      if (pass_op == OpQuad) begin
+        mac_count <= -CountBits'(QuadMacOffset);
+      end else begin
+        mac_count <= -CountBits'(MacOffset);
+      end
       if (pass_op == OpExchange) begin
         write_count <= -CountBits'(ExchangeDelay);
+      end else if (pass_op == OpQuad) begin
+        write_count <= -CountBits'(QuadWriteOffset);
       end else begin
         write_count <= -CountBits'(WriteOffset);
       end
     end else if (running) begin
-      if (tile_mode || exchange_mode) begin
+      if (slot_mode || exchange_mode) begin
         pass_count <= pass_count + 1'b1;
         mac_count <= mac_count + 1'b1;
         write_count <= write_count + 1'b1;
@@ -171,36 +203,69 @@ module svu_lane_ctrl #(
   logic exchange_read;
   logic store_read;
 
-  assign tile_read = tile_mode && pass_count[CountBits-1:TileBits] == '0 && pass_count[SlotBits-1:2] == '0;
+  assign tile_read = slot_mode && pass_count[CountBits-1:TileBits] == '0 && pass_count[SlotBits-1:2] == '0;
   assign exchange_read = exchange_mode && pass_count[CountBits-1:9] == '0;
   assign store_read = store_mode && pass_count[CountBits-1:10] == '0 && !hold_q;
 
   assign read_request = running && (tile_read || exchange_read || store_read);
   assign read_step = pass_count[1:0];
   assign read_half = pass_count[SlotBits];
-  assign read_advance = read_request && (!tile_mode || read_step == 2'd3);
+  assign read_advance = read_request && (!slot_mode || read_step == 2'd3);
   assign read_last = pass_count[9:0] == 10'd1023;
+
+  // Read the words for positions p xor 1, 2 and 3, then the lane's own
+  assign read_slot = quad_mode ? position ^ (read_step + 2'd1) : read_step;
 
   // Write requests
   logic       tile_write;
+  logic       quad_write;
   logic       exchange_write;
   logic       load_write;
   logic       final_write;
   logic [1:0] write_slot;
+  logic [2:0] quad_phase;
+  logic [1:0] quad_distance;
 
   assign tile_write = tile_mode && write_count[CountBits-1:TileBits] == '0 && write_count[SlotBits-1:2] == '0;
   assign exchange_write = exchange_mode && write_count[CountBits-1:9] == '0;
   assign load_write = load_mode && pass_count[CountBits-1:10] == '0 && word_in_valid;
 
+  // QUAD writes: rows from positions p xor 1 and p xor 2, the own row, then the row from p xor 3 four
+  // phases later. Phases 3 to 5 load the rows for p xor 3, p xor 1 and p xor 2 into wout_.
+  assign quad_phase = write_count[2:0];
+  assign quad_write = quad_mode && write_count[CountBits-1:TileBits] == '0 &&
+                      (quad_phase[2:1] == 2'd0 || quad_phase == 3'd2 || quad_phase == 3'd7);
+
+  always_comb begin
+    case (quad_phase)
+      3'd0: quad_distance = 2'd1;
+      3'd1: quad_distance = 2'd2;
+      3'd3: quad_distance = 2'd3;
+      3'd4: quad_distance = 2'd1;
+      3'd5: quad_distance = 2'd2;
+      3'd7: quad_distance = 2'd3;
+      default: quad_distance = 2'd0;
+    endcase
+  end
+
   // Write results in the order 0, 2, 1, 3, so that each is in the result buffer in time for both PE counts
   assign write_slot = write_count[1:0];
-  assign write_request = running && (tile_write || exchange_write || load_write);
-  assign write_step = tile_mode ? {write_slot[0], write_slot[1]} : 2'd0;
-  assign write_advance = write_request && (!tile_mode || write_slot == 2'd3);
+  assign write_request = running && (tile_write || quad_write || exchange_write || load_write);
+  assign write_step = quad_mode ? position ^ quad_distance :
+                      tile_mode ? {write_slot[0], write_slot[1]} : 2'd0;
+  assign write_advance = write_request && (quad_mode ? quad_phase == 3'd7 : (!tile_mode || write_slot == 2'd3));
+  assign write_received = exchange_mode || (quad_mode && quad_phase != 3'd2);
 
   assign final_write = tile_mode ? write_count == LastTileWrite :
+                       quad_mode ? write_count == LastQuadWrite :
                        exchange_mode ? write_count == CountBits'(511) :
                        pass_count[9:0] == 10'd1023;
+
+  // Send result rows
+  logic send_window;
+
+  assign send_window = $signed(write_count) >= FirstSend && $signed(write_count) <= LastSend;
+  assign send_result = running && quad_mode && send_window && quad_phase >= 3'd3 && quad_phase <= 3'd5;
 
   // End of pass
   logic write_finish;
@@ -239,7 +304,7 @@ module svu_lane_ctrl #(
   logic [1:0]              mac_step;
   logic [SlotBits-3:0]     mac_job;
 
-  assign mac_active = running && tile_mode && mac_count[CountBits-1:TileBits] == '0;
+  assign mac_active = running && slot_mode && mac_count[CountBits-1:TileBits] == '0;
   assign mac_phase = mac_count[SlotBits-1:0];
   assign mac_step = mac_phase[1:0];
   assign mac_job = mac_phase[SlotBits-1:2];
@@ -254,19 +319,25 @@ module svu_lane_ctrl #(
 
   assign lane_bit = mac_step[1] ^ split_side;
 
-  // In a split pass, job {tile, row bit} takes two own words and then the two partner words of its tile
+  // In a split pass, job {tile, row bit} takes two own words and then the two partner words of its tile.
+  // In a QUAD pass, MAC step d takes the component of position p xor d, and the first jobs of both PEs
+  // compute the rows for positions p xor 1 and p xor 2, which leave first.
   for (genvar p = 0; p < NUM_PE; p++) begin : g_issue
     logic [1:0] job;
     logic [1:0] row;
     logic [1:0] column;
+    logic [1:0] quad_row;
 
     assign job = 2'(p * JobsPerPe) + 2'(mac_job);
-    assign row = !split_mode ? job : (split_slot ? {split_side, job[0]} : {job[0], split_side});
-    assign column = !split_mode ? mac_step : (split_slot ? {lane_bit, mac_step[0]} : {mac_step[0], lane_bit});
+    assign quad_row = position ^ ({job[0], job[1]} + 2'd1);
+    assign row = quad_mode ? quad_row :
+                 !split_mode ? job : (split_slot ? {split_side, job[0]} : {job[0], split_side});
+    assign column = quad_mode ? position ^ mac_step :
+                    !split_mode ? mac_step : (split_slot ? {lane_bit, mac_step[0]} : {mac_step[0], lane_bit});
     assign next_valid[p] = mac_active;
-    assign next_row[p] = job;
-    assign next_partner[p] = split_mode & mac_step[1];
-    assign next_index[p] = split_mode ? {job[1], mac_step[0]} : mac_step;
+    assign next_row[p] = quad_mode ? quad_row : job;
+    assign next_partner[p] = quad_mode ? mac_step != 2'd0 : split_mode & mac_step[1];
+    assign next_index[p] = quad_mode ? mac_step - 2'd1 : split_mode ? {job[1], mac_step[0]} : mac_step;
     assign next_coefficient[p] = {row, column};
   end
 

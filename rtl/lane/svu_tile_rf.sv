@@ -7,6 +7,7 @@ module svu_tile_rf #(
   input  logic                   reset,
   input  logic                   tile_mode,
   input  logic                   split_mode,
+  input  logic                   quad_mode,
 
   // Words from the lane read register
   input  logic                   read_valid,
@@ -39,24 +40,31 @@ module svu_tile_rf #(
   logic [31:0] partner_word [4];
   logic [31:0] result_buffer [4];
 
-  // Fill the own halves
+  // Fill the own halves, in a QUAD pass only with the word that the lane keeps
+  logic own_fill;
+
+  assign own_fill = tile_mode | (quad_mode & (read_step == 2'd3));
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (read_valid && tile_mode && {read_half, read_step} == i[2:0]) begin
+      if (read_valid && own_fill && {read_half, read_step} == i[2:0]) begin
         own_word[i] <= read_data;
       end
     end
   end
 
-  // Track partner arrivals
+  // Track partner arrivals, one for each word sent
+  logic                         partner_sent;
   logic [PartnerDelay-1:0]      partner_pending;
   logic [PartnerDelay-1:0][1:0] partner_step;
+
+  assign partner_sent = read_valid & (split_mode | (quad_mode & (read_step != 2'd3)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       partner_pending <= '0;
     end else begin
-      partner_pending <= {partner_pending[PartnerDelay-2:0], read_valid & split_mode};
+      partner_pending <= {partner_pending[PartnerDelay-2:0], partner_sent};
     end
   end
 

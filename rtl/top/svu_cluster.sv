@@ -55,6 +55,9 @@ module svu_cluster (
   logic             xbar_load;
   logic             xbar_exchange;
   logic [1:0]       xbar_bit;
+  logic             xbar_quad;
+  logic             xbar_quad_start;
+  logic [1:0]       xbar_second_bit;
   logic [7:0]       word_valid;
   logic [255:0]     word_data;
 
@@ -167,42 +170,45 @@ module svu_cluster (
   );
 
   svu_pass_seq u_pass_seq (
-    .clk            (clk),
-    .rst_n          (rst_hub_q),
-    .cmd_valid      (cmd_valid),
-    .cmd_op         (cmd_op),
-    .cmd_t0         (cmd_t0),
-    .cmd_t1         (cmd_t1),
-    .cmd_take       (cmd_take),
-    .seq_idle       (seq_idle),
-    .load_enable    (load_enable),
-    .load_go        (load_go),
-    .load_abort     (load_abort),
-    .load_overrun   (load_overrun),
-    .unitary_full   (unitary_full),
-    .unitary_swap   (unitary_swap),
-    .broadcast_done (broadcast_done),
-    .xbar_load      (xbar_load),
-    .xbar_exchange  (xbar_exchange),
-    .xbar_bit       (xbar_bit),
-    .store_start    (store_start),
-    .store_mode     (store_mode),
-    .store_hold     (store_hold),
-    .store_sent     (store_sent),
-    .status_reserve (status_reserve),
-    .status_push    (status_push),
-    .status_word    (status_word),
-    .status_room    (status_room),
-    .sts_done       (sts_done),
-    .sts_idle       (sts_idle),
-    .ctl_start      (ctl_start),
-    .ctl_op         (ctl_op),
-    .ctl_t0         (ctl_t0),
-    .ctl_t1         (ctl_t1),
-    .ctl_ls_slot    (ctl_ls_slot),
-    .ctl_side       (ctl_side),
-    .ctl_hold       (ctl_hold),
-    .ctl_abort      (ctl_abort)
+    .clk             (clk),
+    .rst_n           (rst_hub_q),
+    .cmd_valid       (cmd_valid),
+    .cmd_op          (cmd_op),
+    .cmd_t0          (cmd_t0),
+    .cmd_t1          (cmd_t1),
+    .cmd_take        (cmd_take),
+    .seq_idle        (seq_idle),
+    .load_enable     (load_enable),
+    .load_go         (load_go),
+    .load_abort      (load_abort),
+    .load_overrun    (load_overrun),
+    .unitary_full    (unitary_full),
+    .unitary_swap    (unitary_swap),
+    .broadcast_done  (broadcast_done),
+    .xbar_load       (xbar_load),
+    .xbar_exchange   (xbar_exchange),
+    .xbar_bit        (xbar_bit),
+    .xbar_quad       (xbar_quad),
+    .xbar_quad_start (xbar_quad_start),
+    .xbar_second_bit (xbar_second_bit),
+    .store_start     (store_start),
+    .store_mode      (store_mode),
+    .store_hold      (store_hold),
+    .store_sent      (store_sent),
+    .status_reserve  (status_reserve),
+    .status_push     (status_push),
+    .status_word     (status_word),
+    .status_room     (status_room),
+    .sts_done        (sts_done),
+    .sts_idle        (sts_idle),
+    .ctl_start       (ctl_start),
+    .ctl_op          (ctl_op),
+    .ctl_t0          (ctl_t0),
+    .ctl_t1          (ctl_t1),
+    .ctl_ls_slot     (ctl_ls_slot),
+    .ctl_side        (ctl_side),
+    .ctl_hold        (ctl_hold),
+    .ctl_abort       (ctl_abort)
   );
 
   svu_xbar u_xbar (
@@ -215,6 +221,9 @@ module svu_cluster (
     .load_mode     (xbar_load),
     .exchange_mode (xbar_exchange),
     .lane_bit      (xbar_bit),
+    .quad_mode     (xbar_quad),
+    .quad_start    (xbar_quad_start),
+    .second_bit    (xbar_second_bit),
     .load_valid    (load_valid),
     .load_data     (head_data),
     .word_valid    (word_valid),

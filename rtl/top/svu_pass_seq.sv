@@ -19,6 +19,9 @@ module svu_pass_seq (
   output logic            xbar_load,
   output logic            xbar_exchange,
   output logic [1:0]      xbar_bit,
+  output logic            xbar_quad,
+  output logic            xbar_quad_start,
+  output logic [1:0]      xbar_second_bit,
   output logic            store_start,
   output logic            store_mode,
   input  logic            store_hold,
@@ -45,8 +48,8 @@ module svu_pass_seq (
   localparam logic [2:0] PASS_LOAD = 3'd0;
   localparam logic [2:0] PASS_GATE = 3'd1;
   localparam logic [2:0] PASS_SPLIT = 3'd2;
-  localparam logic [2:0] PASS_EXCHANGE = 3'd3;
   localparam logic [2:0] PASS_STORE = 3'd4;
+  localparam logic [2:0] PASS_QUAD = 3'd5;
   localparam logic [7:0] WORD_RESET = 8'h01;
   localparam logic [7:0] WORD_LOAD = 8'h10;
   localparam logic [7:0] WORD_GATE = 8'h20;
@@ -76,7 +79,6 @@ module svu_pass_seq (
   logic        enable_q;
   logic [3:0]  job_t0_q;
   logic [3:0]  job_t1_q;
-  logic [1:0]  pass_index_q;
   logic        overrun_q;
   logic        lanes_done_q;
   logic        sent_q;
@@ -88,16 +90,18 @@ module svu_pass_seq (
   logic [3:0]  pass_t1_q;
   logic        pass_ls_slot_q;
   logic        pass_sided_q;
+  logic        pass_quad_q;
   logic [1:0]  lane_bit_q;
+  logic [1:0]  second_bit_q;
   logic        xbar_load_q;
   logic        xbar_exchange_q;
+  logic        quad_start_q;
   logic        store_mode_q;
 
   logic        start_load;
   logic        start_store;
   logic        start_gate_pass;
   logic        finish;
-  logic [1:0]  plan_index;
   logic        select0;
   logic        select1;
   logic [2:0]  plan_op;
@@ -105,8 +109,9 @@ module svu_pass_seq (
   logic [3:0]  plan_t1;
   logic        plan_ls_slot;
   logic [1:0]  plan_bit;
-  logic [1:0]  plan_last;
+  logic [1:0]  plan_second_bit;
   logic [7:0]  lane_side;
+  logic [7:0]  lane_second_side;
 
   // Register lane status at the hub end
   always_ff @(posedge clk) begin
@@ -122,30 +127,23 @@ module svu_pass_seq (
   assign done_all = &done_q;
   assign idle_all = &idle_q;
 
-  // Plan the passes of a gate from its chunk targets
-  assign plan_index = (state_q == GATE_RUN) ? pass_index_q + 2'd1 : 2'd0;
-  assign select0    = (job_t0_q < 4'd3);
-  assign select1    = (job_t1_q < 4'd3);
+  // Plan the pass of a gate from its chunk targets
+  assign select0 = (job_t0_q < 4'd3);
+  assign select1 = (job_t1_q < 4'd3);
 
   always_comb begin
-    plan_op      = PASS_GATE;
-    plan_t0      = job_t0_q - 4'd3;
-    plan_t1      = job_t1_q - 4'd3;
-    plan_ls_slot = 1'b0;
-    plan_bit     = 2'd0;
-    plan_last    = 2'd0;
+    plan_op         = PASS_GATE;
+    plan_t0         = job_t0_q - 4'd3;
+    plan_t1         = job_t1_q - 4'd3;
+    plan_ls_slot    = 1'b0;
+    plan_bit        = 2'd0;
+    plan_second_bit = 2'd0;
     if (select0 && select1) begin
-      // Move the second target to local bit 0 and back around a split pass
-      plan_t0   = 4'd0;
-      plan_t1   = 4'd0;
-      plan_last = 2'd2;
-      if (plan_index == 2'd1) begin
-        plan_op  = PASS_SPLIT;
-        plan_bit = job_t0_q[1:0];
-      end else begin
-        plan_op  = PASS_EXCHANGE;
-        plan_bit = job_t1_q[1:0];
-      end
+      plan_op         = PASS_QUAD;
+      plan_t0         = 4'd0;
+      plan_t1         = 4'd0;
+      plan_bit        = job_t0_q[1:0];
+      plan_second_bit = job_t1_q[1:0];
     end else if (select0) begin
       plan_op  = PASS_SPLIT;
       plan_t0  = job_t1_q - 4'd3;
@@ -243,14 +241,10 @@ module svu_pass_seq (
       end
       GATE_RUN: begin
         if (done_all) begin
-          if (pass_index_q == plan_last) begin
-            status_push = 1'b1;
-            status_word = WORD_GATE;
-            finish      = 1'b1;
-            state_d     = IDLE;
-          end else begin
-            start_gate_pass = 1'b1;
-          end
+          status_push = 1'b1;
+          status_word = WORD_GATE;
+          finish      = 1'b1;
+          state_d     = IDLE;
         end
       end
       default: begin
@@ -267,7 +261,6 @@ module svu_pass_seq (
       enable_q     <= 1'b0;
       job_t0_q     <= '0;
       job_t1_q     <= '0;
-      pass_index_q <= '0;
       overrun_q    <= 1'b0;
       lanes_done_q <= 1'b0;
       sent_q       <= 1'b0;
@@ -285,9 +278,6 @@ module svu_pass_seq (
       if (cmd_take) begin
         job_t0_q <= cmd_t0;
         job_t1_q <= cmd_t1;
-      end
-      if (start_gate_pass) begin
-        pass_index_q <= plan_index;
       end
       if (cmd_take) begin
         overrun_q <= 1'b0;
@@ -314,27 +304,35 @@ module svu_pass_seq (
       pass_t1_q       <= '0;
       pass_ls_slot_q  <= 1'b0;
       pass_sided_q    <= 1'b0;
+      pass_quad_q     <= 1'b0;
       lane_bit_q      <= '0;
+      second_bit_q    <= '0;
       xbar_load_q     <= 1'b0;
       xbar_exchange_q <= 1'b0;
+      quad_start_q    <= 1'b0;
       store_mode_q    <= 1'b0;
     end else begin
-      start_q <= start_load | start_store | start_gate_pass;
-      abort_q <= (state_q == LOAD_RUN) & load_abort;
+      start_q      <= start_load | start_store | start_gate_pass;
+      abort_q      <= (state_q == LOAD_RUN) & load_abort;
+      quad_start_q <= start_gate_pass & (plan_op == PASS_QUAD);
       if (start_load || start_store) begin
         pass_op_q      <= start_load ? PASS_LOAD : PASS_STORE;
         pass_t0_q      <= '0;
         pass_t1_q      <= '0;
         pass_ls_slot_q <= 1'b0;
         pass_sided_q   <= 1'b0;
+        pass_quad_q    <= 1'b0;
         lane_bit_q     <= '0;
+        second_bit_q   <= '0;
       end else if (start_gate_pass) begin
         pass_op_q      <= plan_op;
         pass_t0_q      <= plan_t0;
         pass_t1_q      <= plan_t1;
         pass_ls_slot_q <= plan_ls_slot;
-        pass_sided_q   <= (plan_op == PASS_SPLIT) | (plan_op == PASS_EXCHANGE);
+        pass_sided_q   <= (plan_op == PASS_SPLIT) | (plan_op == PASS_QUAD);
+        pass_quad_q    <= plan_op == PASS_QUAD;
         lane_bit_q     <= plan_bit;
+        second_bit_q   <= plan_second_bit;
       end
       if (finish) begin
         xbar_load_q     <= 1'b0;
@@ -342,20 +340,23 @@ module svu_pass_seq (
         store_mode_q    <= 1'b0;
       end else begin
         xbar_load_q     <= xbar_load_q | start_load;
-        xbar_exchange_q <= start_gate_pass ? ((plan_op == PASS_SPLIT) | (plan_op == PASS_EXCHANGE)) : xbar_exchange_q;
+        xbar_exchange_q <= start_gate_pass ? ((plan_op == PASS_SPLIT) | (plan_op == PASS_QUAD)) : xbar_exchange_q;
         store_mode_q    <= store_mode_q | start_store;
       end
     end
   end
 
-  // Give each lane its own value of the lane-select bit of the pass
-  always_comb begin
-    case (lane_bit_q)
-      2'd0: lane_side = 8'b1010_1010;
-      2'd1: lane_side = 8'b1100_1100;
-      default: lane_side = 8'b1111_0000;
+  // Give each lane its own value of the lane-select bits of the pass
+  function automatic logic [7:0] lanes_with_bit(input logic [1:0] bit_index);
+    case (bit_index)
+      2'd0: lanes_with_bit = 8'b1010_1010;
+      2'd1: lanes_with_bit = 8'b1100_1100;
+      default: lanes_with_bit = 8'b1111_0000;
     endcase
-  end
+  endfunction
+
+  assign lane_side = lanes_with_bit(lane_bit_q);
+  assign lane_second_side = lanes_with_bit(second_bit_q);
 
   // Drive every lane from its own register, one stage after the pass registers
 
@@ -375,7 +376,7 @@ module svu_pass_seq (
         ctl_op[lane]      <= pass_op_q;
         ctl_t0[lane]      <= pass_t0_q;
         ctl_t1[lane]      <= pass_t1_q;
-        ctl_ls_slot[lane] <= pass_ls_slot_q;
+        ctl_ls_slot[lane] <= pass_quad_q ? lane_second_side[lane] : pass_ls_slot_q;
         ctl_side[lane]    <= pass_sided_q & lane_side[lane];
         ctl_hold[lane]    <= store_hold;
         ctl_abort[lane]   <= abort_q;
@@ -383,12 +384,15 @@ module svu_pass_seq (
     end
   end
 
-  assign seq_idle      = (state_q == IDLE);
-  assign load_enable   = enable_q;
-  assign xbar_load     = xbar_load_q;
-  assign xbar_exchange = xbar_exchange_q;
-  assign xbar_bit      = lane_bit_q;
-  assign store_start   = start_store;
-  assign store_mode    = store_mode_q;
+  assign seq_idle        = (state_q == IDLE);
+  assign load_enable     = enable_q;
+  assign xbar_load       = xbar_load_q;
+  assign xbar_exchange   = xbar_exchange_q;
+  assign xbar_bit        = lane_bit_q;
+  assign xbar_quad       = pass_quad_q;
+  assign xbar_quad_start = quad_start_q;
+  assign xbar_second_bit = second_bit_q;
+  assign store_start     = start_store;
+  assign store_mode      = store_mode_q;
 
 endmodule
