@@ -38,7 +38,7 @@ reset-sim-negative:
 	  | tee $(CHECKS_BUILD)/reset-sim-negative.log
 	grep -q 'RESET FOUR-STATE FAIL: [0-9]* of' $(CHECKS_BUILD)/reset-sim-negative.log
 
-# Measure bank read to partner bank write in the EXCHANGE passes of three gates
+# Follow the crossbar legs of the QUAD passes of three gates, from bank read to bank write
 exchange-latency:
 	@mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; $(PYTHON) scripts/exchange_latency.py 2>&1 | tee $(CHECKS_BUILD)/exchange-latency.log

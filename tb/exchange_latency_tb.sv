@@ -41,6 +41,27 @@ module exchange_bank_probe #(
 
 endmodule
 
+// Lane word port monitor
+module exchange_port_probe #(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic [31:0] cycle,
+  input  logic        active,
+  input  logic        wout_valid,
+  input  logic [31:0] wout_data,
+  input  logic        win_valid,
+  input  logic [31:0] win_data
+);
+
+  // Report each word on the lane pins, in the cycle whose rising edge registers it
+  always @(negedge clk) begin
+    if (active && wout_valid === 1'b1) $display("O %0d %0d %08h", cycle + 1, LANE, wout_data);
+    if (active && win_valid === 1'b1) $display("I %0d %0d %08h", cycle + 1, LANE, win_data);
+  end
+
+endmodule
+
 module exchange_latency_tb;
 
   localparam real PERIOD_NS = 0.889;
@@ -49,7 +70,7 @@ module exchange_latency_tb;
   localparam int  GATES = 3;
   localparam int  BEATS = 1 + WORDS + 3 * GATES;
   localparam int  CYCLE_LIMIT = 40000;
-  localparam logic [2:0] OP_EXCHANGE = 3'd3;
+  localparam logic [2:0] OP_QUAD = 3'd5;
 
   logic         clk;
   logic         rst_n;
@@ -83,17 +104,17 @@ module exchange_latency_tb;
     .scan_out   (scan_out)
   );
 
-  // Gates on two lane-select bits, one for each lane-select bit as the second target
+  // Gates on the three pairs of lane-select bits, which between them use six of the seven lane masks
   logic [3:0] gate_t0 [GATES];
   logic [3:0] gate_t1 [GATES];
 
   initial begin
-    gate_t0[0] = 4'd1;
-    gate_t1[0] = 4'd0;
-    gate_t0[1] = 4'd0;
-    gate_t1[1] = 4'd1;
-    gate_t0[2] = 4'd0;
-    gate_t1[2] = 4'd2;
+    gate_t0[0] = 4'd0;
+    gate_t1[0] = 4'd1;
+    gate_t0[1] = 4'd1;
+    gate_t1[1] = 4'd2;
+    gate_t0[2] = 4'd2;
+    gate_t1[2] = 4'd0;
   end
 
   // Lane pins and exchange windows
@@ -103,12 +124,23 @@ module exchange_latency_tb;
   logic [LANES-1:0][2:0] lane_op;
   logic [LANES-1:0][3:0] lane_t0;
   logic [LANES-1:0] lane_side;
+  logic [LANES-1:0] lane_ls_slot;
 
   `define EXCHANGE_LANE(L) \
     assign lane_start[L] = dut.u_lane``L.ctl_start; \
     assign lane_op[L] = dut.u_lane``L.ctl_op; \
     assign lane_t0[L] = dut.u_lane``L.ctl_t0; \
     assign lane_side[L] = dut.u_lane``L.ctl_side; \
+    assign lane_ls_slot[L] = dut.u_lane``L.ctl_ls_slot; \
+    exchange_port_probe #(.LANE(L)) u_port``L ( \
+      .clk        (clk), \
+      .cycle      (cycle), \
+      .active     (active[L]), \
+      .wout_valid (dut.u_lane``L.wout_valid), \
+      .wout_data  (dut.u_lane``L.wout_data), \
+      .win_valid  (dut.u_lane``L.win_valid), \
+      .win_data   (dut.u_lane``L.win_data) \
+    ); \
     for (genvar b = 0; b < 4; b++) begin : g_probe``L \
       exchange_bank_probe #(.LANE(L), .BANK(b)) u_probe ( \
         .clk        (clk), \
@@ -135,13 +167,14 @@ module exchange_latency_tb;
   initial cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Open a lane's window at its EXCHANGE start and close it at its next start of another kind
+  // Open a lane's window at its QUAD start and close it at its next start of another kind
   initial active = '0;
   always @(negedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_start[lane] === 1'b1) begin
-        active[lane] = lane_op[lane] == OP_EXCHANGE;
-        $display("S %0d %0d %0d %0d %0d", cycle + 1, lane, lane_op[lane], lane_t0[lane], lane_side[lane]);
+        active[lane] = lane_op[lane] == OP_QUAD;
+        $display("S %0d %0d %0d %0d %0d %0d", cycle + 1, lane, lane_op[lane], lane_t0[lane], lane_side[lane],
+                 lane_ls_slot[lane]);
       end
     end
   end
