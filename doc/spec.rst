@@ -541,10 +541,14 @@ Scan
 ====
 
 Scan uses the kit's scan flop. Each lane has 2 chains (``scan_in[1:0]``, ``scan_out[1:0]``), stitched by
-location. The top has 16 chains, and chain 2k + c is a share of the top's own flops followed by lane k's
-chain c. In the RTL, lane k's ``scan_in[c]`` connects to the top's ``scan_in[2k+c]``, lane k's ``scan_out[c]``
-drives the top's ``scan_out[2k+c]``, and the lane ties its scan outputs to 0. The flow stitches the chains
-and puts the top's share of flops in front of each lane chain.
+location. The top has 16 chains, and chain 2k + c is lane k's chain c followed by a share of the top's own
+flops. In the RTL, lane k's ``scan_in[c]`` connects to the top's ``scan_in[2k+c]``, lane k's ``scan_out[c]``
+drives the top's ``scan_out[2k+c]``, and the lane ties its scan outputs to 0. The flow keeps each lane's
+``scan_in`` pin on its port as in the RTL and stitches the top's share between the lane's ``scan_out`` pin and
+the ``scan_out`` port, so scan insertion rewires only the top's ports. The top's scan flops are cut into 16
+equal shares along 10 um columns from east to west, and the eastmost share goes to the chain whose lane
+``scan_out`` pin lies furthest east, because the ``scan_out`` ports stand together at the hub's east edge and
+only the lane pins tell the chains apart.
 
 ``scan_en`` reaches every flop and clock gate unregistered, at both levels, so the shift never depends on
 the data in the chain. The reset synchronizer flops are outside the chains.

@@ -345,6 +345,7 @@ def check_scan(level):
         net = start.getNet()
         flops = 0
         lanes = []
+        ahead = None
         end = None
         for _ in range(200000):
             if net is None:
@@ -370,6 +371,7 @@ def check_scan(level):
             else:
                 lane_chain = re.search(r"\d+", sink.getMTerm().getName()).group()
                 lanes.append(f"{sink.getInst().getName()}/{lane_chain}")
+                ahead = flops
                 net = sink.getInst().findITerm(f"scan_out[{lane_chain}]").getNet()
         if end is None:
             continue
@@ -378,6 +380,11 @@ def check_scan(level):
             continue
         if level == TOP and (len(lanes) != 1 or flops == 0):
             problems.append(f"chain {index} has {flops} top flops and lanes {lanes}")
+            continue
+        # Keep scan_in[2k+c] on lane k's chain c as in the RTL, with the top's share after the lane
+        expected = f"u_lane{int(index) // 2}/{int(index) % 2}"
+        if level == TOP and (lanes[0] != expected or ahead != 0):
+            problems.append(f"chain {index} reaches {lanes[0]} after {ahead} top flops, expected {expected} first")
             continue
         lanes_used += lanes
         chains += 1

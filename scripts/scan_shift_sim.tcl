@@ -84,6 +84,7 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
   if {![regexp {^scan_in\[(\d+)\]$} $bterm -> chain]} continue
   set net [[$block findBTerm $bterm] getNet]
   set flops 0
+  set own_flops 0
   set inverters 0
   set lane_text ""
   while {1} {
@@ -96,6 +97,7 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
       if {[dict exists $chained [$object getName]]} { error "flop [$object getName] is on two chains" }
       dict set chained [$object getName] $chain
       incr flops
+      incr own_flops
       set net [[$object findITerm QN] getNet]
     } else {
       set lane [$object getInst]
@@ -108,7 +110,6 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
         error "chain $chain passes [$lane getName] chain $lane_chain, expected $expected"
       }
       set lane_text " lane [$lane getName] lane_chain $lane_chain lane_flops $lane_flops"
-      set top_flops $flops
       incr flops $lane_flops
       incr inverters $lane_inverters
       set net [[$lane findITerm "scan_out\[$lane_chain\]"] getNet]
@@ -116,11 +117,11 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
     if {$net eq "NULL"} { error "chain $chain ends on an unconnected output" }
   }
   if {$out_name ne "scan_out\[$chain\]"} { error "scan_in\[$chain\] reaches $out_name" }
-  if {$lane_text ne ""} { append lane_text " top_flops $top_flops" }
+  if {$lane_text ne ""} { append lane_text " top_flops $own_flops" }
   set parity [expr {($flops + $inverters) % 2}]
   puts $report "chain $chain flops $flops inverters $inverters parity $parity$lane_text"
   puts "chain $chain: $flops flops, $inverters inverters, parity $parity$lane_text"
-  incr total_flops [expr {$lane_text eq "" ? $flops : $top_flops}]
+  incr total_flops $own_flops
 }
 close $report
 

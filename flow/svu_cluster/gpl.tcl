@@ -141,13 +141,13 @@ foreach bterm [$block getBTerms] {
   if {$lane_pin eq ""} { error "scan_in\[$chain\] reaches no lane" }
   set lane [$lane_pin getInst]
   regexp {\[(\d+)\]} [[$lane_pin getMTerm] getName] -> lane_chain
-  set scan_out_net [[$lane findITerm "scan_out\[$lane_chain\]"] getNet]
+  set lane_out [$lane findITerm "scan_out\[$lane_chain\]"]
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-  if {$scan_out_net eq "NULL" || [$out_bterm getNet] ne $scan_out_net} {
+  if {[$lane_out getNet] eq "NULL" || [$out_bterm getNet] ne [$lane_out getNet]} {
     error "top scan_out\[$chain\] is not driven by [$lane getName]/scan_out\[$lane_chain\]"
   }
-  lassign [$lane_pin getAvgXY] found x y
-  lappend chains [list $chain $net $lane_pin $x]
+  lassign [$lane_out getAvgXY] found x y
+  lappend chains [list $chain $lane_out $out_bterm $x]
 }
 if {[llength $chains] != 16} { error "expected 16 scan chains, found [llength $chains]" }
 
@@ -163,19 +163,22 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
-# Cut the order into equal shares, the eastmost share for the chain whose lane pin lies furthest east
+# Cut the order into equal shares, the eastmost share for the chain whose lane scan_out pin lies furthest east
+# The top's share follows the lane's chain, so that the lane's scan_in pins stay on the scan_in ports as in
+# the RTL and only the scan_out ports are rewired. The ports stand together at the hub's east edge, so each
+# share is walked from its west end towards them.
 set chains [lsort -integer -decreasing -index 3 $chains]
 set count [llength $flops]
 set report [open $reports/scan_chains.rpt w]
 foreach chain_entry $chains share [lsearch -all $chains *] {
-  lassign $chain_entry chain port_net lane_pin
+  lassign $chain_entry chain lane_out out_bterm
   set first [expr {$share * $count / 16}]
   set last [expr {($share + 1) * $count / 16 - 1}]
 
-  # Stitch scan_in, the share and the lane's chain
-  set previous $port_net
-  $lane_pin disconnect
-  foreach entry [lrange $flops $first $last] {
+  # Stitch the lane's scan_out, the share and the scan_out port
+  set previous [$lane_out getNet]
+  $previous rename "scan_chain_${chain}_lane_out"
+  foreach entry [lreverse [lrange $flops $first $last]] {
     set flop [lindex $entry 2]
     [$flop findITerm SI] connect $previous
     set output [$flop findITerm QN]
@@ -185,10 +188,11 @@ foreach chain_entry $chains share [lsearch -all $chains *] {
       $output connect $previous
     }
   }
-  $lane_pin connect $previous
-  set lane_name [[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName]
-  puts "chain $chain: [expr {$last - $first + 1}] top flops, then $lane_name"
-  puts $report "chain $chain top_flops [expr {$last - $first + 1}] lane $lane_name"
+  $out_bterm disconnect
+  $out_bterm connect $previous
+  set lane_name [[$lane_out getInst] getName]/[[$lane_out getMTerm] getName]
+  puts "chain $chain: $lane_name, then [expr {$last - $first + 1}] top flops"
+  puts $report "chain $chain lane $lane_name top_flops [expr {$last - $first + 1}]"
 }
 close $report
 
