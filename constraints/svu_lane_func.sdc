@@ -26,7 +26,7 @@ set outside [at_mean_arrival clk]
 
 # Port budgets
 # Each entry of the budget file names a group of ports and the top's share of the period in ns, taken
-# from the worst of the eight placed lane contexts. The path counts from the project root, because the
+# from the worst of the eight routed lane contexts. The path counts from the project root, because the
 # flow and sign-off both read this file from there.
 set budget_file [open constraints/svu_lane_budgets.toml]
 foreach line [split [read $budget_file] \n] {

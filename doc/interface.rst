@@ -374,7 +374,7 @@ drives every lane input from a top register with the same number of stages to ev
      - chain outputs, tied to 0 in the RTL
 
 The budgets count from the mean clock arrival and are the starting values (55% and 35% of the period).
-They are later rewritten from the placed top.
+They are later rewritten from the routed top.
 
 Timing at the lane pins
 -----------------------

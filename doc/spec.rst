@@ -1012,10 +1012,11 @@ Every budget counts from the mean clock arrival at the registers.
      - 311 ps, 35% of the period, for the top's side
      - starting budget
 
-The lane budgets are starting values. Once the top is placed, each lane port's budget is rewritten from the
-worst of its eight placed contexts, mirrored ones included, into a budget file that the lane's
-configuration reads, so that one lane layout serves every instance. In every instance, each lane port's
-flat slack must lie within 40 ps of its slack against the budget, or the budget file says why.
+The lane budgets are starting values. Once the top is routed, each lane port's budget is rewritten from the
+worst of its eight routed contexts, mirrored ones included, with extracted wires and propagated clocks, into
+a budget file that the lane's configuration reads, so that one lane layout serves every instance. In every
+instance, each lane port's flat slack must lie within 40 ps of its slack against the budget, or the budget
+file says why.
 
 Verification
 ============

@@ -5,7 +5,6 @@ TIMING_LANE_VIEWS         ?= build/signoff/svu_lane
 TIMING_CLUSTER_VIEWS      ?= build/signoff/svu_cluster
 TIMING_CLOCKS             ?= propagated
 TIMING_CLUSTER_PARASITICS ?= spef
-TIMING_SOURCE             ?= $(TIMING_CLUSTER_VIEWS)/layout/final.odb
 TIMING_BUDGETS            := constraints/svu_lane_budgets.toml
 TIMING_PLACED             := $(TIMING_BUILD)/placed
 SLVT_LANE_DB              ?= build/svu_lane/final.odb
@@ -48,16 +47,25 @@ flat-timing:
 	  if [ "$$failed" -eq 0 ] && [ "$$passed" -eq 6 ]; then echo "PASS flat timing: $$passed of 6 steps passed"; \
 	  else echo "FAIL flat timing: $$failed of 6 steps failed, see $(TIMING_BUILD)/flat_timing.txt"; exit 1; fi
 
-# Rewrite the lane budget file from the eight lane contexts in the top
-# The lane is timed alone first only for its mean clock arrival, so its own slack does not stop this target.
+# Rewrite the lane budget file from the eight lane contexts in the routed top
+# It reads only what the two flows write, the top's final database with its extraction and the lane's routed
+# netlist, extraction and SS view, so it can run as soon as the top is routed. The lane is timed alone first
+# only for its mean clock arrival, so its own slack does not stop this target.
+BUDGET_CLUSTER_DB   ?= build/svu_cluster/final.odb
+BUDGET_CLUSTER_SPEF ?= build/svu_cluster/final.spef
+BUDGET_LANE_NETLIST ?= build/svu_lane/final.v
+BUDGET_LANE_SPEF    ?= build/svu_lane/final.spef
+BUDGET_LANE_LIB     ?= build/svu_lane/svu_lane_SS.lib
+BUDGET_SOURCE       ?= $(BUDGET_CLUSTER_DB) (routed, extracted, propagated clocks)
 lane-budgets:
 	@rm -f $(TIMING_BUILD)/svu_lane/func_SS/clock_arrival.txt
-	@$(call timing_session,svu_lane,func,SS)
+	@export TIMING_LANE_NETLIST=$(BUDGET_LANE_NETLIST) TIMING_LANE_SPEF=$(BUDGET_LANE_SPEF); $(call timing_session,svu_lane,func,SS)
 	@mkdir -p $(TIMING_BUILD)/budgets
-	set -o pipefail; $(TIMING_ENV) TIMING_OUT=$(TIMING_BUILD)/budgets $(TIMING_OPENROAD) scripts/lane_budgets.tcl \
+	set -o pipefail; $(TIMING_ENV) TIMING_CLUSTER_DB=$(BUDGET_CLUSTER_DB) TIMING_CLUSTER_SPEF=$(BUDGET_CLUSTER_SPEF) \
+	  TIMING_LANE_LIB=$(BUDGET_LANE_LIB) TIMING_OUT=$(TIMING_BUILD)/budgets $(TIMING_OPENROAD) scripts/lane_budgets.tcl \
 	  2>&1 | tee $(TIMING_BUILD)/logs/lane_contexts.log | grep -v '^\[WARNING STA-1212\]\|^  '
 	$(PYTHON) scripts/lane_budgets.py write --contexts $(TIMING_BUILD)/budgets/contexts.csv \
-	  --lane-clock $(TIMING_BUILD)/svu_lane/func_SS/clock_arrival.txt --source "$(TIMING_SOURCE)" --out $(TIMING_BUDGETS)
+	  --lane-clock $(TIMING_BUILD)/svu_lane/func_SS/clock_arrival.txt --source "$(BUDGET_SOURCE)" --out $(TIMING_BUDGETS)
 
 # Count SLVT cells at each level
 slvt-share:
@@ -74,4 +82,6 @@ timing-placed-views:
 
 flat-timing-placed lane-budgets-placed: timing-placed-views
 	$(MAKE) $(@:-placed=) TIMING_LANE_VIEWS=$(TIMING_PLACED)/svu_lane TIMING_CLUSTER_VIEWS=$(TIMING_PLACED)/svu_cluster \
-	  TIMING_CLOCKS=ideal TIMING_CLUSTER_PARASITICS=estimate TIMING_SOURCE="build/svu_cluster/5_place.odb (placement estimate)"
+	  BUDGET_CLUSTER_DB=$(TIMING_PLACED)/svu_cluster/layout/final.odb BUDGET_LANE_NETLIST=$(TIMING_PLACED)/svu_lane/layout/final.v \
+	  BUDGET_LANE_SPEF=$(TIMING_PLACED)/svu_lane/parasitics/SS.spef \
+	  TIMING_CLOCKS=ideal TIMING_CLUSTER_PARASITICS=estimate BUDGET_SOURCE="build/svu_cluster/5_place.odb (placement estimate)"

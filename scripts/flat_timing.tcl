@@ -32,8 +32,8 @@ if {$level ni {flat svu_lane} || $mode ni {func shift} || $corner ni {SS FF} || 
 }
 
 # Check the inputs
-set netlists [list $lane_views/layout/final.v]
-set spefs [list $lane_views/parasitics/$corner.spef]
+set netlists [list [setting TIMING_LANE_NETLIST $lane_views/layout/final.v]]
+set spefs [list [setting TIMING_LANE_SPEF $lane_views/parasitics/$corner.spef]]
 if {$level eq "flat"} {
   lappend netlists $cluster_views/layout/final.v
   lappend spefs $cluster_views/parasitics/$corner.spef
@@ -81,13 +81,20 @@ if {$level eq "flat"} {
   puts "lane instances: [llength $lanes] ($lanes), $modules linked as modules"
   if {![llength $lanes] || $modules != [llength $lanes]} { finish 0 "the lanes are not linked as svu_lane modules" }
 }
+# A flow's own netlist also lists fill and tap cells, which link as black boxes without pins and are left out.
 set leaves 0
+set physical 0
 set missing {}
 foreach instance [sta::network_leaf_instances] {
   incr leaves
-  if {[$instance liberty_cell] eq "NULL"} { lappend missing [get_full_name $instance] }
+  if {[$instance liberty_cell] ne "NULL"} continue
+  if {![llength [get_pins -quiet -of_objects $instance]]} {
+    incr physical
+    continue
+  }
+  lappend missing [get_full_name $instance]
 }
-puts "leaf instances: $leaves, without timing: [llength $missing]"
+puts "leaf instances: $leaves, without pins: $physical, without timing: [llength $missing]"
 if {[llength $missing]} { finish 0 "[llength $missing] cells have no timing view, first [lrange $missing 0 4]" }
 
 # Read the parasitics of each level

@@ -5,7 +5,8 @@ proc setting {name default} {
   return $default
 }
 
-set views [setting TIMING_CLUSTER_VIEWS build/signoff/svu_cluster]
+set database [setting TIMING_CLUSTER_DB build/svu_cluster/final.odb]
+set spef [setting TIMING_CLUSTER_SPEF build/svu_cluster/final.spef]
 set lane_lib [setting TIMING_LANE_LIB build/svu_lane/svu_lane_SS.lib]
 set clocks [setting TIMING_CLOCKS propagated]
 set parasitics [setting TIMING_CLUSTER_PARASITICS spef]
@@ -13,15 +14,14 @@ set out [setting TIMING_OUT build/timing/budgets]
 set sdc constraints/svu_cluster_func.sdc
 set_thread_count [setting NUM_THREADS 2]
 file mkdir $out
-puts "lane contexts: cluster views $views, lane view $lane_lib, clocks $clocks, parasitics $parasitics"
+puts "lane contexts: cluster $database, lane view $lane_lib, clocks $clocks, parasitics $parasitics"
 
 proc finish {passed message} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] lane contexts: $message"
   exit [expr {!$passed}]
 }
 
-set spef $views/parasitics/SS.spef
-foreach file [concat $views/layout/final.odb $lane_lib $sdc [expr {$parasitics eq "spef" ? $spef : {}}]] {
+foreach file [concat $database $lane_lib $sdc [expr {$parasitics eq "spef" ? $spef : {}}]] {
   if {![file isfile $file]} { finish 0 "$file is missing" }
 }
 if {$clocks ni {propagated ideal} || $parasitics ni {spef estimate}} {
@@ -37,7 +37,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 read_liberty $lane_lib
-read_db $views/layout/final.odb
+read_db $database
 
 # Read the extracted parasitics, or estimate them from the placement
 # OpenROAD cannot read back its own estimate for names such as clkbuf_0_u_ld_if/entry_clk[0], so an unrouted
@@ -163,6 +163,6 @@ foreach inst [$block getInsts] {
 }
 close $table
 
-if {!$lanes} { finish 0 "no svu_lane instance in $views/layout/final.odb" }
+if {!$lanes} { finish 0 "no svu_lane instance in $database" }
 if {[llength $untimed]} { finish 0 "[llength $untimed] lane pins have no timed path, first [lrange $untimed 0 4]" }
 finish 1 "$lanes lanes measured into $out/contexts.csv"
