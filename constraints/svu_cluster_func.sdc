@@ -15,6 +15,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {stat_valid stat_data[*]}]
+# OpenSTA's set_max_transition takes no pin, so the lane inputs are held to their transition budgets by the
+# lane's timing views, which carry each budget as the pin's max_transition.
 
 # Budgets against the mean register clock arrival
 source /opt/signoff/sdc.tcl

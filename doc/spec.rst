@@ -1018,6 +1018,13 @@ a budget file that the lane's configuration reads, so that one lane layout serve
 instance, each lane port's flat slack must lie within 40 ps of its slack against the budget, or the budget
 file says why.
 
+The same file gives each lane input bus a transition budget, the slowest transition at SS on any of its bits
+over the eight routed contexts, rounded up to 10 ps. The lane's timing views carry it as the
+``max_transition`` of each of those input pins, so the top's repair and its sign-off run hold every lane
+input to it. The lane's constraints give it to the BUFx4 that drives each such input, because sign-off needs
+a driving cell on every input and OpenSTA then ignores ``set_input_transition``. The edge at the lane pin is
+therefore the BUFx4's, and the slow edge itself is timed only by flat timing.
+
 Verification
 ============
 

@@ -108,7 +108,7 @@ $(LANE_BUILD)/abstract_source: FORCE
 	@mkdir -p $(LANE_BUILD); echo $(LANE_ABSTRACT_SOURCE) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LANE_BUILD)/abstract.sdc: $(LANE_HASH)/abstract
-	grep -v '^set_driving_cell' constraints/svu_lane_func.sdc > $@
+	grep -v '^ *set_driving_cell' constraints/svu_lane_func.sdc > $@
 
 $(LANE_BUILD)/svu_lane.lef: $(LANE_BUILD)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_BUILD)/abstract_source $(LANE_BUILD)/abstract.sdc $(LANE_HASH)/abstract
 	set -o pipefail; mkdir -p $(LANE_BUILD)/logs; LANE_ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) $(LANE_OPENROAD) $(LANE_FLOW)/abstract.tcl 2>&1 | tee $(LANE_BUILD)/logs/10_abstract_lef.log

@@ -136,6 +136,28 @@ def write(arguments):
             print(f"{direction:6s} {', '.join(names):40s} {budget:4d} ps (contexts {min(d for d, _ in found):.1f} to "
                   f"{max(d for d, _ in found):.1f} ps)", flush=True)
 
+    # Give each input bus its slowest transition
+    transitions = collections.defaultdict(float)
+    for row in contexts:
+        if row["direction"] == "input":
+            bus = bus_of(row["port"])
+            transitions[bus] = max(transitions[bus], number(row["slew_ps"], arguments.contexts))
+    if not transitions:
+        fail(f"{arguments.contexts} gives no transition at a lane input")
+    lines += [
+        "",
+        "# Transitions at the lane inputs",
+        "# Each is the slowest transition at SS on any bit of the bus over the eight lanes in the top, tied-off pins",
+        f"# included, rounded up to the next {ROUNDING_PS} ps. The lane's timing views hold each pin of the bus to it at the",
+        "# top, and the lane's constraints give it to the BUFx4 that drives the bus. The table is [vars] because the",
+        "# sign-off configuration takes no other key here.",
+        "[vars]",
+    ]
+    for bus in sorted(transitions):
+        budget = math.ceil(transitions[bus] / ROUNDING_PS) * ROUNDING_PS
+        lines.append(f'{bus}_transition_ns = "{budget / 1000:.3f}"')
+        print(f"input  {bus:40s} {budget:4d} ps transition (worst {transitions[bus]:.1f} ps)", flush=True)
+
     text = "\n".join(lines) + "\n"
     try:
         tomllib.loads(text)

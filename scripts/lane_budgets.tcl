@@ -141,9 +141,10 @@ foreach inst [$block getInsts] {
     set pin [get_pins $name/$port]
     set direction [expr {[$iterm isInputSignal] ? "input" : "output"}]
     set found [pin_time $pin $direction]
-    # A pin that the top ties off (lane 0's ctl_side, for one) carries no path and sets no budget.
+    # A pin that the top ties off (lane 0's ctl_side, for one) carries no path and sets no delay budget, but
+    # its transition still counts against the pin's limit.
     if {![llength $found] && [sta::pin_sim_logic_value $pin] in {0 1}} {
-      puts $table [format "%s,%s,%s,%.1f,constant,constant,," $place $port $direction $latency]
+      puts $table [format "%s,%s,%s,%.1f,constant,constant,,%.1f" $place $port $direction $latency [get_property $pin slew_max]]
       continue
     }
     if {![llength $found]} {

@@ -282,10 +282,10 @@ report_checks -corner FF -path_delay min -group_path_count 10 -digits 1 >> $repo
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/${stage}_timing.rpt
 set extra [list drc_markers $markers open_nets $open_nets changed_cells [dict size $changed_cells] changed_nets [llength $changed_nets] \
   nets_over_cells $freed slew_drivers_sized [expr {$::slew_resized - $::slew_split}] slew_wires_split $::slew_split \
-  lane_inputs_over_250ps_before $::slew_lane_before lane_inputs_over_250ps_after $::slew_lane_after \
+  lane_inputs_over_budget_before $::slew_lane_before lane_inputs_over_budget_after $::slew_lane_after \
   clock_delay_buffers_removed [expr {$::skew_removed - $::skew_hoisted}] clock_leaves_hoisted $::skew_hoisted port_leaf_delay_buffers $::skew_delayed]
 foreach {name value} [lrange $before 0 5] { lappend extra ${name}_before_ps [format %.1f $value] }
 lappend extra slew_violators_before [lindex $before 7] slew_violators [sta::max_slew_violation_count] \
-  lane_inputs_over_250ps_extracted [dict size [slew_lane_inputs]]
+  lane_inputs_over_budget_extracted [dict size [slew_lane_inputs]]
 write_stage_report $stage $extra
 if {$open_nets || $markers} { error "the ECO route left $markers markers and $open_nets nets without wires" }

@@ -2,10 +2,8 @@
 # repair_design judges the wires by its own estimate, and on run 011's ECO layout it left 8 pins over the
 # 320 ps limit on the extracted wires at SS: u_pass_seq/_680_/Y (a BUFx2 driving a lane's ctl_side pin over
 # about 250 um, 357 ps) and the inputs of the wire repeaters that repair had put on the u_pass_seq control
-# fanout (up to 338 ps). The lanes' input pins carry no slew limit in the lane's timing views, so neither
-# repair nor the top's sign-off sees them, and on that layout 204 of them read over 200 ps (worst 561 ps at
-# u_lane6/win_data[17]), which flat timing then finds on the lanes' first cells. The lane was signed off
-# with its inputs driven by a BUFx4, so the top holds them to 250 ps here.
+# fanout (up to 338 ps). The same estimate hides lane inputs over their transition budgets, which the lane's
+# timing views carry as limits, so this step holds each lane input to its budget from the budget file.
 # Each such pin has its net's driver sized up one step where that driver is a buffer or an inverter, up to
 # eight rounds, each read again from the timer. Where the pin is a cell or lane input over 120 um from its
 # driver, or its driver cannot be sized up, the wire is split by a buffer halfway between driver and pin.
@@ -53,20 +51,31 @@ proc slew_violators {} {
   return $pins
 }
 
-# The lane input pins over the lane's input slew target
-set slew_lane_target 250.0
-set slew_lane_pins [get_pins -of_objects [get_cells -filter "ref_name == svu_lane"] -filter "direction == input"]
-if {![llength $slew_lane_pins]} { error "eco_slew.tcl: no svu_lane input pin found" }
+# The lane input pins over their transition budgets
+set slew_lane_limits {}
+set handle [open constraints/svu_lane_budgets.toml]
+foreach {line bus transition} [regexp -all -inline -line {^(\w+)_transition_ns = "([0-9.]+)"$} [read $handle]] {
+  dict set slew_lane_limits $bus [expr {1000 * $transition}]
+}
+close $handle
+if {![dict size $slew_lane_limits]} { error "eco_slew.tcl: the budget file gives no lane input transition" }
+set slew_lane_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == svu_lane"] -filter "direction == input"] {
+  set bus [regsub {\[\d+\]$} [lindex [split [get_full_name $pin] /] end] ""]
+  if {[dict exists $slew_lane_limits $bus]} { lappend slew_lane_pins [list $pin [dict get $slew_lane_limits $bus]] }
+}
+if {![llength $slew_lane_pins]} { error "eco_slew.tcl: no svu_lane input pin has a transition budget" }
 proc slew_lane_inputs {} {
   set pins {}
-  foreach pin $::slew_lane_pins {
+  foreach entry $::slew_lane_pins {
+    lassign $entry pin limit
     set slew [get_property $pin slew_max]
-    if {$slew > $::slew_lane_target} { dict set pins [get_full_name $pin] $slew }
+    if {$slew > $limit} { dict set pins [get_full_name $pin] $slew }
   }
   return $pins
 }
 set ::slew_lane_before [dict size [slew_lane_inputs]]
-puts "slew: $::slew_lane_before lane input pins over $slew_lane_target ps before"
+puts "slew: $::slew_lane_before of [llength $slew_lane_pins] lane input pins over their budgets before"
 
 set slew_split_length 120.0
 for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
@@ -134,4 +143,4 @@ for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
 set ::slew_left [lsort -unique $::slew_left]
 puts "slew: [expr {$::slew_resized - $::slew_split}] drivers sized up, $::slew_split wires split; left: [llength $::slew_left] [join $::slew_left {; }]"
 set ::slew_lane_after [dict size [slew_lane_inputs]]
-puts "slew: $::slew_lane_after lane input pins over $slew_lane_target ps after"
+puts "slew: $::slew_lane_after lane input pins over their budgets after"

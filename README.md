@@ -101,8 +101,9 @@ Open:
   against the lane's timing view, reads +6.4 ps on the same broadcast.
 - The port budgets drawn again from the routed top.
 - `make signoff` with both ECO rounds in the chain.
-- The lane's timing views carry no slew limit on its input pins, so sign-off at the top does not judge
-  transitions at lane inputs; the ECO holds them to 250 ps on its own extraction.
+- Transitions at the lane inputs: the budget file now gives each input bus a transition budget, which the
+  lane's timing views carry as the pins' limit and the timing ECO holds, but run 012's views were written
+  before that, so no sign-off run has judged it yet.
 
 Three sign-off items are open because the command cannot take the design as built (lane scan inputs
 rewired by scan insertion, and the taps inside the lanes' GDS); their rows in `signoff/pending` start
