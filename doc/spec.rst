@@ -713,10 +713,14 @@ Scan
 ====
 
 Scan uses the kit's scan flop. Each lane has 2 chains (``scan_in[1:0]``, ``scan_out[1:0]``), stitched by
-location. The top has 16 chains, and chain 2k + c is a share of the top's own flops followed by lane k's
-chain c. In the RTL, lane k's ``scan_in[c]`` connects to the top's ``scan_in[2k+c]``, lane k's ``scan_out[c]``
-drives the top's ``scan_out[2k+c]``, and the lane ties its scan outputs to 0. The flow stitches the chains
-and puts the top's share of flops in front of each lane chain.
+location. The top has 16 chains, and chain 2k + c is lane k's chain c followed by a share of the top's own
+flops. In the RTL, lane k's ``scan_in[c]`` connects to the top's ``scan_in[2k+c]``, lane k's ``scan_out[c]``
+drives the top's ``scan_out[2k+c]``, and the lane ties its scan outputs to 0. The flow keeps each lane's
+``scan_in`` pin on its port as in the RTL and stitches the top's share between the lane's ``scan_out`` pin and
+the ``scan_out`` port, so scan insertion rewires only the top's ports. The top's scan flops are cut into 16
+equal shares along 10 um columns from east to west, and the eastmost share goes to the chain whose lane
+``scan_out`` pin lies furthest east, because the ``scan_out`` ports stand together at the hub's east edge and
+only the lane pins tell the chains apart.
 
 ``scan_en`` reaches every flop and clock gate unregistered, at both levels, so the shift never depends on
 the data in the chain. The reset synchronizer flops are outside the chains.
@@ -1180,10 +1184,18 @@ Every budget counts from the mean clock arrival at the registers.
      - 311 ps, 35% of the period, for the top's side
      - starting budget
 
-The lane budgets are starting values. Once the top is placed, each lane port's budget is rewritten from the
-worst of its eight placed contexts, mirrored ones included, into a budget file that the lane's
-configuration reads, so that one lane layout serves every instance. In every instance, each lane port's
-flat slack must lie within 40 ps of its slack against the budget, or the budget file says why.
+The lane budgets are starting values. Once the top is routed, each lane port's budget is rewritten from the
+worst of its eight routed contexts, mirrored ones included, with extracted wires and propagated clocks, into
+a budget file that the lane's configuration reads, so that one lane layout serves every instance. In every
+instance, each lane port's flat slack must lie within 40 ps of its slack against the budget, or the budget
+file says why.
+
+The same file gives each lane input bus a transition budget, the slowest transition at SS on any of its bits
+over the eight routed contexts, rounded up to 10 ps. The lane's timing views carry it as the
+``max_transition`` of each of those input pins, so the top's repair and its sign-off run hold every lane
+input to it. The lane's constraints give it to the BUFx4 that drives each such input, because sign-off needs
+a driving cell on every input and OpenSTA then ignores ``set_input_transition``. The edge at the lane pin is
+therefore the BUFx4's, and the slow edge itself is timed only by flat timing.
 
 Verification
 ============
