@@ -31,9 +31,11 @@ analysis:
 	  scripts/analysis_channels.py $(ANALYSIS_CLUSTER)/final.odb) | tee -a $(analysis_out)/results.txt
 	@$(call analysis_step,bank_conflicts,$(PYTHON) scripts/analysis_bank_conflicts.py --log '$(analysis_bench)' \
 	  --report $(ANALYSIS_SIGNOFF)/svu_cluster/report.json) | tee -a $(analysis_out)/results.txt
+	@$(call analysis_step,ports,$(PYTHON) scripts/analysis_ports.py --timing $(ANALYSIS_TIMING)/flat) \
+	  | tee -a $(analysis_out)/results.txt
 	@failed=$$(grep -c '^FAIL' $(analysis_out)/results.txt); passed=$$(grep -c '^PASS' $(analysis_out)/results.txt); \
-	  if [ "$$failed" -eq 0 ] && [ "$$passed" -eq 4 ]; then echo "PASS analysis: 4 of 4 analyses ran"; \
-	  else echo "FAIL analysis: $$failed of 4 analyses failed, see $(analysis_out)"; exit 1; fi
+	  if [ "$$failed" -eq 0 ] && [ "$$passed" -eq 5 ]; then echo "PASS analysis: 5 of 5 analyses ran"; \
+	  else echo "FAIL analysis: $$failed of 5 analyses failed, see $(analysis_out)"; exit 1; fi
 
 # Check that the exchange analysis fails against a limit of 6 cycles
 analysis-negative:

@@ -241,6 +241,17 @@ def compare(title, nets):
     return totals
 
 
+# Show each lane's crossbar nets where it stands
+print()
+print(f"{'lane':<10}{'slot':>22}{'crossbar nets':>15}{'mean um':>10}{'longest um':>12}")
+for lane in lanes:
+    name = lane.getName()
+    lengths = [hpwl(ends, slots) for kind, ends in logical
+               if kind == "crossbar" and any(end[0] == "lane" and end[1] == name for end in ends)]
+    x, y, orient = slots[name]
+    print(f"{name:<10}{f'({um(x):.2f}, {um(y):.2f}) {orient}':>22}{len(lengths):15d}"
+          f"{um(sum(lengths) / len(lengths)):10.1f}{um(max(lengths)):12.1f}")
+print()
 for name, description, arrangement in alternatives:
     print(f"{name:<20} {description}")
 placed = compare("Top cells where they were placed for the chosen arrangement:", logical)
