@@ -1,0 +1,455 @@
+=================================
+Paternoster-SVU integration notes
+=================================
+
+``svu_cluster`` is an L-shaped block that wraps around the mesh router. It fills three quarters of its
+bounding box, and the router takes the northeast quarter. The two 256-bit streams cross the notch's two
+inner edges, the status link leaves on the west edge, and the supply comes in at bumps on M9. One routed
+lane layout (``svu_lane``) is placed eight times inside the L, so the top's GDS holds eight instances of one
+lane cell.
+
+``make handoff`` writes the package to ``build/handoff`` from the final build, and ``make handoff-check``
+reads it back. The hand-off manifest lists every file with its size, SHA-256 and the make target that made
+it. Every figure below names the run it comes from. They are those of run 012, the current routed build,
+which is not signed off (section Open items).
+
+Package
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Files
+     - Contents
+   * - lane
+     - ``svu_lane.gds``, ``svu_lane.lef``, ``svu_lane.v``
+     - routed layout, abstract (every used layer up to M6 blocked except at the pins), netlist without
+       fill, decap and tap cells
+   * - lane
+     - ``svu_lane_SS.lib``, ``svu_lane_TT.lib``, ``svu_lane_FF.lib``
+     - timing views, each written in a session with one corner
+   * - lane
+     - ``svu_lane_SS.spef``, ``svu_lane_TT.spef``, ``svu_lane_FF.spef``
+     - parasitics
+   * - lane
+     - ``svu_lane_func.sdc``, ``svu_lane_shift.sdc``, ``svu_lane_budgets.toml``
+     - constraints by mode, resolved on the routed lane, and the lane port budgets
+   * - top
+     - ``svu_cluster.gds``
+     - the top's own layout, with the lane as an empty cell of eight instances
+   * - top
+     - ``svu_cluster_merged.gds``
+     - one file with the lane's layout merged in
+   * - top
+     - ``svu_cluster.lef``
+     - abstract whose obstructions cover the L on every layer and leave the router quarter open, with the
+       M9 supply straps as the supply pins
+   * - top
+     - ``svu_cluster.v``, ``svu_cluster_SS.spef``, ``svu_cluster_TT.spef``, ``svu_cluster_FF.spef``,
+       ``svu_cluster_func.sdc``, ``svu_cluster_shift.sdc``
+     - netlist, parasitics and constraints by mode
+   * - top
+     - ``router_pin_order.csv``
+     - the router pin order (section Router pin order)
+
+The kit has one set of extraction rules, so the three parasitics files of each level come from one
+extraction. The read-back opens the merged GDS in KLayout, counts eight instances of the one lane cell in
+its top cell, compares the pins of each LEF with the ports of its netlist, and looks for every lane pin in
+each timing view. On the package of run 012 all nine checks passed, and
+``make handoff-check-negative`` saw the check fail on a package with a missing file, a lane instance
+taken out, and a pin taken out of the top LEF and of the fast timing view.
+
+Outline and router quarter
+==========================
+
+.. list-table:: Outline (run 012, top LEF)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bounding box
+     - 427.38 x 308.88 um, origin at the southwest corner
+   * - router quarter
+     - from (213.69, 154.44) to (427.38, 308.88) um, 213.69 x 154.44 um
+   * - L
+     - the bounding box less the router quarter, 99,007 um2
+
+The router quarter holds no cells, rows, wires or supply straps of the cluster. The cluster's database
+blocks it on M1 to M9, and its grid keeps M8 and M9 out of it as well. You may therefore place cells and
+route on every layer inside the quarter. The top LEF blocks the L on M1 to M9 up to the quarter's edges,
+with no margin, so your shapes must keep each layer's spacing from those edges. The notch pins end exactly
+on the edges and reach 0.24 um into the L, and you connect to them from inside the quarter.
+
+The top routes over the lanes only on M7, and its grid uses M7, M8 and M9 over the whole L. Nothing of
+yours may cross the L on any layer.
+
+Pins by edge
+============
+
+.. list-table:: Signal pins (run 012, top LEF and ``router_pin_order.csv``)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Pitch (um)
+     - Order
+   * - notch south, y = 154.44
+     - M5
+     - 261
+     - x = 215.676 to 425.388
+     - 0.768 or 0.816 between stream pins
+     - from the notch corner eastwards: ``clk``, ``rst_n``, ``ld_ready``, ``ld_valid``, ``ld_last``,
+       ``ld_data[0]`` to ``ld_data[255]``
+   * - notch west, x = 213.69
+     - M4
+     - 259
+     - y = 156.444 to 205.980
+     - 0.192
+     - from the notch corner northwards: ``st_valid``, ``st_last``, ``st_ready``, ``st_data[0]`` to
+       ``st_data[255]``
+   * - west, x = 0
+     - M4
+     - 10
+     - y = 98.700 to 103.020
+     - 0.48
+     - from south to north: ``stat_valid``, ``stat_data[0]`` to ``stat_data[7]``, ``stat_ready``
+   * - east, x = 427.38
+     - M4
+     - 33
+     - y = 99.180 to 150.828
+     - 1.584 or 1.632
+     - from south to north: ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
+       ``scan_out[15]``
+
+Every pin is 0.024 um wide and 0.24 um long, on a routing track of its layer, and ends on its edge. The
+centre of every pin is in ``router_pin_order.csv`` for the notch pins and in the top LEF for all of them.
+
+Router pin order
+================
+
+This section is the router team's part and stands on its own. The figures are those of run 012.
+
+The router connects to 520 pins on the two inner edges of the notch, the south edge of its quarter
+(y = 154.44 um) and its west edge (x = 213.69 um). ``router_pin_order.csv`` lists them with columns
+order, pin, direction, edge, layer and the pin's centre in um, in the order below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Order from the notch corner
+     - Pitch
+     - Timing
+   * - south edge of the router quarter
+     - M5
+     - ``clk`` at x = 215.676, ``rst_n`` at 217.692, then ``ld_ready``, ``ld_valid``, ``ld_last`` and
+       ``ld_data[0]`` to ``ld_data[255]`` from x = 221.676 to 425.388
+     - 0.768 or 0.816 um (16 or 17 M5 tracks) between the stream pins
+     - 310 ps outside delay each way, minimum delay 0
+   * - west edge of the router quarter
+     - M4
+     - ``st_valid`` at y = 156.444, then ``st_last``, ``st_ready`` and ``st_data[0]`` to ``st_data[255]``
+       up to 205.980
+     - 0.192 um (4 M4 tracks)
+     - 310 ps outside delay each way, minimum delay 0
+
+Word w of a beat (``ld_data[32w+31:32w]``, ``st_data[32w+31:32w]``) belongs to lane w. Each pin is
+0.024 x 0.24 um and ends on the quarter's edge. The outside delays count from the reference edge, the
+mean clock arrival at the cluster's registers (388.0 ps after the edge at ``clk`` at SS and 228.6 ps at
+FF), so clock your stream flops at that edge. Your outputs into the cluster must not change before that
+edge, and your capture flops may use at most the cluster's hold slack for their hold time and clock
+lateness (section Stream contract). The cluster assumes a BUFx4 driver on each input and 4 fF on each
+output. ``rst_n`` is asynchronous and must stay low for at least 16 cycles of ``clk``.
+
+Stream contract
+===============
+
+Both streams are valid/ready links on which a transfer happens at a rising edge of ``clk`` with valid and
+ready both 1, and every stream port is a register next to its pin. The outside delay is the share of the
+889 ps period that belongs to the router. The router must drain the store stream whatever the state of the
+load stream.
+
+.. list-table:: Stream timing
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Maximum delay
+     - Minimum delay
+   * - ``ld_valid``, ``ld_last``, ``ld_data``, ``st_ready``
+     - into the cluster
+     - 310 ps after the reference edge
+     - 0
+   * - ``ld_ready``, ``st_valid``, ``st_last``, ``st_data``
+     - out of the cluster
+     - 310 ps before the next reference edge
+     - 0
+
+The minimum delays of 0 are the hold that the router must give. A stream input may change no earlier than
+the reference edge, so if your launch flops are clocked earlier than that edge by some time, their
+clock-to-output delay and wire must be at least that long. A stream output of the cluster changes no
+earlier than the reference edge plus the hold slack below, and that slack is all that your capture flops
+may spend on hold time and on a clock later than the reference edge.
+
+.. list-table:: Worst flat slack at the stream ports (run 012, ``make flat-timing`` and ``make analysis``)
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - ``ld_valid``, ``ld_last``, ``ld_data``
+     - 288.0
+     - 44.3
+     - 16.5
+   * - ``ld_ready``
+     - 246.8
+     - 257.9
+     - 122.9
+   * - ``st_ready``
+     - 58.4
+     - 61.4
+     - 48.2
+   * - ``st_valid``, ``st_last``, ``st_data``
+     - 22.3
+     - 180.2
+     - 76.5
+
+Status link
+===========
+
+The status link is an 8-bit valid/ready link to the distant sequencer, with 490 ps of outside delay each
+way and minimum delays of 0, from the same reference edge. It leaves on the west edge, where its edge
+stage (``u_status/u_edge``, with a skid buffer of its own) stands next to the pins. Its outputs are timed
+into 10 fF. No status word is ever dropped.
+
+.. list-table:: Worst flat slack at the status link (run 012)
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - ``stat_ready``
+     - 70.1
+     - 69.5
+     - 20.5
+   * - ``stat_valid``, ``stat_data``
+     - 148.1
+     - 159.2
+     - 74.3
+
+Clock
+=====
+
+``clk`` is the only functional clock, 889 ps in mode ``func`` and 10 ns in mode ``shift``. It enters on
+the notch's south edge, the first pin east of the corner. The top builds one tree for its own registers and
+one for the eight lane clock pins, and the register tree starts behind delay buffers, so that every lane's
+registers take their edge at about the time of the top's registers.
+
+.. list-table:: Clock at the ports (run 012, the top's and the lane's whole sign-off runs)
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - insertion delay from ``clk`` to the top's registers, mean (the reference edge)
+     - 388.0 ps
+     - 286.2 ps
+     - 228.6 ps
+   * - largest lag of any of the 554 port registers behind that mean
+     - 30.3 ps
+     - 23.7 ps
+     - 20.6 ps
+   * - latest port register (``u_ld_if/in_data_q[204]``)
+     - 418.3 ps
+     - 309.9 ps
+     - 249.2 ps
+   * - insertion delay from a lane's ``clk`` pin to its registers, mean
+     - 187.8 ps
+     - 136.7 ps
+     - 108.5 ps
+
+That lag is the skew that your stream flops see against the cluster's port registers, and the sign-off
+limit on it is 44.45 ps. The clock slew at the top's registers is at most 45.3 ps at TT.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. It enters next to ``clk`` and passes through a synchronizer
+in the hub, so you need not time it against ``clk``. ``clk`` must run while ``rst_n`` is low. Edge 1 is
+the first rising edge of ``clk`` after ``rst_n`` falls, and edge R1 the first after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - minimum time low
+     - 16 cycles of ``clk``
+   * - entry window
+     - a load beat can still be accepted at edges 1 to 3 and is dropped, a store beat or status word can
+       still leave at edges 1 to 4
+   * - during reset
+     - ``ld_ready``, ``st_valid`` and ``stat_valid`` are 0 after those edges
+   * - first status word
+     - 0x01, queued before ``ld_ready`` rises
+   * - ``ld_ready`` after reset
+     - no earlier than edge R8 and no later than 32 cycles after ``rst_n`` rises, and at edge R17 after
+       each of the 30 resets in the bench runs of run 012's sign-off
+   * - first header
+     - accepted in the first cycle with ``ld_ready`` at 1
+
+A reset keeps the bank contents, but the chunk is undefined after a reset during a LOAD, GATE, SPLIT or
+EXCHANGE pass, and a partly sent packet is lost. The interface description gives the outcome of a reset in
+each pass.
+
+Scan
+====
+
+In mode ``shift``, ``scan_en`` is 1 and ``clk`` runs at 10 ns (100 MHz). ``scan_en`` reaches every flop
+and clock gate unregistered, so the shift does not depend on the data in the chains. The chain ports are on
+the east edge. Chain 2k + c enters at ``scan_in[2k+c]``, runs through a share of the top's own flops and
+then through lane k's chain c, and leaves at ``scan_out[2k+c]``. The reset synchronizer flops are outside
+the chains.
+
+.. list-table:: Chains (run 012, ``make scan-sim`` on the routed layouts)
+   :header-rows: 1
+
+   * - Chains
+     - Top's flops
+     - Lane's flops
+     - Length
+     - Bit at ``scan_out``
+   * - 8
+     - 512
+     - 1,278
+     - 1,790
+     - as shifted in
+   * - 0 to 7 and 9 to 15
+     - 511
+     - 1,278
+     - 1,789
+     - inverted
+
+A chain of odd length delivers each bit inverted, because every flop on it passes the bit on through its
+inverting output. The scan shift simulation of run 012 shifted a flush and a random pattern through all 16
+chains, and no bank word changed during the shift. The capture cycles of a test can write the banks, so
+after a scan test you must apply a reset of at least the minimum length and load the chunk again.
+
+Power
+=====
+
+The supply is fed at bumps on M9 over the L, where the top LEF gives the M9 straps as the VDD and VSS
+pins. There are no bumps over the router quarter.
+
+.. list-table:: Bumps (run 012, ``constraints/svu_cluster_power_sources.toml``)
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Columns (x, um)
+     - Rows (y, um)
+   * - VDD
+     - 39
+     - 13.375 and every 50 um up to 413.375
+     - 25 and every 50 um up to 275 west of the router quarter, up to 125 below it
+   * - VSS
+     - 28
+     - 41.5 and every 50 um up to 391.5
+     - 50 and every 50 um up to 250 west of the router quarter, up to 100 below it
+
+The VSS bumps are offset by about half a pitch in both directions, so each VDD bump has VSS bumps on its
+diagonals. Every bump lands on an M9 strap of its own net, and the sign-off drop analysis feeds it at three
+points 6 um apart along that strap.
+
+.. list-table:: Supply at the sustained workload (run 012, sign-off power and IR drop at TT)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - power of the cluster
+     - 270.0 mW, of which 32.68 mW for each lane (estimate, see below)
+   * - supply current at 0.7 V
+     - about 386 mA (270.0 mW / 0.7 V)
+   * - static drop in the top, against its 1.5% share
+     - VDD 1.24% (8.68 mV at ``u_lane6``), VSS 1.44% (10.1 mV at ``u_lane3``)
+   * - static drop in the lane, against its 1.0% share
+     - VDD 0.30%, VSS 0.39%
+   * - sum of the two levels' worst drops, against 2.5% per rail
+     - VDD 1.54%, VSS 1.83%
+
+The 2.5% per rail is shared as 1.0% in the lane and 1.5% in the top. Both analyses take the bumps as ideal
+supplies, so a drop in the package or in the chip's bump network comes on top of these figures. The sum
+of the two worst drops is an upper bound, since the worst nodes of the two levels need not lie together.
+
+Corners and views
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Use
+   * - SS (0.63 V, 100 C)
+     - setup and hold, with 5% on-chip variation, 25 ps setup and 8 ps hold uncertainty
+   * - TT (0.7 V)
+     - power, static IR drop and clock slew
+   * - FF
+     - hold
+
+The lane's timing views carry the lane's own clock insertion delay inside every arc, since each was written
+from the routed lane with a propagated clock. Each view comes from a session with one corner and from the
+lane's constraints without ``set_driving_cell``, because the timing model writer counts the clock port's
+driver into every arc. The views give the lane's input pins no slew limit, so a top that times the lane by
+its views does not judge transitions at those pins.
+
+These figures are estimates:
+
+* every timing figure at the bank pins, since ``fakeram7_256x32`` has only a typical timing view, whose
+  delays take a 10% derate each way
+* the power and supply current, and the IR drop, since each SRAM is taken at 1.5 mW and the activity comes
+  from a run without cell delays, which leaves out glitch power
+
+Open items
+==========
+
+The design is not signed off. On run 012 the lane passed its whole sign-off run and the top's run ended
+SIGNOFF OPEN, with these items open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State on run 012
+   * - slew at the top
+     - 2 pins over the 320 ps limit at SS (333 ps and 328 ps), both on the wire repeaters of one control net
+       of ``u_pass_seq``
+   * - flat timing
+     - one broadcast path into ``u_lane6`` misses setup by 13.5 ps at SS when both levels are timed flat,
+       while the top's run against the lane's timing view reads it as met; hold passes (+4.0 ps at FF)
+   * - lane port budgets
+     - 87 of 1,232 lane pins lie more than 40 ps from their budget without a stated reason, and the budget
+       file must be drawn again from the routed top
+   * - lane input slew
+     - the lane's views carry no slew limit on its inputs, and the top's timing ECO holds them to 250 ps
+       on its own extraction, with 4 pins over after its second round
+   * - gates on two lane-select bits
+     - 3,130 cycles, 12.2 cycles a tile against 8 (requirement 3)
+   * - the whole build in one run
+     - ``make signoff`` has not run with both timing ECO rounds in its chain
+
+Three rows stand because the sign-off command cannot take the design as built, and a check of the project's
+own stands in for each:
+
+* Equivalence and the RTL check of the top count the 16 lane ``scan_in`` pins, which scan insertion
+  rewires, as differing inputs. The scan shift simulation stands in for equivalence, and the gate-level
+  simulation of the bench for the RTL check, which also left five ``u_status`` registers undecided.
+* The top's LVS reports the lanes' n-wells without taps, because their taps lie inside the lane's own GDS,
+  which the top's trace does not enter. The lane's own sign-off run, whose well and tap checks pass on the
+  same GDS, stands in.
