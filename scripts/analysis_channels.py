@@ -38,6 +38,10 @@ with open(arguments.spec) as spec:
 table = re.search(r"list-table:: Wires at each cut.*?\n\n(.*?)\n\n", text, re.S)
 if not table:
     sys.exit(f"FAIL channel analysis: no table 'Wires at each cut' in {arguments.spec}")
+usable = re.search(r"usable share is taken as (\d+)%", text)
+if not usable:
+    sys.exit(f"FAIL channel analysis: no usable track share in {arguments.spec}")
+usable = int(usable.group(1)) / 100.0
 for row in re.split(r"\n\s+\* - ", "\n" + table.group(1))[2:]:
     cells = [cell.strip() for cell in re.split(r"\n\s+- ", row)]
     estimates[cells[0]] = (cells[1], cells[2])
@@ -133,12 +137,12 @@ print(f"routed signal and clock nets: {routed_nets}")
 print("routed length by layer: " + ", ".join(f"{layer} {um(length):,.0f} um" for layer, length in sorted(lengths.items())))
 
 
-# Count the tracks that cross each cut, on the layers that run through it
+# Count the tracks that cross each cut, on the layers that the top routes on
 def tracks(axis, low, high):
     found = {}
     for grid in block.getTrackGrids():
         layer = grid.getTechLayer()
-        if layer.getType() != "ROUTING" or layer.getRoutingLevel() > 7:
+        if layer.getType() != "ROUTING" or layer.getName() not in lengths:
             continue
         # east-west wires sit on the y grid, north-south wires on the x grid
         positions = grid.getGridY() if axis == "x" else grid.getGridX()
@@ -149,7 +153,7 @@ def tracks(axis, low, high):
 
 
 print()
-print(f"{'cut':<55}{'span um':>9}{'tracks':>8}{'routed':>8}{'use':>7}{'estimate':>10}  routed by layer")
+print(f"{'cut':<55}{'span um':>9}{'tracks':>8}{'routed':>8}{'use':>7}{'of usable':>11}{'estimate':>10}  routed by layer")
 failed = 0
 for name, axis, position, (low, high) in cuts:
     available = tracks(axis, low, high)
@@ -158,11 +162,13 @@ for name, axis, position, (low, high) in cuts:
     share = 100.0 * routed / total if total else float("nan")
     estimate = estimates[name][1]
     layers = ", ".join(f"{layer} {count}/{available.get(layer, 0)}" for layer, count in sorted(crossings[name].items()))
-    print(f"{name:<55}{um(high - low):9.2f}{total:8d}{routed:8d}{share:6.0f}%{estimate:>10}  {layers}")
+    print(f"{name:<55}{um(high - low):9.2f}{total:8d}{routed:8d}{share:6.0f}%{share / usable:10.0f}%{estimate:>10}  {layers}")
     failed += total == 0
 print()
-print("tracks: preferred-direction tracks of M1 to M7 across the cut; routed: signal and clock segments that cross it")
-print("(a layer shows routed/tracks, wrong-way segments against 0); estimate: the specification's wire count")
+print("tracks: preferred-direction tracks across the cut on the layers that hold routed wires; routed: signal and clock")
+print("segments that cross it")
+print(f"(a layer shows routed/tracks, wrong-way segments against 0); of usable: against the specification's usable share")
+print(f"of {usable:.0%}; estimate: the specification's wire count")
 if failed:
     print(f"FAIL channel analysis: {failed} cuts have no tracks")
     sys.exit(1)
