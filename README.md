@@ -63,8 +63,10 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
 | `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds `-eco`, `-final`; `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database after the first round, `8_route` without the ECO) |
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
+| `make handoff`, `make handoff-check` | the hand-off package of both levels in `build/handoff` with its manifest (`doc/handoff_manifest.rst`), and its read-back, which has a `-negative` target that must fail |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
 | `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the placed top, and the SLVT share |
+| `make analysis` | the floorplan and risk analyses of `doc/analysis.rst` from the final build (`analysis-negative` must fail) |
 
 Each stage is redone when the content of its inputs changes, not their dates. Results go to `build/`.
 
@@ -79,7 +81,7 @@ Each stage is redone when the content of its inputs changes, not their dates. Re
 | `constraints/` | SDC for each level in the modes `func` and `shift` |
 | `flow/` | synthesis settings and the Tcl stages of each level, with their make fragments |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, analyses and the hand-off manifest |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Status
