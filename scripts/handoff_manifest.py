@@ -45,10 +45,20 @@ for folder, _, files in os.walk(args.package):
             sys.exit(f"FAIL manifest: {name} is in the package but has no make target")
 
 # Note the views that one extraction serves
+# Each write_spef stamps its own *DATE line, so the parasitics are compared without it.
+def parasitics_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for line in data:
+            if not line.startswith(b"*DATE"):
+                digest.update(line)
+    return digest.hexdigest()
+
+
 digests = {}
 for name, size, digest, target in rows:
     if name.endswith(".spef"):
-        digests.setdefault(os.path.dirname(name), set()).add(digest)
+        digests.setdefault(os.path.dirname(name), set()).add(parasitics_digest(os.path.join(args.package, name)))
 shared = [level for level, found in sorted(digests.items()) if len(found) == 1]
 
 commit = git("rev-parse", "--short", "HEAD") or "unknown"
@@ -71,7 +81,7 @@ if shared:
     levels = " and ".join(f"``{level}``" for level in shared)
     lines += [
         f"The kit has one set of extraction rules, so the SS, TT and FF parasitics of {levels} come from",
-        "one extraction and are the same file under three names.", "",
+        "one extraction and differ at most in their date line.", "",
     ]
 lines += [
     ".. list-table::", "   :header-rows: 1", "",
