@@ -78,7 +78,7 @@ def middle(span):
     return (span[0] + span[1]) // 2
 
 
-# Each cut is a line across a channel: (name in the specification, axis of the line, position, span)
+# Lay a line across the channel at each cut: (name in the specification, axis of the line, position, span)
 # A vertical line counts the wires that run east and west through it, a horizontal one those that run north
 # and south.
 cuts = [

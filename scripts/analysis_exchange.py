@@ -21,7 +21,6 @@ args = parser.parse_args()
 TOP = "svu_cluster"
 LANE = "svu_lane"
 RAM = "fakeram7_256x32"
-lane_count = 8
 
 for path in (args.lane_netlist, args.cluster_netlist, args.paths):
     if not os.path.isfile(path):
