@@ -262,7 +262,7 @@ registers take their edge at about the time of the top's registers.
      - 388.0 ps
      - 286.2 ps
      - 228.6 ps
-   * - largest lag of any of the 554 port registers behind that mean
+   * - largest offset of any of the 554 port registers from that mean
      - 30.3 ps
      - 23.7 ps
      - 20.6 ps
@@ -275,7 +275,7 @@ registers take their edge at about the time of the top's registers.
      - 136.7 ps
      - 108.5 ps
 
-That lag is the skew that your stream flops see against the cluster's port registers, and the sign-off
+That offset is the skew that your stream flops see against the cluster's port registers, and the sign-off
 limit on it is 44.45 ps. The clock slew at the top's registers is at most 45.3 ps at TT.
 
 Reset
@@ -358,11 +358,11 @@ pins. There are no bumps over the router quarter.
    * - VDD
      - 39
      - 13.375 and every 50 um up to 413.375
-     - 25 and every 50 um up to 275 west of the router quarter, up to 125 below it
+     - 25 and every 50 um, up to 275 in the columns up to x = 163.375 and up to 125 in the others
    * - VSS
      - 28
      - 41.5 and every 50 um up to 391.5
-     - 50 and every 50 um up to 250 west of the router quarter, up to 100 below it
+     - 50 and every 50 um, up to 250 in the columns up to x = 191.5 and up to 100 in the others
 
 The VSS bumps are offset by about half a pitch in both directions, so each VDD bump has VSS bumps on its
 diagonals. Every bump lands on an M9 strap of its own net, and the sign-off drop analysis feeds it at three
