@@ -1,6 +1,7 @@
 # Hand-off package read-back
 
 import argparse
+import csv
 import hashlib
 import os
 import re
@@ -47,8 +48,8 @@ def shorten(items, count=6):
     return text + (f" and {len(items) - count} more" if len(items) > count else "")
 
 
-# Read the pins of a LEF macro, with their direction
-def lef_pins(path):
+# Read the pins of a LEF macro, with their direction and the centre of their first shape
+def lef_pins(path, centres=None):
     pins = {}
     macro = None
     pin = None
@@ -66,6 +67,9 @@ def lef_pins(path):
                 pins[pin] = words[1].lower()
             elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
                 pins[pin] = "supply"
+            elif words[0] == "RECT" and pin and centres is not None and pin not in centres:
+                x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                centres[pin] = (round((x1 + x2) / 2, 3), round((y1 + y2) / 2, 3))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return macro, pins
@@ -159,7 +163,8 @@ else:
 lane_lef = path_of(f"{LANE}/{LANE}.lef")
 top_lef = path_of(f"{TOP}/{TOP}.lef")
 lane_macro, lane_pins = lef_pins(lane_lef) if os.path.isfile(lane_lef) else (None, {})
-top_macro, top_pins = lef_pins(top_lef) if os.path.isfile(top_lef) else (None, {})
+top_centres = {}
+top_macro, top_pins = lef_pins(top_lef, top_centres) if os.path.isfile(top_lef) else (None, {})
 
 # Open the merged layout and count the lane instances in its top cell
 merged = path_of(f"{TOP}/{TOP}_merged.gds")
@@ -216,6 +221,19 @@ for macro, pins, netlist, label in ((top_macro, top_pins, path_of(f"{TOP}/{TOP}.
            + (f", only in the LEF: {shorten(only_lef)}" if only_lef else "")
            + (f", only in the netlist: {shorten(only_netlist)}" if only_netlist else "")
            + (f", direction differs: {shorten(turned)}" if turned else ""))
+
+# Check that the router pin order gives each notch pin where the top abstract has it
+order = path_of(f"{TOP}/router_pin_order.csv")
+if not os.path.isfile(order) or not top_centres:
+    report(False, "router pin order", "pin order or top LEF missing")
+else:
+    with open(order) as table:
+        rows = list(csv.DictReader(table))
+    moved = [row["pin"] for row in rows
+             if top_centres.get(row["pin"]) != (round(float(row["x_um"]), 3), round(float(row["y_um"]), 3))]
+    report(bool(rows) and not moved, "router pin order",
+           f"{len(rows) - len(moved)} of {len(rows)} pins where the top LEF has them"
+           + (f", elsewhere or absent: {shorten(moved)}" if moved else ""))
 
 # Check that every timing view holds every lane pin
 for corner in ("SS", "TT", "FF"):

@@ -62,6 +62,11 @@ step exchange_latency make exchange-latency
 step slvt_share make slvt-share
 step flat_timing make flat-timing
 
+# Write the hand-off package, read it back and run the floorplan and risk analyses
+step handoff make handoff
+step handoff_check make handoff-check
+step analysis make analysis
+
 cat "$log_dir/verdicts.txt"
 passed=$(grep -c '^PASS' "$log_dir/results.txt")
 failed=$(grep -c '^FAIL' "$log_dir/results.txt")
