@@ -58,7 +58,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks (about 2 hours at `NUM_THREADS=10` in run 011, before the timing ECO joined the chain; in run 012 the lane took 22 minutes to its views at 14 threads, the top 2 hours 36 minutes to GDS with both ECO rounds at 12 threads, and the top's whole sign-off run 21 minutes at 14 jobs) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (about 2 hours at `NUM_THREADS=10` in run 011, before the timing ECO joined the chain; in run 012 the lane took 22 minutes to its views at 14 threads, the top 2 hours 36 minutes to GDS with both ECO rounds at 12 threads, and the top's whole sign-off run 21 minutes at 14 jobs) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
 | `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds `-eco`, `-final`; `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database after the first round, `8_route` without the ECO) |
