@@ -57,8 +57,7 @@ The kit has one set of extraction rules, so the three parasitics files of each l
 extraction. The read-back opens the merged GDS in KLayout, counts eight instances of the one lane cell in
 its top cell, compares the pins of each LEF with the ports of its netlist, holds the router pin order to the
 top LEF, and looks for every lane pin in each timing view. On the package of run 012 all ten checks passed,
-and
-``make handoff-check-negative`` saw the check fail on a package with a missing file, a lane instance
+and ``make handoff-check-negative`` saw the check fail on a package with a missing file, a lane instance
 taken out, and a pin taken out of the top LEF and of the fast timing view.
 
 Outline and router quarter
