@@ -55,6 +55,55 @@ for {set y [expr {(([lindex $router_box 1] + $row_height - 1) / $row_height + 1)
 # Timing-driven mode is left off because it keeps its buffers, which would sit on the scan wires stitched below.
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 
+# Move stray lane feed registers to their lane's pin front
+# Each lane has its own copy of the ctl_, ub_ and reset registers, which synthesis keeps. The placer puts
+# most of them beside the pin that they drive, but it left a few of run 013's copies in the hub when their
+# inputs pulled harder than the one output wire. A copy that lies more than 30 um from its pin is moved,
+# with the inverter or buffer between it and the pin, to the channel just in front of that pin. A tie cell
+# that holds a lane pin is moved the same way, since repair does not buffer tie nets (u_lane0/ctl_side read
+# 689 ps of transition at placement in run 012).
+set feed_limit [expr {30 * $dbu}]
+set feed_moved 0
+proc single_driver {net} {
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set found $iterm }
+  }
+  return $found
+}
+foreach lane [$block getInsts] {
+  if {![[$lane getMaster] isBlock]} continue
+  set lane_box [$lane getBBox]
+  foreach pin [$lane getITerms] {
+    if {![$pin isInputSignal] || ![regexp {^(ub_|ctl_|rst_n)} [[$pin getMTerm] getName]]} continue
+    set chain {}
+    set net [$pin getNet]
+    while {[llength [$net getITerms]] == 2 && [set driver [single_driver $net]] ne ""} {
+      set inst [$driver getInst]
+      lappend chain $inst
+      if {[regexp {^(DFF|SDF|TIE)} [[$inst getMaster] getName]]} break
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { set chain {}; break }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+      }
+    }
+    if {![llength $chain] || ![regexp {^(DFF|SDF|TIE)} [[[lindex $chain end] getMaster] getName]]} continue
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [[lindex $chain end] getLocation] x y
+    if {abs($pin_x - $x) + abs($pin_y - $y) <= $feed_limit} continue
+    if {$pin_y > ([$lane_box yMin] + [$lane_box yMax]) / 2} {
+      set front_y [expr {[$lane_box yMax] + 4 * $dbu}]
+    } else {
+      set front_y [expr {[$lane_box yMin] - 4 * $dbu - $row_height}]
+    }
+    foreach inst $chain {
+      $inst setLocation $pin_x $front_y
+    }
+    incr feed_moved
+  }
+}
+puts "lane feed registers moved to their pin fronts: $feed_moved"
+
 # Take the rows out again and move any cell that strayed onto them to the router's nearest edge
 foreach row $placer_rows { odb::dbRow_destroy $row }
 odb::dbBlockage_create $block {*}$router_box
