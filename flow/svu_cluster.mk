@@ -96,7 +96,7 @@ $(svu_cluster_build)/5_place.odb: $(svu_cluster_build)/4_gpl.odb $(svu_cluster_h
 svu_cluster-place: $(svu_cluster_build)/5_place.odb
 
 # Clock tree, lane clock pins and post-tree repair
-$(eval $(call content_hash,$(svu_cluster_hashes)/cts.sha,flow/svu_cluster/cts.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(eval $(call content_hash,$(svu_cluster_hashes)/cts.sha,flow/svu_cluster/cts.tcl flow/svu_cluster/eco_skew.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
 $(svu_cluster_build)/6_cts.odb: $(svu_cluster_build)/5_place.odb $(svu_cluster_hashes)/cts.sha
 	$(call svu_cluster_stage,flow/svu_cluster/cts.tcl,6_cts)
 svu_cluster-cts: $(svu_cluster_build)/6_cts.odb

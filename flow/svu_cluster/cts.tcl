@@ -323,6 +323,19 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $reports/6_cts_latency.rpt
 
+# Set the leaf latencies from the placed design's timing
+# The skew plan is drawn here rather than after routing: leaves whose registers launch setup misses are
+# clocked earlier where their own inputs can spare it, and early port register leaves are delayed. The
+# timing ECO runs the same step on the extracted layout for whatever is left.
+set ::eco_tag cts
+source flow/svu_cluster/eco_skew.tcl
+join_regions
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+set line [format "skew plan: %d delay buffers taken out, %d leaves fed a level higher, %d delay buffers in front of early port leaves" \
+  [expr {$::skew_removed - $::skew_hoisted}] $::skew_hoisted $::skew_delayed]
+puts $line
+
 # Save the tree before repair
 write_db $build/6_cts_tree.odb
 
@@ -344,7 +357,7 @@ set clock_buffers 0
 foreach inst [$block getInsts] {
   if {[regexp {^(clkbuf|clkload|register_clock_delay|lane_clock_root)} [$inst getName]]} { incr clock_buffers }
 }
-write_stage_report 6_cts [list clock_buffers $clock_buffers \
+write_stage_report 6_cts [list clock_buffers $clock_buffers skew_removed $::skew_removed skew_hoisted $::skew_hoisted skew_delayed $::skew_delayed \
   register_latency_SS_ps [format %.1f $register_latency(SS)] register_latency_FF_ps [format %.1f $register_latency(FF)] \
   lane_latency_SS_ps [format %.1f $lane_latency(SS)] lane_latency_FF_ps [format %.1f $lane_latency(FF)]]
 

@@ -12,7 +12,8 @@
 # the leaf's registers can spare on their own inputs. Up to three rounds. Hold repair, which runs after
 # this, mends the paths that the earlier clock shortens. On the global-route estimate of run 011 this
 # took setup at SS from -62.3 to +1.6 ps (3 buffers out, 2 leaves fed higher) and hold at FF from +8.5
-# to -28.0 ps before hold repair. Sourced by eco.tcl inside the incremental global route; it sets
+# to -28.0 ps before hold repair. Sourced by cts.tcl on the placed tree and by eco.tcl inside the
+# incremental global route; it sets
 # ::skew_removed, ::skew_hoisted and ::skew_delayed.
 
 set skew_step 25.0
@@ -93,6 +94,45 @@ dict for {leaf_name offsets} $port_leaf_offsets {
   }
 }
 puts "skew: [dict size $port_cells] port registers on [llength $::skew_port_leaves] leaves; $::skew_delayed delay buffers in front of early port register leaves"
+
+# Input port registers clocked late
+# The stream and scan inputs have minimum delays of 0 against the mean register clock arrival, so a leaf of
+# input port registers that the tree left behind the mean gives their short port paths hold misses (in run
+# 013's first tree the u_ld_if leaves sat 4.5 ps behind the mean at SS, and global route read -25.6 ps of
+# hold at FF on ld_data). Such a leaf is fed one level higher in the tree while the worst hold slack into
+# its registers from the input ports is under 20 ps at FF and their setup can spare 25 ps.
+set skew_input_hold 20.0
+set ::skew_input_hoisted 0
+set input_leaves {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} continue
+  set clock_pin [[$iterm getInst] findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set leaf [skew_driver [$clock_pin getNet]]
+  if {$leaf eq "" || ![string match clkbuf_leaf_* [$leaf getName]]} continue
+  dict lappend input_leaves [$leaf getName] $pin
+}
+dict for {leaf_name pins} $input_leaves {
+  set hold 1e9
+  foreach path [find_timing_paths -corner FF -path_delay min -from $data_inputs -to $pins -group_path_count 1] {
+    set hold [expr {min($hold, [get_property $path slack])}]
+  }
+  if {$hold >= $skew_input_hold} continue
+  set setup [skew_worst_into $pins]
+  set leaf [$block findInst $leaf_name]
+  set driver [skew_driver [[$leaf findITerm A] getNet]]
+  if {$setup < 25.0 + $skew_margin || $driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    puts [format "skew: input port leaf %s has %.1f ps of hold at FF, setup %.1f ps: left" $leaf_name $hold $setup]
+    continue
+  }
+  set leaf_input [$leaf findITerm A]
+  $leaf_input disconnect
+  $leaf_input connect [[$driver findITerm A] getNet]
+  incr ::skew_input_hoisted
+  puts [format "skew: input port leaf %s has %.1f ps of hold at FF: fed from %s" $leaf_name $hold [[[$driver findITerm A] getNet] getName]]
+}
+puts "skew: $::skew_input_hoisted input port register leaves fed a level higher"
 
 # Up to three rounds, since the next worst path may start at another leaf or need more of the same chain
 for {set skew_round 0} {$skew_round < 3} {incr skew_round} {
