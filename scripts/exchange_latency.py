@@ -249,9 +249,9 @@ def main():
         return 1
     first = [value for values in component.values() for value in values]
     second = [value for values in result.values() for value in values]
-    figure = (f"{len(every)} words over {len(set(component) | set(result))} lane pairs, component leg "
-              f"{min(first, default=0)} to {max(first, default=0)} cycles, result leg {min(second, default=0)} to "
-              f"{max(second, default=0)} cycles")
+    spans = [f"{min(values)} to {max(values)} cycles" if values else "no word" for values in (first, second)]
+    figure = (f"{len(every)} words over {len(set(component) | set(result))} lane pairs, component leg {spans[0]}, "
+              f"result leg {spans[1]}")
     over = sum(1 for value in every if value > args.limit)
     if problems or over:
         print(f"EXCHANGE-LATENCY FAIL: {figure}, {over} over the limit of {args.limit}, "
