@@ -455,8 +455,8 @@ def reset_gate():
     rng = random.Random(808)
     segments = []
 
-    # Reset in the middle of each pass kind of a gate
-    for t0, t1, delay in [(5, 9, 1000), (0, 8, 1000), (1, 0, 250), (2, 0, 1500), (1, 2, 2900)]:
+    # Reset in the middle of a GATE and a SPLIT pass, and early, midway and late in a QUAD pass
+    for t0, t1, delay in [(5, 9, 1000), (0, 8, 1000), (1, 0, 250), (2, 0, 1500), (1, 2, 1800)]:
         segment = Segment()
         segment.load(random_chunk(rng, 0.8))
         segment.gate(t0, t1, haar_unitary(rng))
