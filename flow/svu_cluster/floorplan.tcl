@@ -103,8 +103,12 @@ set die_width [expr {2 * $router_x}]
 set row_y(0) [lane_origin 0 y MX 1]
 set row_y(1) [lane_origin [expr {$row_y(0) + $lane_height + $channel}] y R0 -1]
 set row_y(2) [lane_origin [expr {$row_y(1) + $lane_height + $channel}] y R0 -1]
+# Round the height up to an even number of rows, so that the router's south edge, halfway up, lies on a
+# row boundary. With the lane at 95.310 um the bare height put it half a row up, and the port buffers in
+# the hub's top row then overhung the hub region (DPL-0008 on 307 cells, run 013).
 set die_height [expr {$row_y(2) + $lane_height}]
-if {$die_height % 2} { incr die_height }
+set row_pair [expr {2 * $row_height}]
+set die_height [expr {(($die_height + $row_pair - 1) / $row_pair) * $row_pair}]
 set router_y [expr {$die_height / 2}]
 set router [list $router_x $router_y $die_width $die_height]
 puts "bounding box [um $die_width] x [um $die_height] um, router quarter from ([um $router_x], [um $router_y])"
