@@ -178,4 +178,64 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        SRAMs (32.69 mW each), which the IR check applies at one node of each lane. The top's supply enters at
        bump points on M9, each rail's bumps 50 um apart.
      - sign-off run of ``svu_cluster`` (ir), after the lane's workload run
-     - open, failed: VDD 3.63% and VSS 1.96% against 1.5% (run 010, from 9.12% and 5.60% in runs 008 and 009); the worst rows lie in front of the lane pins, where M5 is cleared
+     - passed: VDD 1.24% and VSS 1.44% against 1.5% in the whole sign-off run of run 012, with M7 straps every
+       2.6675 um and M9 straps every 6.25 um (from 3.63% and 1.96% in run 010)
+   * - 21
+     - Requirement 3 holds for any target qubits, but a gate on two lane-select bits ran as EXCHANGE, SPLIT,
+       EXCHANGE and took 3,130 cycles, 12.2 a tile.
+     - high
+     - The QUAD pass: the four lanes of a quad each compute one whole tile in four, with 8 bank accesses and
+       6 words each way through the 32-bit ports in every 8-cycle slot, and a crossbar mask that changes
+       with the slot phase.
+     - testbench runs workload (``FIGURE ls2_gate_cycles``, all six target orders back to back) and
+       lane_select (every pair in both orders against the model, ``st_ready`` low in and after such a pass,
+       resets in mid-pass), ``make exchange-latency`` on the QUAD legs
+     - passed: 2,085 cycles against 2,112; component leg 8 cycles, result leg 5
+   * - 22
+     - Synthesis merged the per-lane copies of the ``ub_``, ``ctl_`` and lane reset registers into one flop
+       for all eight lanes, so one flop drove wires across the whole L, and the cut below the hub carried
+       466 wires against an estimate of 229.
+     - high
+     - The synthesis hook keeps the 656 copy bits as single-bit flops, and global placement moves a copy
+       left more than 30 um from its lane pin to the channel in front of it.
+     - the top's synthesis (flop count) and global placement (distance of each copy to its pin), then flat
+       timing and the lane port budgets on the routed top
+     - open: copies kept and placed (median 5.0 um from the pin after global placement); the routed
+       figures are not yet measured
+   * - 23
+     - Scan insertion stitched the top's share ahead of each lane chain, so it rewired the lanes'
+       ``scan_in`` pins, which are macro inputs that the sign-off equivalence and RTL checks cannot exempt.
+     - medium
+     - Each chain runs from its ``scan_in`` port through the lane's chain and then the top's share to its
+       ``scan_out`` port, so insertion rewires only ports.
+     - ``make svu_cluster-check-floorplan`` (chain order), ``make scan-sim`` on the placed and routed top,
+       the equiv and rtl items of the top's whole sign-off run
+     - open: chain order and scan shift simulation pass on the placed top; the whole sign-off run has not
+       been made on this order
+   * - 24
+     - The lane port budgets came from the placed top with ideal clocks, and on 87 pins the flat slack was
+       worse than the slack against budget by more than 40 ps.
+     - high
+     - ``make lane-budgets`` draws the budgets from the routed, extracted top with propagated clocks, and the
+       lane is built against them.
+     - ``make flat-timing`` (port budget comparison) on a top built on that lane
+     - open: drawn from run 012's routed top, where the comparison then finds 0 of 1,232 pins outside; the
+       lane built against it, and a top on that lane, are not yet routed
+   * - 25
+     - No sign-off run judged transitions at the lane inputs, and only the timing ECO held them, to 250 ps.
+     - medium
+     - The budget file gives each lane input its slowest transition over the eight routed contexts. The
+       lane's timing views carry it as each input pin's ``max_transition``, which the top's sign-off run
+       and repair judge, and the ECO's slew step reads the same figures.
+     - the electrical item of the top's whole sign-off run
+     - open: not yet run on a routed top; the lane's own sign-off still drives its inputs with a sharp edge
+       (set_input_transition is ignored beside the driving cell that its SDC check requires)
+   * - 26
+     - Closure leaned on the post-route ECO: global route read -39.7 ps of setup after repair with 3,321 hold
+       buffers, and two ECO rounds supplied the useful skew.
+     - medium
+     - The skew step runs in the clock tree stage on the placed tree, and leaves of input port registers
+       that hold misses from the ports are fed a level higher there. The hold paths were read by class:
+       most are scan links whose flop's SI hold time exceeds its clock-to-output delay at FF.
+     - the top's global route and routed timing, and the number of ECO cells
+     - open: not yet measured on a routed top

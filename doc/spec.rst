@@ -1209,15 +1209,19 @@ The project's own checks cover what the sign-off command does not measure. ``mak
 0101 flush and a random pattern through every chain of both levels on the netlists written from the
 databases, and compares the banks before and after the shift. ``make reset-sim`` releases a reset of the
 minimum length from an all-unknown start in Icarus and requires every control output to be known
-afterwards. ``make exchange-latency`` matches every bank read of the EXCHANGE passes with the partner's bank
-write and holds the interval to 8 cycles. ``make flat-timing`` times both levels flat and compares each
+afterwards. ``make exchange-latency`` traces every word of three QUAD passes over the crossbar, each
+component from its bank read to the partner's tile register and each result row from ``wout_`` to its bank
+write, and holds each leg to 8 cycles. ``make flat-timing`` times both levels flat and compares each
 lane port's flat slack with its slack against the budget file, and ``make slvt-share`` counts SLVT cells.
 Each check has a negative target that must fail on a broken input.
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 400338e, the last change to ``rtl/`` and ``sim/``. From then on an RTL change
-needs a reason from a report, a review finding or a failing test, named in its commit message. A change
+The RTL was first frozen at commit 400338e. It is frozen again at commit c77174f, which adds the QUAD pass
+for gates on two lane-select bits, the last functional change. The lane then synthesizes to 23,434 cells
+(from 23,250), and its outline at 54% starting utilization with taps is 95.148 x 95.310 um (9,068.6 um2,
+from 94.986 x 95.040 um). The lane keeps its EXCHANGE pass (``ctl_op`` 3), although no gate kind issues it
+any more. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. A change
 that the frozen design needs after sign-off is made as an ECO: a script on the routed database, with any
 RTL or test change as a patch under ``eco/`` that make applies to a copy.
