@@ -3,7 +3,7 @@ Design review
 =============
 
 Each row is a case that broke the plan as first written, worked through step by step, with its fix and
-the test or run that covers it. A row stays open until that test or run has passed. A state of passed refers to the eleven testbench runs
+the test or run that covers it. A row stays open until that test or run has passed. A state of passed refers to the twelve testbench runs
 under the sign-off tool (lock, design and bench) at the commit that carries this table, or to the run named.
 
 .. list-table::

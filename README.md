@@ -24,23 +24,23 @@ where the sign-off command cannot take the design as built. Open items stand in 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +53.2 ps at SS, hold +14.6 ps at FF, extracted (sign-off) | runs 009, 011, 012 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +10.8 ps at SS, hold +5.5 ps at FF, extracted (sign-off), against the budgets drawn from the routed top of run 012 | run 013 |
 | Top clock | as the lane | setup +6.4 ps at SS, hold +4.0 ps at FF, extracted (sign-off, after two ECO rounds); at the ECO's own timing -39.1 ps and -2.1 ps before it | run 012 |
 | Flat timing | setup and hold at SS and FF across both levels | setup -13.5 ps at SS (one broadcast path into `u_lane6`), hold +4.0 ps at FF: open | run 012 |
 | Lane ports, flat against budget | within 40 ps, or the budget file says why | 87 of 1,232 pins outside: open | run 012 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
-| Gate on two lane-select bits | 8 cycles a tile (requirement 3) | 3,130 cycles, 12.2 a tile: listed miss | bench run workload |
-| Exchange latency (requirement 5) | at most 8 cycles | 7 cycles on all 24 lane pairs (`make exchange-latency`) | RTL simulation |
-| Lane size | about 24,000 cells, limit 48,000 | 23,250 synthesized, 25,842 placed | run 009 |
+| Gate on two lane-select bits | at most 2,112 cycles, 8 a tile (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order | bench run workload |
+| Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | RTL simulation |
+| Lane size | about 24,000 cells, limit 48,000 | 23,434 synthesized (23,430 at sign-off) | run 013 |
 | Top's own size | about 15,000 cells, limit 30,000 | 20,307 synthesized, 34,921 after the ECO rounds | run 012 |
-| Lane starting utilization | 54% | 53.9% at the floorplan (die 94.986 x 95.040 um, 9,027.5 um2) | run 003 |
+| Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | run 013 |
 | Top outline | L around the router quarter | 427.38 x 308.88 um bounding box (132,009 um2) | run 008 |
 | Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 008 |
 | SLVT share | at most 28% of cells | 0% in the lane (`make slvt-share`) and the top (final stage report) | run 011 |
 | Static IR drop | lane 1.0%, top 1.5% | lane 0.39%; top VDD 1.24%, VSS 1.44% (sign-off) | run 012 |
 | Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 009, 011 and 012); top SIGNOFF OPEN after two ECO rounds, open on 2 slew pins and the three tool items (run 012) | runs 009, 011, 012 |
 
-Bench figures come from the eleven testbench runs under the sign-off tool at the commit that carries this
+Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
 
 ## What you need
@@ -90,7 +90,7 @@ The RTL is frozen (the specification, section RTL freeze). From then on an RTL c
 report, a review finding or a failing test.
 
 Closed: the specification and review table, the reference model, the RTL of both levels, the testbench
-(eleven runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane port budget file
+(twelve runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane port budget file
 from the eight placed contexts, the lane routed, streamed and signed off (runs 009, 011 and 012), the top
 routed and streamed with the lane merged in, with DRC, routing, levels, setup, hold, clock skew and static
 IR drop passing at sign-off after two ECO rounds (run 012), the scan shift, four-state reset and exchange
