@@ -200,8 +200,8 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        left more than 30 um from its lane pin to the channel in front of it.
      - the top's synthesis (flop count) and global placement (distance of each copy to its pin), then flat
        timing and the lane port budgets on the routed top
-     - open: copies kept and placed (median 5.0 um from the pin after global placement); the routed
-       figures are not yet measured
+     - open: copies kept and placed (median 5.0 um from the pin after global placement, run 013); the
+       top of run 013 was not routed, so the routed figures are not yet measured
    * - 23
      - Scan insertion stitched the top's share ahead of each lane chain, so it rewired the lanes'
        ``scan_in`` pins, which are macro inputs that the sign-off equivalence and RTL checks cannot exempt.
@@ -235,7 +235,11 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        buffers, and two ECO rounds supplied the useful skew.
      - medium
      - The skew step runs in the clock tree stage on the placed tree, and leaves of input port registers
-       that hold misses from the ports are fed a level higher there. The hold paths were read by class:
-       most are scan links whose flop's SI hold time exceeds its clock-to-output delay at FF.
+       that hold misses from the ports are fed a level higher there. The hold paths were read by class
+       (``scripts/hold_classes.tcl``): on run 013, 2,812 of the 3,156 endpoints under the 10 ps margin end
+       on a scan flop's SI pin, between registers clocked within 3 ps of each other, where the SI hold time
+       exceeds the clock-to-output delay at FF.
      - the top's global route and routed timing, and the number of ECO cells
-     - open: not yet measured on a routed top
+     - open: on run 013 the clock tree stage read +9.5 ps setup and +4.0 ps hold, but the input port rule
+       left 250 port hold misses, lane outputs into ``u_xbar`` still miss hold (capture 18 ps late against
+       the lane's latency at FF), and the incremental global route after repair did not end

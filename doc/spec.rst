@@ -787,6 +787,10 @@ utilization, where utilization counts cells, taps and macros over the core.
      - s
      - 92.826 x 92.880 um (8,621.7 um2, 53.9%), die 94.986 x 95.040 um with a 1.08 um margin
      - measured, run 002 in the run table
+   * - core after the QUAD pass (23,434 synthesized cells)
+     - s
+     - 92.988 x 93.150 um (8,661.8 um2, 53.9%), die 95.148 x 95.310 um (9,068.6 um2)
+     - measured, run 013 in the run table
 
 The outline is re-derived from the measured cell area once synthesis runs. The die and the core share the
 outline.

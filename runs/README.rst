@@ -139,3 +139,13 @@ run wrote.
      - 0 router markers, DRC passed
      - 427.38 x 308.88 um bounding box, 34,921 cells
      - denser M7 and M9 straps over the lanes (IR 1.24% and 1.44%, passing); lane input slew held in the ECO; a second ECO round; SIGNOFF OPEN on 2 slew pins and the three tool items
+   * - 013
+     - both
+     - lane to GDS and its whole sign-off run; top to the repair of global route (incremental route after repair did not end)
+     - lane +10.8; top +27.6 at global route before hold repair
+     - 0
+     - lane +5.5; top +4.0 after the clock tree
+     - 0 at the first global route; 70 markers at the notch corner in a trial that routed every net again after repair
+     - lane DRC passed; top not routed
+     - lane 95.148 x 95.310 um (23,434 cells); top 428.568 x 309.960 um, 20,916 own cells synthesized
+     - QUAD pass (``bench_ls2_gate_cycles`` 2,085); per-lane feed copies kept and placed at the lane pins; scan shares after the lane chains; budgets and input transition budgets from run 012's routed top; lane SIGNOFF PASS; the top's route is open

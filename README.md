@@ -12,33 +12,32 @@ around the router.
 The picture shows the routed lane of run 006: the SRAM banks at the west and east edges with their pin
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
-**The design is not signed off.** Run 012 rebuilt both levels from an empty build folder. The lane passes
-its whole sign-off run. The top is routed and streamed with the lane merged in, and two rounds of a timing
-ECO on the routed database then clock the late broadcast registers earlier, delay an early port leaf,
-hold the transitions at the lane inputs, repair, and route the whole design again. On that layout the top's
-whole sign-off run ends SIGNOFF OPEN with setup, hold, port clock skew, static IR drop, DRC, routing and
-the level check passing. It is open on 2 slew misses (333 and 328 ps against 320 ps) and on three items
-where the sign-off command cannot take the design as built. Open items stand in `signoff/pending`.
+**The design is not signed off.** The RTL was frozen again after the QUAD pass, which brings a gate on two
+lane-select bits to 2,085 cycles. In run 013 the lane of that RTL, built against port budgets drawn from
+run 012's routed top, passes its whole sign-off run. The top of run 013 reached global route but was not
+routed: the incremental global route after repair did not end (`runs/013_quad_feed_copies.rst`). The last
+routed top, with its SIGNOFF OPEN verdict (2 slew misses and three items the command could not take), is
+run 012's, on the RTL before the QUAD pass. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +10.8 ps at SS, hold +5.5 ps at FF, extracted (sign-off), against the budgets drawn from the routed top of run 012 | run 013 |
-| Top clock | as the lane | setup +6.4 ps at SS, hold +4.0 ps at FF, extracted (sign-off, after two ECO rounds); at the ECO's own timing -39.1 ps and -2.1 ps before it | run 012 |
-| Flat timing | setup and hold at SS and FF across both levels | setup -13.5 ps at SS (one broadcast path into `u_lane6`), hold +4.0 ps at FF: open | run 012 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | 87 of 1,232 pins outside: open | run 012 |
+| Top clock | as the lane | run 013 not routed; run 012 (RTL before the QUAD pass): setup +6.4 ps at SS, hold +4.0 ps at FF, extracted (sign-off, after two ECO rounds) | run 012 |
+| Flat timing | setup and hold at SS and FF across both levels | not run on run 013; run 012: setup -13.5 ps at SS (one broadcast path into `u_lane6`), hold +4.0 ps at FF: open | run 012 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | budgets drawn from run 012's routed top: 0 of 1,232 pins outside on that top (from 87); not run on run 013 | runs 012, 013 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles, 8 a tile (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | RTL simulation |
 | Lane size | about 24,000 cells, limit 48,000 | 23,434 synthesized (23,430 at sign-off) | run 013 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,307 synthesized, 34,921 after the ECO rounds | run 012 |
+| Top's own size | about 15,000 cells, limit 30,000 | 20,916 synthesized with the per-lane feed copies (run 013); 34,921 after the ECO rounds in run 012 | runs 012, 013 |
 | Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | run 013 |
-| Top outline | L around the router quarter | 427.38 x 308.88 um bounding box (132,009 um2) | run 008 |
-| Channels between lanes | at most 12 um | 11.718 um between lanes, 12.0 um along the router | run 008 |
+| Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | run 013 |
+| Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
 | SLVT share | at most 28% of cells | 0% in the lane (`make slvt-share`) and the top (final stage report) | run 011 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.39%; top VDD 1.24%, VSS 1.44% (sign-off) | run 012 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 009, 011 and 012); top SIGNOFF OPEN after two ECO rounds, open on 2 slew pins and the three tool items (run 012) | runs 009, 011, 012 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.32% (run 013); top VDD 1.24%, VSS 1.44% (sign-off, run 012) | runs 012, 013 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (run 013); top not routed in run 013; run 012's top SIGNOFF OPEN on 2 slew pins and three items the command could not take | runs 012, 013 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
@@ -89,26 +88,26 @@ Each stage is redone when the content of its inputs changes, not their dates. Re
 The RTL is frozen (the specification, section RTL freeze). From then on an RTL change needs a reason from a
 report, a review finding or a failing test.
 
-Closed: the specification and review table, the reference model, the RTL of both levels, the testbench
-(twelve runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane port budget file
-from the eight placed contexts, the lane routed, streamed and signed off (runs 009, 011 and 012), the top
-routed and streamed with the lane merged in, with DRC, routing, levels, setup, hold, clock skew and static
-IR drop passing at sign-off after two ECO rounds (run 012), the scan shift, four-state reset and exchange
-latency checks (the scan shift simulation passes on the routed layouts of run 012), and one run of
-`make signoff` from an empty build folder (run 011).
+Closed: the specification and review table, the reference model, the RTL of both levels with the QUAD pass,
+the testbench (twelve runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane
+port budget file with input transition budgets drawn from the routed top of run 012, the lane of the frozen
+RTL routed, streamed and signed off (run 013), the scan shift, four-state reset and exchange latency
+checks, and the hand-off package, its read-back check and the analyses (tried on run 012's build).
 
 Open:
-- The top's slew misses: 2 pins on the wire repeaters of one u_pass_seq control net.
-- Flat timing: one broadcast path into `u_lane6` misses setup by 13.5 ps flat while the top's sign-off run,
-  against the lane's timing view, reads +6.4 ps on the same broadcast.
-- The port budgets drawn again from the routed top.
-- `make signoff` with both ECO rounds in the chain.
-- Transitions at the lane inputs: the budget file now gives each input bus a transition budget, which the
-  lane's timing views carry as the pins' limit and the timing ECO holds, but run 012's views were written
-  before that, so no sign-off run has judged it yet.
+- The top of the frozen RTL is not routed: the incremental global route after repair ran for over 80
+  minutes without ending in run 013, and routing every net again left 70 overflow markers at the notch
+  corner.
+- The top's whole sign-off run on the new scan stitch order (lane chain first), which should clear the
+  equiv and rtl items, and on the lane input transition limits.
+- Flat timing and the port budget comparison on a top built on run 013's lane, and the scan_in budgets
+  drawn again on the new stitch order.
+- Hold at the lane-to-crossbar boundary, whose capture registers are clocked 18 ps late against the lane's
+  own latency at FF, to be set in the clock tree stage.
+- `make signoff` from a clean checkout with the whole chain, and the release.
 
-Three sign-off items are open because the command cannot take the design as built (lane scan inputs
-rewired by scan insertion, and the taps inside the lanes' GDS); their rows in `signoff/pending` start
-with "tool:" and name the check that stands in (the scan shift simulation, the gate-level simulation of the
-bench, and the lane's own whole run). The signoff 1.6d release was tried on them with the same findings. The gate on two lane-select
-bits misses the 8-cycle tile rate and stays a listed miss.
+One sign-off item is open because the command cannot take the design as built (the taps inside the lanes'
+GDS); its row in `signoff/pending` starts with "tool:" and names the check that stands in (the lane's own
+whole run). The lane keeps its EXCHANGE pass although no gate issues it any more, so its lines are not
+covered and two lane mutants in it survive.
+
