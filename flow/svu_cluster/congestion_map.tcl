@@ -2,7 +2,7 @@
 
 # Count the guides of each routing cell against its tracks and draw the fuller direction of each cell.
 # OpenROAD fills its own congestion heat map only in the graphical interface, so this batch flow draws one.
-proc write_congestion_map {image report adjustment} {
+proc write_congestion_map {image report adjustments} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set grid [$block getGCellGrid]
@@ -20,6 +20,7 @@ proc write_congestion_map {image report adjustment} {
   foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} continue
     set direction [expr {[$layer getDirection] eq "HORIZONTAL" ? "h" : "v"}]
+    set adjustment [dict get $adjustments [$layer getName]]
     dict set layers [$layer getName] [list $direction [expr {(1.0 - $adjustment) * $cell / [$layer getPitch]}] [$layer getRoutingLevel]]
   }
 
@@ -146,7 +147,7 @@ proc write_congestion_map {image report adjustment} {
   close $file
 
   set file [open $report w]
-  puts $file "routing cells [expr {$columns * $rows}] of [format %.2f [expr {$cell / 1000.0}]] um, track adjustment $adjustment"
+  puts $file "routing cells [expr {$columns * $rows}] of [format %.2f [expr {$cell / 1000.0}]] um, track adjustments $adjustments"
   puts $file "open cells by guide usage: under 50% [lindex $bins 0], 50 to 80% [lindex $bins 1], 80 to 100% [lindex $bins 2], over 100% [lindex $bins 3]"
   puts $file "fullest cell [format %.0f [expr {100 * $worst}]]%"
   close $file

@@ -54,6 +54,26 @@ set before [list setup_SS [worst_slack SS max] hold_FF [worst_slack FF min] hold
   slew_violators [sta::max_slew_violation_count]]
 puts "before the ECO on extracted wires: $before"
 
+# Pass on a layout that has nothing to repair
+# With no setup or hold miss at SS or FF, no slew or capacitance miss and no lane input over its transition
+# budget on the extracted wires, the round writes its input unchanged. It then spares the detailed route of
+# the changed nets, which takes about 40 minutes on the whole top (run 012), and the layout that sign-off
+# reads is the one timed here.
+source flow/svu_cluster/eco_lane_inputs.tcl
+set lane_inputs_over [dict size [slew_lane_inputs]]
+set capacitance_violators [sta::max_capacitance_violation_count]
+if {[lindex $before 1] >= 0 && [lindex $before 3] >= 0 && [lindex $before 5] >= 0 && [lindex $before 7] == 0 \
+      && $capacitance_violators == 0 && $lane_inputs_over == 0} {
+  puts "ECO: nothing to repair on the extracted wires of $input; written unchanged"
+  write_db $output
+  set extra [list eco_skipped 1 changed_cells 0 changed_nets 0 slew_violators 0 capacitance_violators 0 \
+    lane_inputs_over_budget_extracted 0]
+  foreach {name value} [lrange $before 0 5] { lappend extra ${name}_before_ps [format %.1f $value] }
+  write_stage_report $stage $extra
+  exit
+}
+puts "ECO: $capacitance_violators capacitance violators and $lane_inputs_over lane inputs over their transition budgets before"
+
 # Record each cell's master and place, and each net's pins
 proc snapshot {} {
   set cells {}

@@ -8,9 +8,17 @@ set block [ord::get_db_block]
 # Route signals up to M7
 # M1 holds the cell pins only, as in the platform, so signal routing starts on M2.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set adjustment 0.25
-set_global_routing_layer_adjustment M2-M7 $adjustment
-file delete -force $reports/congestion_overflow.rpt
+# Tracks held back from the global router on each layer
+# M2 and M3 hold the cells' pin access and keep 0.25. M4 to M6 cross the channels between lanes, where the
+# cells stand at 5 to 12% of the area, and M7 crosses the lanes themselves, where no cell needs access. With
+# 0.25 on every layer, run 013's first route needed 12 extra iterations and sent the nets of u_lane6,
+# u_lane7 and the st_data ports round the notch corner (setup -236.9 ps at SS before repair); after repair
+# the routed estimate could not be made free of overflow there (below). With 0.15 on M4 to M6 and 0.05 on
+# M7, the same tree routed in 7 extra iterations with no overflow and read -87.0 ps before repair (trial on
+# run 013's clock tree stage, 7 threads).
+set adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.05}
+foreach {layer value} $adjustments { set_global_routing_layer_adjustment $layer $value }
+foreach name {congestion_overflow congestion_repair congestion_repair2} { file delete -force $reports/$name.rpt }
 # SVU_CLUSTER_GRT_RESISTANCE_AWARE=1 lets the router weigh layer resistance for critical nets. In a trial
 # on run 011's tree (4 threads, not routed further) it took setup at SS before repair from -53.6 to
 # -16.1 ps and after repair from -62.3 to -6.6 ps, with no overflow; the default stays off until a routed
@@ -22,27 +30,50 @@ estimate_parasitics -global_routing
 puts "worst setup slack at SS after global route: [format %.1f [sta::worst_slack -corner SS -max]] ps"
 puts "worst hold slack at FF after global route: [format %.1f [sta::worst_slack -corner FF -min]] ps"
 
-# Repair on the routed wires
-# Cells that repair adds or moves are legalized and their nets routed again. The slew and setup margins cover
-# the gap to the extracted layout, which read slews up to 100 ps higher and setup slack about 25 ps lower than
-# this estimate on the same routes (run 008). A hold margin of 25 ps would take over 9,000 endpoints into the
-# crowded hub, so hold keeps a 10 ps margin here and is finished on the extracted layout.
-repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 25 -repair_tns 100
+# Repair on the routed wires, then route every net again
+# Cells that repair adds or moves are legalized and every net is routed again from scratch. The slew and
+# setup margins cover the gap to the extracted layout, which read slews up to 100 ps higher and setup slack
+# about 25 ps lower than this estimate on the same routes (run 008). A hold margin of 25 ps would take over
+# 9,000 endpoints into the crowded hub, so hold keeps a 10 ps margin here and is finished on the extracted
+# layout.
+# An incremental route of the repaired nets served up to run 012. On run 013, whose per-lane feed copies and
+# their clock and hold cells fill the channel in front of the lanes to 11 to 12% (4.5% in run 012), it did
+# not end in 80 minutes with the tracks held back at 0.25 on every layer; with the adjustments above it
+# ended in a minute but sent nets of the channel in front of u_lane1 and u_lane5 on detours of over 400 um
+# (up to 25 times their half-perimeter), which read -542 ps of setup at SS and -216 ps of hold at FF on
+# u_lane4's inputs. A full route after repair left no overflow and read -121.5 ps on a few broadcast paths
+# to the copies of u_lane6 and u_lane7, and a second, setup-led round with a full route took that to
+# +5.9 ps (trials on run 013's clock tree stage).
 # Input ports get 20 ps more hold margin than the rest. Their budgets count from the mean register clock
 # arrival, which the extracted layout puts later than this estimate does: run 010 read +6.1 ps of hold at FF
 # here and -18.5 ps at sign-off, worst from scan_in and ld_data ports. The lowered minimum input delays
 # live in this session only; later stages read the constraints as written.
 set port_hold_margin 20
-set port_reference [at_mean_arrival clk]
 set input_ports [get_ports {ld_valid ld_last ld_data[*] st_ready stat_ready scan_in[*]}]
-set_input_delay {*}$port_reference -min [expr {-$port_hold_margin}] $input_ports
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-set_input_delay {*}$port_reference -min 0 $input_ports
-join_regions
-global_route -start_incremental
-detailed_placement -max_displacement {100 100}
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+proc repair_hold {} {
+  global port_hold_margin input_ports
+  set port_reference [at_mean_arrival clk]
+  set_input_delay {*}$port_reference -min [expr {-$port_hold_margin}] $input_ports
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  set_input_delay {*}$port_reference -min 0 $input_ports
+}
+proc route_again {report} {
+  join_regions
+  detailed_placement -max_displacement {100 100}
+  global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion
+  estimate_parasitics -global_routing
+}
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_hold
+route_again $reports/congestion_repair.rpt
+puts "worst setup slack at SS after the first repair round: [format %.1f [sta::worst_slack -corner SS -max]] ps"
+puts "worst hold slack at FF after the first repair round: [format %.1f [sta::worst_slack -corner FF -min]] ps"
+# The second round leaves out repair_design: on the first round's routes its wire buffers over the lanes
+# could not be legalized (DPL-0036 in the trial).
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_hold
+route_again $reports/congestion_repair2.rpt
 check_placement -verbose
 
 # Repair antennas
@@ -63,12 +94,13 @@ save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {
   -display_option {Misc/Regions false} -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   $reports/place.png
 source flow/svu_cluster/congestion_map.tcl
-write_congestion_map $reports/congestion.png $reports/congestion.rpt $adjustment
+write_congestion_map $reports/congestion.png $reports/congestion.rpt $adjustments
 
-# Count overflow from the router's own report
+# Count overflow from the router's report of the routes kept
+# The router writes the report only where overflow remains.
 set overflow 0
-foreach file [list $reports/congestion_overflow.rpt $reports/congestion_repair.rpt] {
-  if {![file exists $file]} continue
+set file $reports/congestion_repair2.rpt
+if {[file exists $file]} {
   set handle [open $file]
   foreach line [split [read $handle] \n] {
     if {[string match "*violation type*" $line]} { incr overflow }
