@@ -8,7 +8,7 @@ RESET_NETLIST   ?= build/svu_cluster/orfs/results/asap7/svu_cluster/base/1_2_yos
 
 # The simulations read the databases as they stand and fail when one is missing, so they never start the flow.
 .PHONY: checks checks-negative scan-sim scan-sim-negative reset-sim reset-sim-negative exchange-latency \
-  exchange-latency-negative
+  exchange-latency-negative lvs-wells-case lvs-wells-case-negative
 checks: scan-sim reset-sim exchange-latency
 checks-negative: scan-sim-negative reset-sim-negative exchange-latency-negative
 
@@ -49,3 +49,15 @@ exchange-latency-negative:
 	set -o pipefail; ! $(PYTHON) scripts/exchange_latency.py --limit 6 --out $(CHECKS_BUILD)/exchange_negative 2>&1 \
 	  | tee $(CHECKS_BUILD)/exchange-latency-negative.log
 	grep -q 'over the limit of 6' $(CHECKS_BUILD)/exchange-latency-negative.log
+
+# The smallest case of the top's open wells item (the lvs row of the open items): the lane instances, their
+# taps and n-wells in the merged GDS, against the count that the top's sign-off run reports. It reads the
+# built GDS and sign-off report and never starts the flow. The negative target reads the lane's own GDS,
+# which holds no lane instance, and must fail.
+lvs-wells-case:
+	@set -o pipefail; count=$$(python3 -c "import json,re,sys; r=json.load(open('build/signoff/svu_cluster/report.json')); \
+	  t=[i['text'] for i in r['checks']['lvs']['items'] if i['name']=='wells'][0]; m=re.match(r'(\d+) n-wells', t); \
+	  print(m.group(1) if m else sys.exit('wells item: unparsed text: '+t))") && \
+	  $(PYTHON_EXE) scripts/lvs_wells_case.py build/svu_cluster/final.gds --reported $$count | tee build/lvs_wells_case.txt
+lvs-wells-case-negative:
+	! $(PYTHON_EXE) scripts/lvs_wells_case.py build/svu_lane/final.gds
