@@ -200,8 +200,11 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        left more than 30 um from its lane pin to the channel in front of it.
      - the top's synthesis (flop count) and global placement (distance of each copy to its pin), then flat
        timing and the lane port budgets on the routed top
-     - open: copies kept and placed (median 5.0 um from the pin after global placement, run 013); the
-       top of run 013 was not routed, so the routed figures are not yet measured
+     - open: copies kept and placed (median 5.0 um from the pin after global placement, run 013) and
+       routed (run 014); they bring the channels in front of the lanes to 11.2% cell cover (4.5% in run
+       012), and the whole sign-off run of run 014 fails IR drop (VDD 3.67%) at a copy there and slew on
+       24 pins of the ``u_lane6`` and ``u_lane7`` feeds (open items ``svu_cluster:ir`` and
+       ``svu_cluster:electrical``)
    * - 23
      - Scan insertion stitched the top's share ahead of each lane chain, so it rewired the lanes'
        ``scan_in`` pins, which are macro inputs that the sign-off equivalence and RTL checks cannot exempt.
@@ -210,8 +213,8 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        ``scan_out`` port, so insertion rewires only ports.
      - ``make svu_cluster-check-floorplan`` (chain order), ``make scan-sim`` on the placed and routed top,
        the equiv and rtl items of the top's whole sign-off run
-     - open: chain order and scan shift simulation pass on the placed top; the whole sign-off run has not
-       been made on this order
+     - passed: the equiv and rtl items pass in the whole sign-off run of run 014, and their open items
+       were removed
    * - 24
      - The lane port budgets came from the placed top with ideal clocks, and on 87 pins the flat slack was
        worse than the slack against budget by more than 40 ps.
@@ -219,8 +222,11 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - ``make lane-budgets`` draws the budgets from the routed, extracted top with propagated clocks, and the
        lane is built against them.
      - ``make flat-timing`` (port budget comparison) on a top built on that lane
-     - open: drawn from run 012's routed top, where the comparison then finds 0 of 1,232 pins outside; the
-       lane built against it, and a top on that lane, are not yet routed
+     - open: drawn from run 012's routed top, where the comparison then finds 0 of 1,232 pins outside. On
+       run 014's top, built on the lane built against it, flat timing passes but 113 pins are outside: 27
+       worse than budget by over 40 ps (``win_data`` and ``wout_valid`` of ``u_lane6``, ``scan_in``,
+       ``sts_idle``), and 86 ``ctl_`` and ``rst_n`` pins better by 489 to 530 ps, now that the copies drive
+       them. The budgets are still to be drawn again from that top, with the lane and the top built on them
    * - 25
      - No sign-off run judged transitions at the lane inputs, and only the timing ECO held them, to 250 ps.
      - medium
@@ -228,8 +234,10 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        lane's timing views carry it as each input pin's ``max_transition``, which the top's sign-off run
        and repair judge, and the ECO's slew step reads the same figures.
      - the electrical item of the top's whole sign-off run
-     - open: not yet run on a routed top; the lane's own sign-off still drives its inputs with a sharp edge
-       (set_input_transition is ignored beside the driving cell that its SDC check requires)
+     - open: in the whole sign-off run of run 014 no lane input is among the 24 pins over their slew limit,
+       and the ECO found one lane input over its budget before its first round and none after; the
+       lane's own sign-off still drives its inputs with a sharp edge (set_input_transition is ignored
+       beside the driving cell that its SDC check requires)
    * - 26
      - Closure leaned on the post-route ECO: global route read -39.7 ps of setup after repair with 3,321 hold
        buffers, and two ECO rounds supplied the useful skew.
@@ -241,5 +249,7 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        exceeds the clock-to-output delay at FF.
      - the top's global route and routed timing, and the number of ECO cells
      - open: on run 013 the clock tree stage read +9.5 ps setup and +4.0 ps hold, but the input port rule
-       left 250 port hold misses, lane outputs into ``u_xbar`` still miss hold (capture 18 ps late against
-       the lane's latency at FF), and the incremental global route after repair did not end
+       left 250 port hold misses, and lane outputs into ``u_xbar`` still miss hold (capture 18 ps late
+       against the lane's latency at FF). In run 014 global route ends at -38.0 ps setup and -14.3 ps hold
+       after two repair rounds with full routes (3,813 hold buffers), and the two ECO rounds change 269
+       and 44 cells

@@ -149,3 +149,13 @@ run wrote.
      - lane DRC passed; top not routed
      - lane 95.148 x 95.310 um (23,434 cells); top 428.568 x 309.960 um, 20,916 own cells synthesized
      - QUAD pass (``bench_ls2_gate_cycles`` 2,085); per-lane feed copies kept and placed at the lane pins; scan shares after the lane chains; budgets and input transition budgets from run 012's routed top; lane SIGNOFF PASS; the top's route is open
+   * - 014
+     - top
+     - top of the frozen RTL to GDS after two ECO rounds and its whole sign-off run, flat timing; ``make signoff`` from a clean checkout beside it (not ended when recorded)
+     - +8.2
+     - 0
+     - +3.1
+     - 0 (two repair rounds, each followed by a full route)
+     - 0 router markers, DRC passed
+     - 428.568 x 309.960 um bounding box, 36,767 cells
+     - tracks held back by layer and full routes after repair in global route; top SIGNOFF FAIL on 24 slew pins of the ``u_lane6`` and ``u_lane7`` feeds and IR drop (VDD 3.67%); equiv and rtl pass on the new stitch order; flat timing passes, port budget comparison 113 of 1,232 outside

@@ -13,31 +13,33 @@ The picture shows the routed lane of run 006: the SRAM banks at the west and eas
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
 **The design is not signed off.** The RTL was frozen again after the QUAD pass, which brings a gate on two
-lane-select bits to 2,085 cycles. In run 013 the lane of that RTL, built against port budgets drawn from
-run 012's routed top, passes its whole sign-off run. The top of run 013 reached global route but was not
-routed: the incremental global route after repair did not end (`runs/013_quad_feed_copies.rst`). The last
-routed top, with its SIGNOFF OPEN verdict (2 slew misses and three items the command could not take), is
-run 012's, on the RTL before the QUAD pass. Open items stand in `signoff/pending`.
+lane-select bits to 2,085 cycles. The lane of that RTL passes its whole sign-off run (run 013, and again in
+run 014's clean build). Run 014 routed the top of that RTL for the first time, with a global route that
+routes every net again after each of two repair rounds. The top's whole sign-off run ends SIGNOFF FAIL.
+Slew is over its limit on 24 pins of the feeds to the copies in front of `u_lane6` and `u_lane7`, and the
+static IR drop is 3.67% on VDD against 1.5%. One item the command cannot take (the wells of the lane
+instances) is open, and two open items on the scan stitch order passed and were removed, but that run
+still read them as listed (`runs/014_top_routed.rst`). Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +10.8 ps at SS, hold +5.5 ps at FF, extracted (sign-off), against the budgets drawn from the routed top of run 012 | run 013 |
-| Top clock | as the lane | run 013 not routed; run 012 (RTL before the QUAD pass): setup +6.4 ps at SS, hold +4.0 ps at FF, extracted (sign-off, after two ECO rounds) | run 012 |
-| Flat timing | setup and hold at SS and FF across both levels | not run on run 013; run 012: setup -13.5 ps at SS (one broadcast path into `u_lane6`), hold +4.0 ps at FF: open | run 012 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | budgets drawn from run 012's routed top: 0 of 1,232 pins outside on that top (from 87); not run on run 013 | runs 012, 013 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +10.8 ps at SS, hold +5.5 ps at FF, extracted (sign-off), against the budgets drawn from the routed top of run 012 | runs 013, 014 |
+| Top clock | as the lane | setup +8.2 ps at SS, hold +3.1 ps at FF, extracted, after two ECO rounds (final stage report and flat timing; the whole sign-off run's slack group passes) | run 014 |
+| Flat timing | setup and hold at SS and FF across both levels | setup +8.2 ps at SS, hold +3.1 ps at FF (func), every session passes | run 014 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | 113 of 1,232 pins outside: 27 worse by over 40 ps (`win_data` and `wout_valid` of `u_lane6`, `scan_in`, `sts_idle`), 86 `ctl_` and `rst_n` pins better by 489 to 530 ps, which the budget file does not yet state: open | run 014 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles, 8 a tile (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | RTL simulation |
 | Lane size | about 24,000 cells, limit 48,000 | 23,434 synthesized (23,430 at sign-off) | run 013 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,916 synthesized with the per-lane feed copies (run 013); 34,921 after the ECO rounds in run 012 | runs 012, 013 |
+| Top's own size | about 15,000 cells, limit 30,000 | 20,916 synthesized with the per-lane feed copies; 36,767 after repair and the ECO rounds, tree and hold cells included | runs 013, 014 |
 | Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | run 013 |
 | Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | run 013 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
 | SLVT share | at most 28% of cells | 0% in the lane (`make slvt-share`) and the top (final stage report) | run 011 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.32% (run 013); top VDD 1.24%, VSS 1.44% (sign-off, run 012) | runs 012, 013 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (run 013); top not routed in run 013; run 012's top SIGNOFF OPEN on 2 slew pins and three items the command could not take | runs 012, 013 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.32% (run 013); top VDD 3.67%, VSS 1.74% (sign-off, run 014): open | runs 013, 014 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (runs 013 and 014); top SIGNOFF FAIL on 24 slew pins and IR drop, with the wells item that the command cannot take open, and two items that passed but were still listed as open | runs 013, 014 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
@@ -64,6 +66,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
 | `make handoff`, `make handoff-check` | the hand-off package of both levels in `build/handoff` with its manifest (`doc/handoff_manifest.rst`), and its read-back, which has a `-negative` target that must fail |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
+| `make lvs-wells-case` | the smallest case of the top's open wells item: the lane instances, their taps and n-wells in the merged GDS against the count in the top's sign-off report (`lvs-wells-case-negative`, on the lane's own GDS, must fail) |
 | `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the routed top (its final database and extraction, with the lane's routed netlist and SS view), and the SLVT share |
 | `make analysis` | the floorplan and risk analyses of `doc/analysis.rst` from the final build (`analysis-negative` must fail) |
 
@@ -91,23 +94,27 @@ report, a review finding or a failing test.
 Closed: the specification and review table, the reference model, the RTL of both levels with the QUAD pass,
 the testbench (twelve runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane
 port budget file with input transition budgets drawn from the routed top of run 012, the lane of the frozen
-RTL routed, streamed and signed off (run 013), the scan shift, four-state reset and exchange latency
-checks, and the hand-off package, its read-back check and the analyses (tried on run 012's build).
+RTL routed, streamed and signed off (runs 013 and 014), the top of the frozen RTL routed with no router
+marker (run 014), the scan stitch order (the equiv and rtl items pass), the scan shift, four-state reset and
+exchange latency checks, and the hand-off package, its read-back check and the analyses (tried on run 012's
+build).
 
 Open:
-- The top of the frozen RTL is not routed: the incremental global route after repair ran for over 80
-  minutes without ending in run 013, and routing every net again left 70 overflow markers at the notch
-  corner.
-- The top's whole sign-off run on the new scan stitch order (lane chain first), which should clear the
-  equiv and rtl items, and on the lane input transition limits.
-- Flat timing and the port budget comparison on a top built on run 013's lane, and the scan_in budgets
-  drawn again on the new stitch order.
+- Slew on 24 pins of the feeds to the copies in front of `u_lane6` and `u_lane7`. The router takes these
+  nets on M2 and M3 through the channel between `u_lane4` and `u_lane5`, with no repeater on the way, and
+  the timing ECO, which times the nets that it changes on estimated wires, does not see it.
+- Static IR drop at the top (VDD 3.67%, VSS 1.74% against 1.5%), worst in the channels where the per-lane
+  copies now stand.
+- Flat timing and the port budget comparison on run 014's top (see the targets table), and the scan_in
+  budgets drawn again on the new stitch order, with the lane and the top built once more on them.
 - Hold at the lane-to-crossbar boundary, whose capture registers are clocked 18 ps late against the lane's
   own latency at FF, to be set in the clock tree stage.
-- `make signoff` from a clean checkout with the whole chain, and the release.
+- `make signoff` from a clean checkout with the whole chain ran in run 014 but had not ended when its
+  record was written, and the release.
 
 One sign-off item is open because the command cannot take the design as built (the taps inside the lanes'
 GDS); its row in `signoff/pending` starts with "tool:" and names the check that stands in (the lane's own
-whole run). The lane keeps its EXCHANGE pass although no gate issues it any more, so its lines are not
+whole run). `make lvs-wells-case` shows its smallest case from the merged GDS and the top's sign-off report.
+The lane keeps its EXCHANGE pass although no gate issues it any more, so its lines are not
 covered and two lane mutants in it survive.
 
