@@ -138,4 +138,7 @@ Not run
 
 The lane budgets drawn from this top, and the lane and top built again on them, were not run. Neither was
 a third ECO round or any fix for the 24 slew pins or the IR drop. No whole sign-off run was made with the
-corrected open items, and the release run was not made.
+corrected open items. A partial run of the items that they touch (``signoff run
+signoff/svu_cluster.toml --only equiv,rtl,electrical,ir,lvs -j 3`` with its own output folder) ended
+SIGNOFF PARTIAL: equiv and rtl passed, and electrical, ir and lvs were open under their rows. The release
+run was not made.
