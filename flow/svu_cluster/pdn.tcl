@@ -25,10 +25,16 @@ foreach layer_name {M8 M9} {
 
 # Keep M5 straps off the lane pin fronts while the grid is built
 # A strap in line with a pin column would block the straight M5 entry to that pin, so the straps in front of
-# the pins stop 3.24 um short of the lane's edge, which leaves the router about 20 M4 tracks to fan the pins
-# out. Runs 008 and 009 cleared 14 um, and the rows in that depth were fed only along their rails, which
-# was one of the causes of their supply drop.
+# the pins stop short of the lane's edge, which leaves the router about 20 M4 tracks to fan the pins out.
+# Runs 008 and 009 cleared 14 um, and the rows in that depth were fed only along their rails, which was one
+# of the causes of their supply drop. Cells are kept out of the front to a depth of 3.24 um (six rail
+# pitches, below); the straps are cleared half a rail pitch less, 2.97 um. Up to run 014 both were 3.24 um,
+# so the straps ended on the rail that lies on the front's edge, which then had no via stack along the
+# whole front although the cells of the row outside the front hang on it: in run 014 every node over 1.5%
+# of drop in the channel between the lane rows lay on those rails (VDD at y 98.55 and 103.95 um, 3.67%; VSS
+# at y 211.14 um), where the per-lane register copies stand beside the pin fronts.
 set pin_fronts {}
+set front_blocks {}
 set lane_master [[ord::get_db] findMaster svu_lane]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $lane_master} continue
@@ -41,13 +47,19 @@ foreach inst [$block getInsts] {
     if {$x_max eq "" || [$box xMax] > $x_max} { set x_max [$box xMax] }
   }
   set lane_box [$inst getBBox]
-  set depth [expr {int(3.24 * $dbu)}]
-  if {[$inst getOrient] eq "MX"} {
-    set front [list [expr {$x_min - $dbu}] [$lane_box yMax] [expr {$x_max + $dbu}] [expr {[$lane_box yMax] + $depth}]]
-  } else {
-    set front [list [expr {$x_min - $dbu}] [expr {[$lane_box yMin] - $depth}] [expr {$x_max + $dbu}] [$lane_box yMin]]
+  foreach depth_um {2.97 3.24} {
+    set depth [expr {int(round($depth_um * $dbu))}]
+    if {[$inst getOrient] eq "MX"} {
+      set front [list [expr {$x_min - $dbu}] [$lane_box yMax] [expr {$x_max + $dbu}] [expr {[$lane_box yMax] + $depth}]]
+    } else {
+      set front [list [expr {$x_min - $dbu}] [expr {[$lane_box yMin] - $depth}] [expr {$x_max + $dbu}] [$lane_box yMin]]
+    }
+    if {$depth_um == 2.97} {
+      lappend pin_fronts [odb::dbObstruction_create $block [$tech findLayer M5] {*}$front]
+    } else {
+      lappend front_blocks $front
+    }
   }
-  lappend pin_fronts [odb::dbObstruction_create $block [$tech findLayer M5] {*}$front]
 }
 
 # Narrow the lane halos while the grid is built
@@ -109,10 +121,9 @@ foreach inst [$block getInsts] {
   lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set front_blockages 0
-foreach obstruction $pin_fronts {
-  set box [$obstruction getBBox]
-  set fx1 [$box xMin]; set fy1 [$box yMin]; set fx2 [$box xMax]; set fy2 [$box yMax]
-  odb::dbObstruction_destroy $obstruction
+foreach obstruction $pin_fronts { odb::dbObstruction_destroy $obstruction }
+foreach front $front_blocks {
+  lassign $front fx1 fy1 fx2 fy2
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     set y1 [expr {max([$row_box yMin], $fy1)}]
