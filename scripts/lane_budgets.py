@@ -11,6 +11,10 @@ import textwrap
 import tomllib
 
 ROUNDING_PS = 10
+# Room added to each input transition budget for the next top layout, whose contexts move: run 014 drew
+# budgets down to 40 ps (rst_n) from one layout, which any rebuilt top would have to meet to the picosecond.
+# The lane is timed with the larger value, which is pessimistic for it.
+TRANSITION_MARGIN_PS = 20
 GROUP_SPREAD_PS = 30
 ALLOWED_PS = 40
 
@@ -148,13 +152,13 @@ def write(arguments):
         "",
         "# Transitions at the lane inputs",
         "# Each is the slowest transition at SS on any bit of the bus over the eight lanes in the top, tied-off pins",
-        f"# included, rounded up to the next {ROUNDING_PS} ps. The lane's timing views hold each pin of the bus to it at the",
-        "# top, and the lane's constraints give it to the BUFx4 that drives the bus. The table is [vars] because the",
-        "# sign-off configuration takes no other key here.",
+        f"# included, plus {TRANSITION_MARGIN_PS} ps of room for the next top layout, rounded up to the next {ROUNDING_PS} ps. The lane's",
+        "# timing views hold each pin of the bus to it at the top, and the lane's constraints give it to the BUFx4",
+        "# that drives the bus. The table is [vars] because the sign-off configuration takes no other key here.",
         "[vars]",
     ]
     for bus in sorted(transitions):
-        budget = math.ceil(transitions[bus] / ROUNDING_PS) * ROUNDING_PS
+        budget = math.ceil((transitions[bus] + TRANSITION_MARGIN_PS) / ROUNDING_PS) * ROUNDING_PS
         lines.append(f'{bus}_transition_ns = "{budget / 1000:.3f}"')
         print(f"input  {bus:40s} {budget:4d} ps transition (worst {transitions[bus]:.1f} ps)", flush=True)
 
