@@ -103,9 +103,16 @@ if {$::skew_removed || $::skew_delayed} {
   estimate_parasitics -placement
   annotate ${::eco_tag}_before
 }
-# Repair slew with a wide margin, since the estimate of a repaired net runs below its extracted slew
-repair_design -slew_margin 30 -cap_margin 10
+# Mend the slew misses on the extracted wires first, then repair slew with a wide margin, since the estimate
+# of a repaired net runs below its extracted slew
+# repair_design times a net that it changes on the placement estimate, which ignores the lanes that the
+# route has to go round. In run 014 both ECO rounds let it mend the feeds to the u_lane6 and u_lane7 copies
+# (routed 220 to 285 um from the channel in front of u_lane5 through the channel between u_lane4 and
+# u_lane5, against about 110 um straight across u_lane5), and its buffers left the same 24 pins over the
+# limit (up to 587 ps) after each detailed route. eco_slew.tcl now runs first, while every net is timed on
+# its extracted wires, and judges a wire by its routed length.
 source flow/svu_cluster/eco_slew.tcl
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 

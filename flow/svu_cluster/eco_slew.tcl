@@ -8,7 +8,11 @@
 # eight rounds, each read again from the timer. Where the pin is a cell or lane input over 120 um from its
 # driver, or its driver cannot be sized up, the wire is split by a buffer halfway between driver and pin.
 # Any other pin is listed and left.
-# Sourced by eco.tcl after repair_design; it sets ::slew_resized, ::slew_split, ::slew_left,
+# The first round runs on the extracted wires of every net and takes a wire's length as the larger of its
+# routed length (the net's whole route) and the distance from driver to pin: a route that goes round a lane
+# is up to 2.6 times the distance (run 014). Later rounds read nets that this step has changed, which have no
+# route yet, by the distance alone.
+# Sourced by eco.tcl ahead of repair_design; it sets ::slew_resized, ::slew_split, ::slew_left,
 # ::slew_lane_before and ::slew_lane_after.
 
 set slew_ladders {
@@ -28,6 +32,31 @@ proc slew_pin_xy {pin} {
   if {!$found} { set box [[$iterm getInst] getBBox]; set x [$box xCenter]; set y [$box yCenter] }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# The routed length of a net's wires in microns, 0 for a net without wires
+proc slew_routed_length {db_net} {
+  set wire [$db_net getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                  $::odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return [expr {double($length) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
 # The pins over the limit, from the timer's own report
@@ -98,6 +127,7 @@ for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
     lassign [slew_pin_xy $driver] x1 y1
     lassign [slew_pin_xy $pin] x2 y2
     set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$slew_round == 0} { set length [expr {max($length, [slew_routed_length $db_net])}] }
     if {$bigger ne "" && $length <= $::slew_split_length && [llength [get_lib_cells -quiet */$bigger]]} {
       puts [format "slew round %d: %s at %.1f ps: %s %s -> %s" $slew_round $pin_name $slew $cell_name $master $bigger]
       replace_cell $cell $bigger
@@ -107,7 +137,7 @@ for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
     # Split the wire to an input pin halfway
     if {[get_property $pin direction] eq "input" && $suffix ne ""} {
       set name ${::eco_tag}_slew_split_$::slew_split
-      puts [format "slew round %d: %s at %.1f ps, %.0f um from %s %s: %s halfway" $slew_round $pin_name $slew $length $cell_name $master $name]
+      puts [format "slew round %d: %s at %.1f ps, %.0f um of wire from %s %s: %s halfway" $slew_round $pin_name $slew $length $cell_name $master $name]
       insert_buffer -buffer_cell BUFx12f$suffix -net [get_full_name $net] -load_pins [list $pin_name] \
         -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] -buffer_name $name -net_name ${name}_net
       incr ::slew_split
