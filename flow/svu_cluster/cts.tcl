@@ -65,7 +65,11 @@ proc net_buffer {net} {
 # eight levels reached the load stream registers 90 ps after the mean), which breaks the port registers'
 # skew and gives the scan paths between them thousands of hold misses. A leaf that lags is fed by a branch
 # of its own from a second root beside the first, with a buffer every 100 um, and a leaf that leads is put
-# behind delay buffers.
+# behind delay buffers. A branch's buffers stand in the middle of its 100 um steps, so that its first one is
+# half a step from the root. Up to run 014 the first buffer of every branch stood at the root itself, and
+# the first buffers of the lagging leaves and of the eight lane branches (about 30 BUFx12) made one patch
+# of 4 x 6 um in the channel along the router, the hottest spot of the supply grid at sign-off (VDD 3.51%,
+# VSS 1.74%, against 1.5%).
 # Leaves behind a clock gate are only ever delayed.
 set spacing [expr {100 * $dbu}]
 set delay_master BUFx4_ASAP7_75t_L
@@ -101,8 +105,8 @@ for {set round 0} {$round < 3} {incr round} {
       set stages [expr {max(1, int(ceil(double(abs($leaf_x - $root_x) + abs($leaf_y - $root_y)) / $spacing)))}]
       set net $branch_root
       for {set stage 1} {$stage <= $stages} {incr stage} {
-        set x [expr {$root_x + ($leaf_x - $root_x) * ($stage - 1) / $stages}]
-        set y [expr {$root_y + ($leaf_y - $root_y) * ($stage - 1) / $stages}]
+        set x [expr {$root_x + int(($leaf_x - $root_x) * ($stage - 0.5) / $stages)}]
+        set y [expr {$root_y + int(($leaf_y - $root_y) * ($stage - 0.5) / $stages)}]
         set net [add_clock_buffer ${leaf_name}_branch_$stage BUFx12_ASAP7_75t_L $x $y $net]
       }
       set leaf_input [$leaf findITerm A]
@@ -180,9 +184,9 @@ proc lane_arrival {corner} {
 
 # Build a branch from the lane root to each lane clock pin
 # The tree builder gave eight far-apart sinks long unbuffered leaf wires and over 200 ps of skew, so the
-# branches are drawn here. Each starts with a buffer beside the root and runs on the straight line to the
-# channel in front of its pin, with a buffer every 100 um. The legalizer moves a buffer that lands on a lane
-# into the nearest channel.
+# branches are drawn here. Each runs from the root on the straight line to the channel in front of its pin,
+# with a buffer in the middle of every 100 um step (as the register branches above). The legalizer moves a
+# buffer that lands on a lane into the nearest channel.
 set lane_net [add_clock_buffer lane_clock_root BUFx12_ASAP7_75t_L $root_x $root_y $clock_net]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach iterm $lane_pins {
@@ -199,8 +203,8 @@ foreach iterm $lane_pins {
   set stages [expr {max(1, int(ceil(double(abs($pin_x - $root_x) + abs($front_y - $root_y)) / $spacing)))}]
   set net $lane_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$root_x + ($pin_x - $root_x) * ($stage - 1) / $stages}]
-    set y [expr {$root_y + ($front_y - $root_y) * ($stage - 1) / $stages}]
+    set x [expr {$root_x + int(($pin_x - $root_x) * ($stage - 0.5) / $stages)}]
+    set y [expr {$root_y + int(($front_y - $root_y) * ($stage - 0.5) / $stages)}]
     set net [add_clock_buffer ${lane_name}_clock_$stage BUFx12_ASAP7_75t_L $x $y $net]
   }
   $iterm connect $net
