@@ -91,6 +91,16 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.48 -pitch 5.335 -offset 1.4 -starts_with POWER
+# One more M5 pair down the channel along the router, half a pitch from the regular pairs
+# The clock tree's roots stand in that channel, with the first buffer of every lane branch and of every
+# branch to a lagging register leaf (about 50 BUFx12 at some 21 uW each in run 014's sign-off power), and
+# the rails between the regular pairs, 5.3 um apart, read 3.51% of VDD drop there at sign-off. An extra
+# pair halves the rails' run to a strap in that channel; it costs the channel about four of its M5 tracks.
+set router_west_um [expr {double([lindex $router 0]) / $dbu}]
+set channel_pair [expr {1.4 + 5.335 * floor(($router_west_um - 6.0 - 1.4) / 5.335) + 2.6675}]
+puts [format "extra M5 pair in the channel along the router at x %.4f um" $channel_pair]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.48 -pitch 5.335 -offset $channel_pair -number_of_straps 1 \
+  -starts_with POWER
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 2.6675 -offset 4.413 -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
