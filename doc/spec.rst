@@ -1120,38 +1120,45 @@ drop inside a lane adds to the drop of the top's grid above it. At the typical 0
      - 5.4
      - straps and the lane's supply pins
 
-.. list-table:: Top grid
+.. list-table:: Top grid (as flow/svu_cluster/pdn.tcl builds it)
    :header-rows: 1
 
    * - Layer
      - Direction
      - Width (um)
-     - Pitch of a pair (um)
+     - Pitch of a VDD and VSS pair (um)
      - Role
    * - M1, M2
-     - as in the lane
-     -
-     -
+     - horizontal
+     - 0.018
+     - 0.54 (every row boundary)
      - hub and channel rows
-   * - M5, M6
-     - vertical, horizontal
-     - 0.12, 0.288
-     - 5.4, 8.64
-     - hub and channel straps, kept clear of the lane pin fronts on M5
+   * - M5
+     - vertical
+     - 0.12
+     - 5.335 (a twentieth of the lane column pitch), and one more pair half a pitch off in the channel
+       along the router
+     - hub and channel straps; cleared 2.97 um deep in front of each lane's pins, where cells are kept
+       out to 3.24 um, so that the rail on the edge of the front keeps its vias
+   * - M6
+     - horizontal
+     - 0.288
+     - 8.64
+     - hub and channel straps
    * - M7
      - vertical
      - 0.544
-     - 10.8
-     - over the whole L, joined to every lane's M6 pins where they cross
+     - 2.6675 (a fortieth of the lane column pitch)
+     - over the whole L, joined to every lane's M6 supply pins where they cross
    * - M8
      - horizontal
-     - 1.6
-     - 25.0
+     - 2.0
+     - 6.25
      - spreads the bump current
    * - M9
      - vertical
-     - 1.6
-     - 25.0
+     - 2.0
+     - 6.25
      - carries the bumps
 
 The supply is fed at bump points on M9, each rail's bumps 50 um apart, and given to sign-off as
