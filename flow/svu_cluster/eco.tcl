@@ -98,8 +98,9 @@ global_route -start_incremental
 source flow/svu_cluster/eco_skew.tcl
 # The clock edits were made in the database, which leaves the wire estimator inconsistent (EST-0104 in
 # run 011's first ECO): estimate again and read the extracted wires over the estimate, so that only the
-# changed clock nets keep estimated wires.
-if {$::skew_removed || $::skew_delayed} {
+# changed clock nets keep estimated wires. An input port leaf fed a level higher is such an edit too: run
+# 015's second round, with one such leaf and no other clock edit, stopped at repair_design on EST-0104.
+if {$::skew_removed || $::skew_delayed || $::skew_input_hoisted} {
   estimate_parasitics -placement
   annotate ${::eco_tag}_before
 }
