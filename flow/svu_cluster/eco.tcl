@@ -113,6 +113,14 @@ if {$::skew_removed || $::skew_delayed || $::skew_input_hoisted} {
 # limit (up to 587 ps) after each detailed route. eco_slew.tcl now runs first, while every net is timed on
 # its extracted wires, and judges a wire by its routed length.
 source flow/svu_cluster/eco_slew.tcl
+# replace_cell leaves the wire estimator inconsistent, and repair_design then stops on EST-0104 (run 015's
+# second round, whose slew step sized up one driver and made no other edit): estimate again and read the
+# extracted wires over the estimate, as after the clock edits. A net that the step split keeps its whole
+# extracted wire over the estimate, which can only make repair_design add a buffer more.
+if {$::slew_resized} {
+  estimate_parasitics -placement
+  annotate ${::eco_tag}_before
+}
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
