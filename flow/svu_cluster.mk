@@ -31,7 +31,8 @@ svu_cluster_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 svu_cluster_vt := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(svu_cluster_config))
 
 # SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco2, the timing ECO's
-# second round, 8_eco, its first, or 8_route), and a change of source makes it again.
+# second round, 8_eco, its first, 8_eco_vt, the threshold swap on its first, or 8_route), and a change of
+# source makes it again.
 SVU_CLUSTER_FINAL_SOURCE ?= 8_eco2
 svu_cluster_env := NUM_THREADS=$(NUM_THREADS) SVU_CLUSTER_FINAL_SOURCE=$(SVU_CLUSTER_FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) SVU_LANE_VIEWS=$(abspath $(SVU_LANE_VIEWS)) \
                    SVU_CLUSTER_NETLIST=$(svu_cluster_netlist) SVU_CLUSTER_VT="$(svu_cluster_vt)" \
@@ -149,6 +150,20 @@ $(svu_cluster_build)/8_eco2.odb: $(svu_cluster_build)/8_eco.odb $(svu_cluster_ha
 	  $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/eco.tcl 2>&1 \
 	  | tee $(svu_cluster_logs)/8_eco2.log
 svu_cluster-eco: $(svu_cluster_build)/8_eco2.odb
+
+# Threshold swap on the first round's routed database
+# Drivers of lane inputs over their transition budgets are swapped to LVT, which keeps every route, and
+# judged on the input's extracted wires (flow/svu_cluster/eco_vt.tcl). Run 015's final database was made
+# from it (SVU_CLUSTER_FINAL_SOURCE=8_eco_vt), since its second ECO round ended at -9.6 ps of hold at FF.
+$(eval $(call content_hash,$(svu_cluster_hashes)/eco_vt.sha,flow/svu_cluster/eco_vt.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) constraints/svu_cluster_func.sdc constraints/svu_lane_budgets.toml))
+$(svu_cluster_build)/8_eco_vt.odb: $(svu_cluster_build)/8_eco.odb $(svu_cluster_hashes)/eco_vt.sha
+	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
+	set -o pipefail; SVU_CLUSTER_EXTRACT_IN=$(svu_cluster_build)/8_eco.odb SVU_CLUSTER_EXTRACT_OUT=$(svu_cluster_build)/eco_vt_before.spef \
+	  $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/extract.tcl 2>&1 \
+	  | tee $(svu_cluster_logs)/8_eco_vt_extract.log
+	set -o pipefail; SVU_CLUSTER_VT_IN=$(svu_cluster_build)/8_eco.odb SVU_CLUSTER_VT_SPEF=$(svu_cluster_build)/eco_vt_before.spef \
+	  SVU_CLUSTER_VT_OUT=$@ $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	  flow/svu_cluster/eco_vt.tcl 2>&1 | tee $(svu_cluster_logs)/8_eco_vt.log
 
 # Fill, supply connections and the final database
 $(svu_cluster_build)/final_source: FORCE

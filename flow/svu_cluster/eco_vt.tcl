@@ -1,0 +1,55 @@
+# Metal-free ECO on a routed database: drivers of lane inputs over their transition budget swapped to LVT
+# Run 015's second timing ECO round mended one lane input over its budget (u_lane2/ub_valid, 77.7 ps
+# against 70 ps) but its hold repair and full route left -9.6 ps of hold at FF on the status link input.
+# This stage starts from the first round's routed database instead and swaps the driver of each such pin to
+# the LVT flavour of the same cell. The flavours share their layout but for the threshold implant, so the
+# routes stay and the extracted wires of the input stay valid: the stage reads them (SPEF of its input,
+# written by the timing ECO's own extraction) and judges the swap on them. It stops if a pin stays over
+# its budget, if the swap breaks setup or hold at SS or FF, or if a driver has no LVT flavour.
+# Inputs: SVU_CLUSTER_VT_IN (database), SVU_CLUSTER_VT_SPEF (its extraction), SVU_CLUSTER_VT_OUT.
+
+source flow/svu_cluster/load.tcl
+set ::clock_tree_built 1
+set input $::env(SVU_CLUSTER_VT_IN)
+set spef $::env(SVU_CLUSTER_VT_SPEF)
+set output $::env(SVU_CLUSTER_VT_OUT)
+read_stage $input
+foreach corner {SS FF} { read_spef -corner $corner $spef }
+read_sdc constraints/svu_cluster_func.sdc
+unset_case_analysis [get_ports scan_en]
+source flow/svu_cluster/eco_lane_inputs.tcl
+
+proc figures {} {
+  return [list setup_SS [sta::worst_slack -corner SS -max] hold_FF [sta::worst_slack -corner FF -min] \
+    hold_SS [sta::worst_slack -corner SS -min] slew_violators [sta::max_slew_violation_count] \
+    lane_inputs_over [dict size [slew_lane_inputs]]]
+}
+set before [figures]
+puts "before the swap on extracted wires: $before"
+set swapped {}
+dict for {pin_name slew} [slew_lane_inputs] {
+  set db_net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  set drivers {}
+  foreach iterm [$db_net getITerms] { if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } }
+  if {[llength $drivers] != 1} { error "eco_vt.tcl: $pin_name has [llength $drivers] drivers" }
+  set inst [lindex $drivers 0]
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[RS]?L?$} $master _ASAP7_75t_L lvt] || $lvt eq $master} {
+    error "eco_vt.tcl: the driver [$inst getName] of $pin_name is $master, which has no LVT flavour to swap to"
+  }
+  puts [format "swap: %s at %.1f ps: %s %s -> %s" $pin_name $slew [$inst getName] $master $lvt]
+  replace_cell [get_cells [$inst getName]] $lvt
+  lappend swapped [$inst getName]
+}
+set after [figures]
+puts "after the swap on extracted wires: $after"
+dict with after {
+  if {$lane_inputs_over} { error "eco_vt.tcl: $lane_inputs_over lane inputs still over their budgets" }
+  if {$setup_SS < 0 || $hold_FF < 0 || $hold_SS < 0} { error "eco_vt.tcl: the swap leaves a timing miss: $after" }
+  if {$slew_violators} { error "eco_vt.tcl: $slew_violators slew violators after the swap" }
+}
+write_db $output
+set extra [list swapped_cells [llength $swapped]]
+foreach {name value} $before { lappend extra ${name}_before [expr {[string is double $value] ? [format %.1f $value] : $value}] }
+write_stage_report [file rootname [file tail $output]] $extra
+puts "wrote $output"
