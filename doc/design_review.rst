@@ -200,11 +200,10 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        left more than 30 um from its lane pin to the channel in front of it.
      - the top's synthesis (flop count) and global placement (distance of each copy to its pin), then flat
        timing and the lane port budgets on the routed top
-     - open: copies kept and placed (median 5.0 um from the pin after global placement, run 013) and
-       routed (run 014); they bring the channels in front of the lanes to 11.2% cell cover (4.5% in run
-       012), and the whole sign-off run of run 014 fails IR drop (VDD 3.67%) at a copy there and slew on
-       24 pins of the ``u_lane6`` and ``u_lane7`` feeds (open items ``svu_cluster:ir`` and
-       ``svu_cluster:electrical``)
+     - passed for the copies: kept and placed (median 5.0 um from the pin after global placement, run 013)
+       and routed (runs 014 and 015). Their effects were mended in run 015: the slew misses on the
+       ``u_lane6`` and ``u_lane7`` feeds (row 28) and the drop on the rails at the pin fronts beside them
+       (row 27); the whole sign-off run of run 015 has no slew pin. The top's IR drop is still open (row 27)
    * - 23
      - Scan insertion stitched the top's share ahead of each lane chain, so it rewired the lanes'
        ``scan_in`` pins, which are macro inputs that the sign-off equivalence and RTL checks cannot exempt.
@@ -222,11 +221,11 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - ``make lane-budgets`` draws the budgets from the routed, extracted top with propagated clocks, and the
        lane is built against them.
      - ``make flat-timing`` (port budget comparison) on a top built on that lane
-     - open: drawn from run 012's routed top, where the comparison then finds 0 of 1,232 pins outside. On
-       run 014's top, built on the lane built against it, flat timing passes but 113 pins are outside: 27
-       worse than budget by over 40 ps (``win_data`` and ``wout_valid`` of ``u_lane6``, ``scan_in``,
-       ``sts_idle``), and 86 ``ctl_`` and ``rst_n`` pins better by 489 to 530 ps, now that the copies drive
-       them. The budgets are still to be drawn again from that top, with the lane and the top built on them
+     - open: drawn from run 012's routed top (0 of 1,232 pins outside on it), then from run 014's (whose
+       top had 113 outside), with the lane built against them in run 015. On run 015's top 28 pins are
+       outside: 27 worse by over 40 ps (``wout_data`` and ``sts_done`` of ``u_lane6``, ``wout_data`` of
+       ``u_lane4``, ``ctl_op``, ``ctl_t0`` and ``ub_valid`` of ``u_lane2``) and one better by 255 ps; each
+       new top moves the contexts, and the budgets are to be drawn once more from run 015's top
    * - 25
      - No sign-off run judged transitions at the lane inputs, and only the timing ECO held them, to 250 ps.
      - medium
@@ -234,10 +233,11 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        lane's timing views carry it as each input pin's ``max_transition``, which the top's sign-off run
        and repair judge, and the ECO's slew step reads the same figures.
      - the electrical item of the top's whole sign-off run
-     - open: in the whole sign-off run of run 014 no lane input is among the 24 pins over their slew limit,
-       and the ECO found one lane input over its budget before its first round and none after; the
-       lane's own sign-off still drives its inputs with a sharp edge (set_input_transition is ignored
-       beside the driving cell that its SDC check requires)
+     - open: the top side holds. In run 015 the budgets were drawn from run 014's routed top with 20 ps of
+       room; the ECO found two lane inputs over their budgets before its first round and one after
+       (``u_lane2/ub_valid``, 77.7 ps against 70 ps), which the threshold swap stage mended, and the whole
+       sign-off run of run 015 has no pin over a limit. The lane's own sign-off still drives its inputs with
+       a sharp edge (set_input_transition is ignored beside the driving cell that its SDC check requires)
    * - 26
      - Closure leaned on the post-route ECO: global route read -39.7 ps of setup after repair with 3,321 hold
        buffers, and two ECO rounds supplied the useful skew.
@@ -252,4 +252,27 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        left 250 port hold misses, and lane outputs into ``u_xbar`` still miss hold (capture 18 ps late
        against the lane's latency at FF). In run 014 global route ends at -38.0 ps setup and -14.3 ps hold
        after two repair rounds with full routes (3,813 hold buffers), and the two ECO rounds change 269
-       and 44 cells
+       and 44 cells. In run 015 global route ends at -32.5 ps setup and -34.8 ps hold (scan paths between
+       ``u_ustore`` copies); the first ECO round (250 cells) reaches +12.8 ps and +1.7 ps on extracted wires,
+       and its second round, run by hand, breaks hold on the status link input (-9.6 ps at FF), so the final
+       layout comes from the first round and one threshold swap
+   * - 27
+     - The top's static drop read 3.67% on VDD in run 014 against 1.5%: the M5 straps ended on the rail at
+       each lane pin front's edge, which then had no via along the front although the register copies
+       outside it hang on it, and the first buffers of about 50 clock branches stood on the clock root.
+     - high
+     - M5 straps clear the fronts 2.97 um deep while cells stay out to 3.24 um; each clock branch buffer
+       stands in the middle of its step; one more M5 pair runs down the channel along the router.
+     - the ir item of the top's whole sign-off run; a supply drop probe on the clock tree stage (estimate)
+     - open: in run 015 VDD reads 1.67% (VSS passes), worst at a clock branch buffer in the channel along
+       the router (open item ``svu_cluster:ir``); the pin-front rails are no longer among the worst
+   * - 28
+     - The timing ECO mended slew on the placement estimate, which takes a feed to the ``u_lane6`` and
+       ``u_lane7`` copies straight across ``u_lane5``; the router goes round it at up to 2.6 times that
+       length, and 24 pins stayed over the limit after two rounds (run 014).
+     - high
+     - The ECO's slew step runs first, on the extracted wires, and judges a wire by its routed length; a
+       split buffer is legalized into the channel on the route. The estimator is brought back in step after
+       the step's cell changes (EST-0104 in run 015's second round).
+     - the electrical item of the top's whole sign-off run
+     - passed: the whole sign-off run of run 015 has no pin over a slew limit

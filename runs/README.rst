@@ -159,3 +159,13 @@ run wrote.
      - 0 router markers, DRC passed
      - 428.568 x 309.960 um bounding box, 36,767 cells
      - tracks held back by layer and full routes after repair in global route; top SIGNOFF FAIL on 24 slew pins of the ``u_lane6`` and ``u_lane7`` feeds and IR drop (VDD 3.67%); equiv and rtl pass on the new stitch order; flat timing passes, port budget comparison 113 of 1,232 outside
+   * - 015
+     - both
+     - both levels from a clean checkout of b8c8645 (``make signoff``), stopped in the top's second ECO round; top finished by hand on that build from the first ECO round and a threshold swap, its whole sign-off run and the later checks
+     - lane +57.5; top +12.8
+     - 0
+     - lane +10.6; top +1.7
+     - 0 (two repair rounds, each followed by a full route)
+     - 0 router markers, DRC passed
+     - 428.568 x 309.960 um bounding box, 36,958 cells; lane 23,430 cells synthesized
+     - budgets from run 014's routed top; M5 straps clear the pin fronts less than the cells, so the front rails keep their vias; clock branch buffers off the root and an M5 pair along the router (IR VDD 1.67%, open); the ECO's slew step on extracted wires (no slew pin); lane SIGNOFF PASS (recorded); top SIGNOFF OPEN on ir and the lvs tool row (after the first whole run failed on the stale electrical row and the lane report)
