@@ -30,10 +30,12 @@ svu_cluster_lane_gds   := $(SVU_LANE_VIEWS)/final.gds
 svu_cluster_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 svu_cluster_vt := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(svu_cluster_config))
 
-# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco2, the timing ECO's
-# second round, 8_eco, its first, 8_eco_vt, the threshold swap on its first, or 8_route), and a change of
-# source makes it again.
-SVU_CLUSTER_FINAL_SOURCE ?= 8_eco2
+# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco_vt, the threshold
+# swap on the timing ECO's first round, 8_eco, that round alone, 8_eco2, its second round, or 8_route), and
+# a change of source makes it again. The default is the threshold swap, from which run 015's final database
+# was made: that run's second round mended its one lane input over budget but ended at -9.6 ps of hold at FF
+# on the status link input, while the swap on the first round met setup, hold and every transition budget.
+SVU_CLUSTER_FINAL_SOURCE ?= 8_eco_vt
 svu_cluster_env := NUM_THREADS=$(NUM_THREADS) SVU_CLUSTER_FINAL_SOURCE=$(SVU_CLUSTER_FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) SVU_LANE_VIEWS=$(abspath $(SVU_LANE_VIEWS)) \
                    SVU_CLUSTER_NETLIST=$(svu_cluster_netlist) SVU_CLUSTER_VT="$(svu_cluster_vt)" \
                    SVU_CLUSTER_DONT_USE="$(svu_cluster_dont_use)"
@@ -153,8 +155,8 @@ svu_cluster-eco: $(svu_cluster_build)/8_eco2.odb
 
 # Threshold swap on the first round's routed database
 # Drivers of lane inputs over their transition budgets are swapped to LVT, which keeps every route, and
-# judged on the input's extracted wires (flow/svu_cluster/eco_vt.tcl). Run 015's final database was made
-# from it (SVU_CLUSTER_FINAL_SOURCE=8_eco_vt), since its second ECO round ended at -9.6 ps of hold at FF.
+# judged on the input's extracted wires (flow/svu_cluster/eco_vt.tcl). The final database is made from it by
+# default; run 015's second ECO round ended at -9.6 ps of hold at FF.
 $(eval $(call content_hash,$(svu_cluster_hashes)/eco_vt.sha,flow/svu_cluster/eco_vt.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) constraints/svu_cluster_func.sdc constraints/svu_lane_budgets.toml))
 $(svu_cluster_build)/8_eco_vt.odb: $(svu_cluster_build)/8_eco.odb $(svu_cluster_hashes)/eco_vt.sha
 	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
