@@ -16,15 +16,15 @@ svu_cluster,timed_endpoints,37482
 svu_cluster,wire_length_um,448548
 svu_lane,bench_ls2_gate_cycles,2085
 svu_lane,bench_pass_cycles,2080
-svu_lane,cell_area_um2,3475.74
+svu_lane,cell_area_um2,3478.42
 svu_lane,core_area_um2,8661.83
 svu_lane,die_area_um2,9068.56
 svu_lane,excepted_endpoints,0
 svu_lane,exceptions,2
-svu_lane,hold_slack_ns,0.010618
+svu_lane,hold_slack_ns,0.008196
 svu_lane,period_ns,0.889
-svu_lane,power_mw,32.7466
-svu_lane,setup_slack_ns,0.057456
+svu_lane,power_mw,32.7812
+svu_lane,setup_slack_ns,0.061403
 svu_lane,synth_cells,23430
 svu_lane,timed_endpoints,10670
-svu_lane,wire_length_um,109297
+svu_lane,wire_length_um,109263
