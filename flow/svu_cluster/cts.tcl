@@ -60,53 +60,29 @@ proc net_buffer {net} {
   return [$driver getInst]
 }
 
-# The point at a share of the way along an L-shaped path between two points
-# The path runs along y first (first = y) or along x first.
-proc l_path_point {x0 y0 x1 y1 first share} {
-  set dx [expr {$x1 - $x0}]
-  set dy [expr {$y1 - $y0}]
-  set along [expr {$share * (abs($dx) + abs($dy))}]
-  if {$first eq "y"} {
-    if {$along <= abs($dy)} { return [list $x0 [expr {$y0 + int($along * ($dy < 0 ? -1 : 1))}]] }
-    return [list [expr {$x0 + int(($along - abs($dy)) * ($dx < 0 ? -1 : 1))}] $y1]
+# The point just outside the lane that a point lies on, or the point itself
+proc off_lanes {x y} {
+  foreach box $::lane_boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$x <= $xmin || $x >= $xmax || $y <= $ymin || $y >= $ymax} continue
+    set best {}
+    foreach candidate [list [list $xmin $y] [list $xmax $y] [list $x $ymin] [list $x $ymax]] {
+      set distance [expr {abs([lindex $candidate 0] - $x) + abs([lindex $candidate 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} { set best $candidate; set best_distance $distance }
+    }
+    return $best
   }
-  if {$along <= abs($dx)} { return [list [expr {$x0 + int($along * ($dx < 0 ? -1 : 1))}] $y0] }
-  return [list $x1 [expr {$y0 + int(($along - abs($dx)) * ($dy < 0 ? -1 : 1))}]]
+  return [list $x $y]
 }
 
-# The L-shaped form of a path between two points that runs less over the lanes, sampled every micron
-proc l_path_form {x0 y0 x1 y1} {
-  set samples [expr {max(1, (abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu)}]
-  set best ""
-  foreach first {y x} {
-    set over 0
-    for {set index 0} {$index <= $samples} {incr index} {
-      lassign [l_path_point $x0 $y0 $x1 $y1 $first [expr {double($index) / $samples}]] x y
-      foreach box $::lane_boxes {
-        lassign $box xmin ymin xmax ymax
-        if {$x > $xmin && $x < $xmax && $y > $ymin && $y < $ymax} { incr over; break }
-      }
-    }
-    if {$best eq "" || $over < $best_over} { set best $first; set best_over $over }
-  }
-  return $best
-}
-# A first branch buffer moved onto a VDD strap beside its path's first leg
-# With the steps along the channels, run 015's first buffers stood in one column at the channel's edge
-# again (17 in 5.4 um of it in a trial on that run's placement, VDD 1.87% by the supply probe of the
-# clock tree stage, against 2.58% before), on rails that reach their nearest VDD via stack only 2.3 um
-# away on one side, since the regular M5 strap beside the lane halo ends short of the rows. Spread over
-# four tracks 2.7 um apart, the column read 1.79% and the outermost track became the next hot spot. So the
-# branches take turns on the M5 VDD straps that meet the rows within 6 um of the leg, each buffer centred
-# on its strap, where the rails' via stacks stand.
-proc beside_leg {x y first turn} {
-  if {$first ne "y"} { return [list $x $y] }
+# A first branch buffer centred on an M5 VDD strap that meets the rows within 8 um of a point, in turn
+proc on_vdd_strap {x y turn} {
   set straps {}
   foreach swire [[$::block findNet VDD] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {abs($centre - $x) > 6 * $::dbu || [$box yMin] > $y || [$box yMax] < $y} continue
+      if {abs($centre - $x) > 8 * $::dbu || [$box yMin] > $y || [$box yMax] < $y} continue
       foreach row [$::block getRows] {
         set row_box [$row getBBox]
         if {[$row_box yMin] <= $y && [$row_box yMax] > $y && [$row_box xMin] < $centre && [$row_box xMax] > $centre} {
@@ -136,12 +112,14 @@ foreach iterm $lane_pins {
 # half a step from the root. Up to run 014 the first buffer of every branch stood at the root itself, and
 # the first buffers of the lagging leaves and of the eight lane branches (about 30 BUFx12) made one patch
 # of 4 x 6 um in the channel along the router, the hottest spot of the supply grid at sign-off (VDD 3.51%,
-# VSS 1.74%, against 1.5%). In run 015 the steps ran on the straight line from the root to the leaf, which
-# crosses lanes; the legalizer moved every first buffer that landed on a lane to the channel's edge, and 40
-# of them stood in two columns at x 204.6 and 205.4 um, y 138 to 167 um (VDD 1.67% there, 0.4% around it).
-# The steps now follow the channels: the path turns once, and of its two L-shaped forms the one that runs
-# less over lanes is taken (for the leaves in the channels above and below the root: down or up the
-# channel along the router first).
+# VSS 1.74%, against 1.5%). In run 015 the legalizer moved every first buffer that landed on a lane to the
+# channel's west edge, and 40 of them stood in two columns at x 204.6 and 205.4 um, y 138 to 167 um (VDD
+# 1.67% at sign-off there, 0.4% around it), on rails that reach their nearest VDD via stack 2.3 um away on
+# one side. A first buffer is therefore placed where the legalizer would put it, just outside the lane, and
+# then centred on one of the M5 VDD straps that meet the rows there, in turn. Steps along the channels
+# (an L-shaped path for each branch) read less drop in a trial but sent 42 branch nets down the channel
+# along the router, and the broadcast feeds to u_lane6 and u_lane7 then took detours of over 500 ps at
+# global route (-517 ps of setup after its first repair round, against -113 ps in run 015).
 # Leaves behind a clock gate are only ever delayed.
 set spacing [expr {100 * $dbu}]
 set delay_master BUFx4_ASAP7_75t_L
@@ -176,10 +154,10 @@ for {set round 0} {$round < 3} {incr round} {
       lassign [$leaf getLocation] leaf_x leaf_y
       set stages [expr {max(1, int(ceil(double(abs($leaf_x - $root_x) + abs($leaf_y - $root_y)) / $spacing)))}]
       set net $branch_root
-      set form [l_path_form $root_x $root_y $leaf_x $leaf_y]
       for {set stage 1} {$stage <= $stages} {incr stage} {
-        lassign [l_path_point $root_x $root_y $leaf_x $leaf_y $form [expr {($stage - 0.5) / $stages}]] x y
-        if {$stage == 1} { lassign [beside_leg $x $y $form [dict size $branches]] x y }
+        set x [expr {$root_x + int(($leaf_x - $root_x) * ($stage - 0.5) / $stages)}]
+        set y [expr {$root_y + int(($leaf_y - $root_y) * ($stage - 0.5) / $stages)}]
+        if {$stage == 1} { lassign [on_vdd_strap {*}[off_lanes $x $y] [dict size $branches]] x y }
         set net [add_clock_buffer ${leaf_name}_branch_$stage BUFx12_ASAP7_75t_L $x $y $net]
       }
       set leaf_input [$leaf findITerm A]
