@@ -90,6 +90,7 @@ for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
   if {![dict size $violators]} break
   set resized_before $::slew_resized
   set done {}
+  set resizes {}
   dict for {pin_name slew} $violators {
     set pin [get_pins $pin_name]
     if {[llength $pin] != 1} { error "eco_slew.tcl: [llength $pin] pins named $pin_name" }
@@ -130,7 +131,7 @@ for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
     if {$slew_round == 0} { set length [expr {max($length, [slew_routed_length $db_net])}] }
     if {$bigger ne "" && $length <= $::slew_split_length && [llength [get_lib_cells -quiet */$bigger]]} {
       puts [format "slew round %d: %s at %.1f ps: %s %s -> %s" $slew_round $pin_name $slew $cell_name $master $bigger]
-      replace_cell $cell $bigger
+      lappend resizes [list $cell $bigger]
       incr ::slew_resized
       continue
     }
@@ -145,6 +146,15 @@ for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
       continue
     }
     lappend ::slew_left "$pin_name (driver $cell_name is $master)"
+  }
+  # Resize after the round's splits, then bring the estimator back in step
+  # An insert_buffer after a replace_cell stopped run 016's second round on EST-0104 (two drivers sized up,
+  # then a split), so a round's resizes come after its splits, and the wires are estimated again and the
+  # extracted wires read over them before the next round reads the timer.
+  foreach resize $resizes { replace_cell {*}$resize }
+  if {[llength $resizes]} {
+    estimate_parasitics -placement
+    annotate ${::eco_tag}_before
   }
   if {$::slew_resized == $resized_before} break
 }
