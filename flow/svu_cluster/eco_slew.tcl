@@ -59,6 +59,44 @@ proc slew_routed_length {db_net} {
   return [expr {double($length) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
+# The point halfway along a net's routed wire in microns, or an empty list for a net without wires
+# Run 016's first round split ten clock branch wires at the halfway point of the straight line from driver
+# to pin, which lay on u_lane5 while the route went round it; the legalizer put the buffers in the channel
+# south of the lane, the full route then took one second half 161.6 ps at FF, and that leaf was clocked
+# about 145 ps late. A wire with a route is therefore split halfway along its route, where the wire is.
+proc slew_route_midpoint {db_net} {
+  set total [slew_routed_length $db_net]
+  if {$total <= 0} { return {} }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set half [expr {$total * $dbu / 2.0}]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$db_net getWire]
+  set walked 0.0
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                  $::odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        lassign $previous px py
+        lassign $point qx qy
+        set step [expr {abs($qx - $px) + abs($qy - $py)}]
+        if {$step > 0 && $walked + $step >= $half} {
+          set share [expr {($half - $walked) / $step}]
+          return [list [expr {($px + ($qx - $px) * $share) / $dbu}] [expr {($py + ($qy - $py) * $share) / $dbu}]]
+        }
+        set walked [expr {$walked + $step}]
+      }
+      set previous $point
+    }
+  }
+  return {}
+}
+
 # The pins over the limit, from the timer's own report
 # Every line of the report must be a header, a rule or a pin line, or the stage stops.
 proc slew_violators {} {
@@ -135,12 +173,16 @@ for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
       incr ::slew_resized
       continue
     }
-    # Split the wire to an input pin halfway
+    # Split the wire to an input pin halfway, along its route where it has one
     if {[get_property $pin direction] eq "input" && $suffix ne ""} {
       set name ${::eco_tag}_slew_split_$::slew_split
-      puts [format "slew round %d: %s at %.1f ps, %.0f um of wire from %s %s: %s halfway" $slew_round $pin_name $slew $length $cell_name $master $name]
+      set middle [expr {$slew_round == 0 ? [slew_route_midpoint $db_net] : {}}]
+      set along [expr {[llength $middle] ? "along its route" : "on the straight line"}]
+      if {![llength $middle]} { set middle [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] }
+      puts [format "slew round %d: %s at %.1f ps, %.0f um of wire from %s %s: %s halfway %s (%.1f, %.1f)" $slew_round \
+        $pin_name $slew $length $cell_name $master $name $along {*}$middle]
       insert_buffer -buffer_cell BUFx12f$suffix -net [get_full_name $net] -load_pins [list $pin_name] \
-        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] -buffer_name $name -net_name ${name}_net
+        -location $middle -buffer_name $name -net_name ${name}_net
       incr ::slew_split
       incr ::slew_resized
       continue
