@@ -222,10 +222,10 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        lane is built against them.
      - ``make flat-timing`` (port budget comparison) on a top built on that lane
      - open: drawn from run 012's routed top (0 of 1,232 pins outside on it), then from run 014's (whose
-       top had 113 outside), with the lane built against them in run 015. On run 015's top 28 pins are
-       outside: 27 worse by over 40 ps (``wout_data`` and ``sts_done`` of ``u_lane6``, ``wout_data`` of
-       ``u_lane4``, ``ctl_op``, ``ctl_t0`` and ``ub_valid`` of ``u_lane2``) and one better by 255 ps; each
-       new top moves the contexts, and the budgets are to be drawn once more from run 015's top
+       top had 113 outside) and from run 015's (28 outside), each time with the lane built against them.
+       On run 016's top, which was not closed (34 slew pins on the crossbar inputs), 34 pins are outside,
+       33 of them worse by over 40 ps (``wout_`` of ``u_lane0``, ``u_lane4`` and ``u_lane3``, ``ctl_`` and
+       ``ub_data[55]`` of ``u_lane2`` and ``u_lane3``, ``u_lane4/rst_n``); each new top moves the contexts
    * - 25
      - No sign-off run judged transitions at the lane inputs, and only the timing ECO held them, to 250 ps.
      - medium
@@ -255,7 +255,10 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        and 44 cells. In run 015 global route ends at -32.5 ps setup and -34.8 ps hold (scan paths between
        ``u_ustore`` copies); the first ECO round (250 cells) reaches +12.8 ps and +1.7 ps on extracted wires,
        and its second round, run by hand, breaks hold on the status link input (-9.6 ps at FF), so the final
-       layout comes from the first round and one threshold swap
+       layout comes from the first round and one threshold swap. In run 016 global route ends at -20.6 ps
+       and -54.2 ps (the same scan paths between ``u_ustore`` copies), and the first ECO round (552 cells)
+       ends at -6.8 ps and -108.0 ps on extracted wires, because its slew step split clock branch wires
+       (row 30)
    * - 27
      - The top's static drop read 3.67% on VDD in run 014 against 1.5%: the M5 straps ended on the rail at
        each lane pin front's edge, which then had no via along the front although the register copies
@@ -264,8 +267,10 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - M5 straps clear the fronts 2.97 um deep while cells stay out to 3.24 um; each clock branch buffer
        stands in the middle of its step; one more M5 pair runs down the channel along the router.
      - the ir item of the top's whole sign-off run; a supply drop probe on the clock tree stage (estimate)
-     - open: in run 015 VDD reads 1.67% (VSS passes), worst at a clock branch buffer in the channel along
-       the router (open item ``svu_cluster:ir``); the pin-front rails are no longer among the worst
+     - passed on run 016's top after its first ECO round (single ``ir`` check): VDD 1.26% and VSS 1.50%
+       (1.4964%), both at lane nodes, with the first clock branch buffers centred on the channel's VDD
+       straps (run 015: VDD 1.67% at those buffers). No whole sign-off run was made on that top, and VSS
+       has almost no margin
    * - 28
      - The timing ECO mended slew on the placement estimate, which takes a feed to the ``u_lane6`` and
        ``u_lane7`` copies straight across ``u_lane5``; the router goes round it at up to 2.6 times that
@@ -276,3 +281,30 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        the step's cell changes (EST-0104 in run 015's second round).
      - the electrical item of the top's whole sign-off run
      - passed: the whole sign-off run of run 015 has no pin over a slew limit
+   * - 29
+     - The lane's timing views left out its derates: ``write_timing_model`` ignores
+       ``set_timing_derate`` (FF views written with and without the derate lines were byte-identical), and
+       the top derates only a view's delay arcs, not its setup and hold checks. On run 015 flat timing read
+       every lane input worse than the top did through the view, hold at FF by a median of 8.8 ps (up to
+       12.0 ps): the flat hold miss of -6.3 ps into ``u_lane6/u_ctrl/side`` (+3.1 ps through the view).
+     - high
+     - The abstract session reads each input's setup and hold slack with the derates and again with them at
+       1.0, and adds the difference to the pin's check tables in the view (up to 13.1 ps at FF, 22.2 ps at
+       SS).
+     - ``make flat-timing`` on a top built on such views, and ``scripts/view_flat_difference.py`` (flat
+       slack less the slack through the view at each lane input)
+     - passed on run 016: flat less view runs from -0.1 to +11.6 ps for hold at FF (run 015: -12.0 to
+       +5.4 ps) and from -4.5 to +18.8 ps at SS, and flat hold between the levels is +17.5 ps at FF (top to
+       lane). Flat timing as a whole still fails inside the top (row 30)
+   * - 30
+     - The clock tree stage steps a branch to a lagging leaf along the straight line from the root, which
+       crosses the lanes; the router takes some branch wires round ``u_lane5`` (about 237 um for 120 um of
+       distance, up to 420 ps of slew at SS in run 016). The ECO's slew step then split ten such clock
+       wires halfway, timed them on the placement estimate, and after the full route one leaf was clocked
+       about 145 ps after its neighbours (hold -108.0 ps at FF on the scan paths into it).
+     - high
+     - Not fixed. Steps along the channels (an L-shaped path for each branch) were tried in run 016 and
+       crowded the channel along the router (-517 ps of setup at global route). A branch step could count
+       the route round the lane, or the slew step could leave clock wires to the clock tree stage.
+     - the top's first ECO round on extracted wires and the slack item of its sign-off
+     - open

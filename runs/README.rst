@@ -169,3 +169,13 @@ run wrote.
      - 0 router markers, DRC passed
      - 428.568 x 309.960 um bounding box, 36,958 cells; lane 23,430 cells synthesized
      - budgets from run 014's routed top; M5 straps clear the pin fronts less than the cells, so the front rails keep their vias; clock branch buffers off the root and an M5 pair along the router (IR VDD 1.67%, open); the ECO's slew step on extracted wires (no slew pin); lane SIGNOFF PASS (recorded); top SIGNOFF OPEN on ir and the lvs tool row (after the first whole run failed on the stale electrical row and the lane report)
+   * - 016
+     - both
+     - lane to GDS and its whole sign-off run; top from synthesis (commit a451e90, stopped in detailed route) and again from its clock tree stage (commit 599f560) to the first ECO round; the second round stopped (GRT-0703); final stage by hand on the first round's layout, single sign-off checks and flat timing on it
+     - lane +61.4; top -6.8
+     - top -6.8
+     - lane +8.2; top -108.0
+     - 0 (two repair rounds, each followed by a full route)
+     - 0 router markers; DRC not run
+     - lane 23,430 cells synthesized; top 36,922 cells after the first ECO round
+     - lane views with the derates on their input checks (flat less view at FF now -0.1 to +11.6 ps for hold, against -12.0 to +5.4 ps); budgets from run 015's routed top; first clock branch buffers on the channel's VDD straps (top IR VDD 1.26%, VSS 1.50%, both within the limit); the ECO's slew step split clock branch wires and one leaf was clocked about 145 ps after its neighbours (hold -108.0 ps at FF): top open
