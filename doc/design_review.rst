@@ -303,8 +303,11 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        wires halfway, timed them on the placement estimate, and after the full route one leaf was clocked
        about 145 ps after its neighbours (hold -108.0 ps at FF on the scan paths into it).
      - high
-     - Not fixed. Steps along the channels (an L-shaped path for each branch) were tried in run 016 and
-       crowded the channel along the router (-517 ps of setup at global route). A branch step could count
-       the route round the lane, or the slew step could leave clock wires to the clock tree stage.
+     - The slew step splits a wire that has a route halfway along that route. Steps along the channels (an
+       L-shaped path for each branch) were tried in run 016 and crowded the channel along the router
+       (-517 ps of setup at global route); a branch step that counts the route round the lane was not
+       tried.
      - the top's first ECO round on extracted wires and the slack item of its sign-off
-     - open
+     - open: run 016's first round run again with the splits along the routes clocks no leaf late, but ends
+       at -26.2 ps of setup and -42.8 ps of hold at FF (scan paths between ``u_ustore`` copies whose clocks
+       differ by about 80 ps) with 27 slew pins

@@ -8,7 +8,8 @@ folder from clean checkouts (``/var/cache`` build folder; lane at commit 9c231aa
 and again from commit 599f560 at its clock tree stage, ``NUM_THREADS=10``). The lane passed its whole
 sign-off run. The top did not close: its first ECO round ended at -108.0 ps of hold at FF, because the
 ECO's slew step had split a clock branch wire, and the chain's threshold swap stage stopped on that miss.
-No ``make signoff`` ran the whole chain. Figures below name the step that gave them.
+Run again with the splits along the routes, the round ended at -26.2 ps of setup and -42.8 ps of hold. No
+``make signoff`` ran the whole chain. Figures below name the step that gave them.
 
 Changes
 -------
@@ -42,6 +43,8 @@ Changes
   VDD straps that meet the rows within 8 um of there.
 - The ECO's slew step resizes after its splits in each round and then estimates the wires again (commit
   1f28754), after the second round below stopped on EST-0104.
+- The ECO's slew step splits a wire that has a route halfway along that route, not halfway on the straight
+  line from driver to pin (commit 876a7c8), after the first round below clocked a leaf late.
 - The final database comes from the threshold swap stage on the first ECO round by default
   (``SVU_CLUSTER_FINAL_SOURCE=8_eco_vt``, commit a451e90), as run 015 was finished by hand; that run's
   second ECO round broke hold on the status link input. The stage stops on any timing miss that it finds.
@@ -125,8 +128,21 @@ wires again. Run again, the step sized two drivers up and split 32 wires, repair
 -76.9 ps, and setup repair stopped on GRT-0703 (no route segment at a pin position), which ended the run.
 Stage excerpts: ``excerpts/016_svu_cluster_stages.txt``.
 
-Sign-off and checks on the first ECO round's layout
----------------------------------------------------
+First ECO round again, split along the route
+--------------------------------------------
+
+The first round was run again by hand on the same routed database with commit 876a7c8 (14 threads,
+2,481 s). Its slew step made the same 29 splits, now on the routes: the split of leaf 13's branch wire went
+to (144.8, 201.6) um, on its route north of ``u_lane5``. After the round's full route (0 markers) the
+extracted layout read setup -26.2 ps at SS (``rst_hub_q`` to ``u_pass_seq/ctl_abort[6]``), hold -42.8 ps
+at FF on the scan paths between ``u_ustore/ub_data`` copies (launch clock 241.1 ps, capture 322.9 ps, the
+class that global route had left at -54.2 ps), and 27 pins over the slew limit (34 before the round). The
+late leaf is gone, but the round does not close the top, and no further round was run. Its database is
+the build's ``8_eco.odb``; the sign-off checks below were made on the earlier round's layout. Excerpt:
+``excerpts/016_svu_cluster_stages.txt``.
+
+Sign-off and checks on the first ECO round's first layout
+---------------------------------------------------------
 
 The final stage (``flow/svu_cluster/final.tcl``) was run by hand on the first round's database
 (``SVU_CLUSTER_FINAL_SOURCE=8_eco``), and single checks of the top's sign-off were run on it, each with its
@@ -162,6 +178,8 @@ The second ECO round did not complete, so the threshold swap stage, the final da
 GDS, the hand-off views and a whole sign-off run of the top were not made on this run; neither were the
 scan shift and four-state reset simulations, the floorplan checks, the SLVT share, ``make handoff`` or
 ``make analysis``. No ``make signoff`` ran. No layout picture was drawn. The clock tree stage still lets
-a branch's straight-line step cross a lane, and the ECO's slew step still splits clock wires; neither was
-changed. The lane's clock branch delay buffers at the root, now the worst node of the IR probe on the clock
+a branch's straight-line step cross a lane, so the router takes some branch wires round ``u_lane5``, and
+the ECO's slew step still splits clock wires (now along their routes); the skew between the
+``u_ustore/ub_data`` copies on one scan chain (about 80 ps at FF) was not taken up in the clock tree stage.
+The lane's clock branch delay buffers at the root, now the worst node of the IR probe on the clock
 tree stage, were not moved.

@@ -178,4 +178,4 @@ run wrote.
      - 0 (two repair rounds, each followed by a full route)
      - 0 router markers; DRC not run
      - lane 23,430 cells synthesized; top 36,922 cells after the first ECO round
-     - lane views with the derates on their input checks (flat less view at FF now -0.1 to +11.6 ps for hold, against -12.0 to +5.4 ps); budgets from run 015's routed top; first clock branch buffers on the channel's VDD straps (top IR VDD 1.26%, VSS 1.50%, both within the limit); the ECO's slew step split clock branch wires and one leaf was clocked about 145 ps after its neighbours (hold -108.0 ps at FF): top open
+     - lane views with the derates on their input checks (flat less view at FF now -0.1 to +11.6 ps for hold, against -12.0 to +5.4 ps); budgets from run 015's routed top; first clock branch buffers on the channel's VDD straps (top IR VDD 1.26%, VSS 1.50%, both within the limit); the ECO's slew step split clock branch wires and one leaf was clocked about 145 ps after its neighbours (hold -108.0 ps at FF); run again with the splits along the routes, the round ends at -26.2 ps setup and -42.8 ps hold with 27 slew pins: top open

@@ -112,8 +112,10 @@ Open:
   the straight line from the root, and the router takes some of those wires round `u_lane5` (about
   237 um for 120 um). The ECO's slew step split ten of them halfway on the straight line; after its full
   route one leaf was clocked about 145 ps late, hold missed by 108.0 ps at FF, and 34 pins were over the
-  slew limit. The slew step now splits a routed wire halfway along its route (not yet run on a whole round
-  when this was written; see the run record). The ECO's second round stopped on GRT-0703.
+  slew limit. With the slew step splitting a routed wire halfway along its route, the round run again
+  clocks no leaf late but ends at -26.2 ps of setup, -42.8 ps of hold (scan paths between `u_ustore`
+  copies whose clocks differ by about 80 ps) and 27 slew pins. The ECO's second round stopped on
+  GRT-0703.
 - The port budget comparison (34 of 1,232 pins outside on run 016's unclosed top).
 - The chain itself: `make signoff` did not run in run 016, since the top's chain stopped at the threshold
   swap stage on the hold miss; run 015's stopped in the second ECO round. No `make signoff` has run the
