@@ -406,8 +406,12 @@ Corners and views
 The lane's timing views carry the lane's own clock insertion delay inside every arc, since each was written
 from the routed lane with a propagated clock. Each view comes from a session with one corner and from the
 lane's constraints without ``set_driving_cell``, because the timing model writer counts the clock port's
-driver into every arc. The views give the lane's input pins no slew limit, so a top that times the lane by
-its views does not judge transitions at those pins.
+driver into every arc. Each input pin carries its transition budget from the budget file as its
+``max_transition``, which a top that times the lane by its views judges. The timing model writer leaves the
+lane's derates out, so the session that writes a view adds each input's derate share (its slack with the
+derates less its slack with them at 1.0) to that pin's setup and hold checks: up to 13.1 ps at FF and
+22.2 ps at SS on run 016's lane. On run 016's top, flat timing read each lane input's hold from 0.1 ps
+worse to 11.6 ps better than the top did through the views at FF.
 
 These figures are estimates:
 
