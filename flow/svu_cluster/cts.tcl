@@ -97,6 +97,121 @@ proc on_vdd_strap {x y turn} {
   set width [[[ord::get_db] findMaster BUFx12_ASAP7_75t_L] getWidth]
   return [list [expr {[lindex $straps [expr {$turn % [llength $straps]}]] - $width / 2}] $y]
 }
+# The free path through the channels between two points, as a list of corner points
+# A branch's steps used to run on the straight line from the root, which crosses u_lane5 for every leaf in
+# the channels west and north of it. In run 016 the router took those wires round the lane (about 237 um of
+# wire for 120 um of distance, up to 420 ps of slew at SS), the placement estimate that the tree was
+# balanced on saw only the distance, and the leaves fed that way came out up to about 95 ps late at FF once
+# routed (the hold class between u_ustore/ub_data copies on one scan chain). The path is now the shortest
+# one on a 2 um grid that keeps off the lanes (with 1 um to spare) and the router quarter, with as few
+# turns as the grid allows, so the estimate and the route see the same wire.
+set path_step [expr {2 * $dbu}]
+set die_box [$block getDieArea]
+set path_nx [expr {[$die_box xMax] / $path_step}]
+set path_ny [expr {[$die_box yMax] / $path_step}]
+set router_box {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+    lappend router_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $router_box] != 1} { error "expected one M2 obstruction over the router quarter, found [llength $router_box]" }
+set router_box [lindex $router_box 0]
+proc path_free {i j} {
+  if {$i < 0 || $j < 0 || $i >= $::path_nx || $j >= $::path_ny} { return 0 }
+  set x [expr {($i + 0.5) * $::path_step}]
+  set y [expr {($j + 0.5) * $::path_step}]
+  set margin $::dbu
+  foreach box [concat $::lane_boxes [list $::router_box]] {
+    lassign $box xmin ymin xmax ymax
+    if {$x > $xmin - $margin && $x < $xmax + $margin && $y > $ymin - $margin && $y < $ymax + $margin} { return 0 }
+  }
+  return 1
+}
+proc path_cell {x y} {
+  set i [expr {min($::path_nx - 1, max(0, $x / $::path_step))}]
+  set j [expr {min($::path_ny - 1, max(0, $y / $::path_step))}]
+  if {[path_free $i $j]} { return [list $i $j] }
+  # The nearest free cell, ring by ring
+  for {set r 1} {$r < 20} {incr r} {
+    for {set di -$r} {$di <= $r} {incr di} {
+      foreach dj [list [expr {$r - abs($di)}] [expr {abs($di) - $r}]] {
+        if {[path_free [expr {$i + $di}] [expr {$j + $dj}]]} { return [list [expr {$i + $di}] [expr {$j + $dj}]] }
+      }
+    }
+  }
+  error "no free path cell near ([expr {double($x) / $::dbu}], [expr {double($y) / $::dbu}]) um"
+}
+proc channel_path {x0 y0 x1 y1} {
+  lassign [path_cell $x0 $y0] si sj
+  lassign [path_cell $x1 $y1] ti tj
+  # Distances from the target, breadth first
+  array set distance [list $ti,$tj 0]
+  set front [list [list $ti $tj]]
+  while {[llength $front] && ![info exists distance($si,$sj)]} {
+    set next {}
+    foreach cell $front {
+      lassign $cell i j
+      set d [expr {$distance($i,$j) + 1}]
+      foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+        set ni [expr {$i + $di}]
+        set nj [expr {$j + $dj}]
+        if {[info exists distance($ni,$nj)] || ![path_free $ni $nj]} continue
+        set distance($ni,$nj) $d
+        lappend next [list $ni $nj]
+      }
+    }
+    set front $next
+  }
+  if {![info exists distance($si,$sj)]} { error "no free path between the clock root and a branch end" }
+  # Walk down the distances from the source, keeping the direction while it leads nearer
+  set corners [list [list $x0 $y0]]
+  set i $si
+  set j $sj
+  set direction {}
+  lappend corners [list [expr {int(($i + 0.5) * $::path_step)}] [expr {int(($j + 0.5) * $::path_step)}]]
+  while {$distance($i,$j) > 0} {
+    set steps [list {1 0} {-1 0} {0 1} {0 -1}]
+    if {$direction ne ""} { set steps [linsert $steps 0 $direction] }
+    foreach step $steps {
+      lassign $step di dj
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {[info exists distance($ni,$nj)] && $distance($ni,$nj) == $distance($i,$j) - 1} break
+    }
+    if {$direction ne "" && $step ne $direction} {
+      lappend corners [list [expr {int(($i + 0.5) * $::path_step)}] [expr {int(($j + 0.5) * $::path_step)}]]
+    }
+    set direction $step
+    set i $ni
+    set j $nj
+  }
+  lappend corners [list [expr {int(($i + 0.5) * $::path_step)}] [expr {int(($j + 0.5) * $::path_step)}]] [list $x1 $y1]
+  return $corners
+}
+proc path_length {corners} {
+  set length 0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+# The point at a distance along a path
+proc path_point {corners along} {
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$along <= $leg && $leg > 0} {
+      set share [expr {double($along) / $leg}]
+      return [list [expr {$ax + int(($bx - $ax) * $share)}] [expr {$ay + int(($by - $ay) * $share)}]]
+    }
+    set along [expr {$along - $leg}]
+  }
+  return [lindex $corners end]
+}
+
 set lane_boxes {}
 foreach iterm $lane_pins {
   set box [[$iterm getInst] getBBox]
@@ -152,11 +267,12 @@ for {set round 0} {$round < 3} {incr round} {
       while {[net_buffer $net] ne ""} { set net [[[net_buffer $net] findITerm A] getNet] }
       if {[$net getName] ne [$clock_net getName]} continue
       lassign [$leaf getLocation] leaf_x leaf_y
-      set stages [expr {max(1, int(ceil(double(abs($leaf_x - $root_x) + abs($leaf_y - $root_y)) / $spacing)))}]
+      set path [channel_path $root_x $root_y $leaf_x $leaf_y]
+      set length [path_length $path]
+      set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
       set net $branch_root
       for {set stage 1} {$stage <= $stages} {incr stage} {
-        set x [expr {$root_x + int(($leaf_x - $root_x) * ($stage - 0.5) / $stages)}]
-        set y [expr {$root_y + int(($leaf_y - $root_y) * ($stage - 0.5) / $stages)}]
+        lassign [path_point $path [expr {$length * ($stage - 0.5) / $stages}]] x y
         if {$stage == 1} { lassign [on_vdd_strap {*}[off_lanes $x $y] [dict size $branches]] x y }
         set net [add_clock_buffer ${leaf_name}_branch_$stage BUFx12_ASAP7_75t_L $x $y $net]
       }
@@ -235,9 +351,10 @@ proc lane_arrival {corner} {
 
 # Build a branch from the lane root to each lane clock pin
 # The tree builder gave eight far-apart sinks long unbuffered leaf wires and over 200 ps of skew, so the
-# branches are drawn here. Each runs from the root on the straight line to the channel in front of its pin,
-# with a buffer in the middle of every 100 um step (as the register branches above). The legalizer moves a
-# buffer that lands on a lane into the nearest channel.
+# branches are drawn here. Each runs from the root along the free path through the channels (channel_path
+# above) to the channel in front of its pin, with a buffer in the middle of every 100 um step (as the
+# register branches above). Up to run 016 the steps ran on the straight line, and five of the eight
+# branches crossed u_lane5.
 set lane_net [add_clock_buffer lane_clock_root BUFx12_ASAP7_75t_L $root_x $root_y $clock_net]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach iterm $lane_pins {
@@ -251,11 +368,12 @@ foreach iterm $lane_pins {
   } else {
     set front_y [expr {[$lane_box yMin] - 3 * $dbu - $row_height}]
   }
-  set stages [expr {max(1, int(ceil(double(abs($pin_x - $root_x) + abs($front_y - $root_y)) / $spacing)))}]
+  set path [channel_path $root_x $root_y $pin_x $front_y]
+  set length [path_length $path]
+  set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
   set net $lane_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$root_x + int(($pin_x - $root_x) * ($stage - 0.5) / $stages)}]
-    set y [expr {$root_y + int(($front_y - $root_y) * ($stage - 0.5) / $stages)}]
+    lassign [path_point $path [expr {$length * ($stage - 0.5) / $stages}]] x y
     set net [add_clock_buffer ${lane_name}_clock_$stage BUFx12_ASAP7_75t_L $x $y $net]
   }
   $iterm connect $net
