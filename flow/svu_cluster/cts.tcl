@@ -221,8 +221,8 @@ foreach iterm $lane_pins {
 # Bring lagging and leading leaves to the mean arrival
 # The tree builder leaves some branches of the free register tree far behind the gated ones (a branch of
 # eight levels reached the load stream registers 90 ps after the mean), which breaks the port registers'
-# skew and gives the scan paths between them thousands of hold misses. A leaf that lags is fed by a branch
-# of its own from a second root beside the first, with a buffer every 100 um, and a leaf that leads is put
+# skew and gives the scan paths between them thousands of hold misses. Leaves that lag are fed, in groups
+# (below), by branches from a second root beside the first, with a buffer every 100 um, and a leaf that leads is put
 # behind delay buffers. A branch's buffers stand in the middle of its 100 um steps, so that its first one is
 # half a step from the root. Up to run 014 the first buffer of every branch stood at the root itself, and
 # the first buffers of the lagging leaves and of the eight lane branches (about 30 BUFx12) made one patch
@@ -256,6 +256,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set lagging 0
   set leading 0
+  set lagging_leaves {}
   dict for {net_name offsets} $leaves {
     set leaf [net_buffer [$block findNet $net_name]]
     if {$leaf eq ""} continue
@@ -267,20 +268,7 @@ for {set round 0} {$round < 3} {incr round} {
       while {[net_buffer $net] ne ""} { set net [[[net_buffer $net] findITerm A] getNet] }
       if {[$net getName] ne [$clock_net getName]} continue
       lassign [$leaf getLocation] leaf_x leaf_y
-      set path [channel_path $root_x $root_y $leaf_x $leaf_y]
-      set length [path_length $path]
-      set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
-      set net $branch_root
-      for {set stage 1} {$stage <= $stages} {incr stage} {
-        lassign [path_point $path [expr {$length * ($stage - 0.5) / $stages}]] x y
-        if {$stage == 1} { lassign [on_vdd_strap {*}[off_lanes $x $y] [dict size $branches]] x y }
-        set net [add_clock_buffer ${leaf_name}_branch_$stage BUFx12_ASAP7_75t_L $x $y $net]
-      }
-      set leaf_input [$leaf findITerm A]
-      $leaf_input disconnect
-      $leaf_input connect $net
-      dict set branches $leaf_name [$block findInst ${leaf_name}_branch_1]
-      incr lagging
+      lappend lagging_leaves [list $leaf $offset $leaf_x $leaf_y]
     } elseif {$offset < -$trim_limit} {
       # The delay buffers go in front of the leaf buffer itself, beside it. Put in front of a branch's first
       # stage, they piled up beside the root: in run 009 about 100 of them stood in one 10 x 19 um patch,
@@ -299,7 +287,56 @@ for {set round 0} {$round < 3} {incr round} {
       incr leading
     }
   }
-  puts [format "leaf trim round %d: mean %.1f ps, %d lagging leaves given branches, %d leading leaves delayed" $round $mean $lagging $leading]
+  # Lagging leaves share branches, up to eight leaves within 40 um of the latest one
+  # With a branch for each leaf, run 016's placement gave 42 branches whose paths coincide: 19 leaves at
+  # the west end of the channel south of u_lane4 took the same three steps, and their second buffers made
+  # one patch in the channel south of u_lane5, where global route then ran the broadcast feeds round it on
+  # M2 and M3 (-536.9 ps of setup after the first repair round, in a trial of the clock tree stage with the
+  # channel paths on that placement). One branch now ends at the group's centre and its last buffer drives
+  # every leaf of the group.
+  set groups {}
+  set lagging_leaves [lsort -real -decreasing -index 1 $lagging_leaves]
+  while {[llength $lagging_leaves]} {
+    lassign [lindex $lagging_leaves 0] seed - seed_x seed_y
+    set group {}
+    set rest {}
+    foreach item $lagging_leaves {
+      lassign $item leaf - leaf_x leaf_y
+      if {[llength $group] < 8 && abs($leaf_x - $seed_x) + abs($leaf_y - $seed_y) <= 40 * $dbu} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    lappend groups $group
+    set lagging_leaves $rest
+  }
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group { incr sum_x [lindex $item 2]; incr sum_y [lindex $item 3] }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set group_name [[lindex $group 0 0] getName]
+    set path [channel_path $root_x $root_y $centre_x $centre_y]
+    set length [path_length $path]
+    set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
+    set net $branch_root
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      lassign [path_point $path [expr {$length * ($stage - 0.5) / $stages}]] x y
+      if {$stage == 1} { lassign [on_vdd_strap {*}[off_lanes $x $y] [dict size $branches]] x y }
+      set net [add_clock_buffer ${group_name}_branch_$stage BUFx12_ASAP7_75t_L $x $y $net]
+    }
+    foreach item $group {
+      set leaf [lindex $item 0]
+      set leaf_input [$leaf findITerm A]
+      $leaf_input disconnect
+      $leaf_input connect $net
+      dict set branches [$leaf getName] [$block findInst ${group_name}_branch_1]
+      incr lagging
+    }
+  }
+  puts [format "leaf trim round %d: mean %.1f ps, %d lagging leaves given %d branches, %d leading leaves delayed" $round $mean $lagging [llength $groups] $leading]
   if {!$lagging && !$leading} break
   join_regions
   detailed_placement -max_displacement {100 100}
