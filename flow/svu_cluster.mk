@@ -31,7 +31,7 @@ svu_cluster_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 svu_cluster_vt := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(svu_cluster_config))
 
 # SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco_vt, the threshold
-# swap on the timing ECO's first round, 8_eco, that round alone, 8_eco2, its second round, or 8_route), and
+# swap on the timing ECO's second round, 8_eco, the first round alone, 8_eco2, the second, or 8_route), and
 # a change of source makes it again. The default is the threshold swap, from which run 015's final database
 # was made: that run's second round mended its one lane input over budget but ended at -9.6 ps of hold at FF
 # on the status link input, while the swap on the first round met setup, hold and every transition budget.
@@ -153,17 +153,21 @@ $(svu_cluster_build)/8_eco2.odb: $(svu_cluster_build)/8_eco.odb $(svu_cluster_ha
 	  | tee $(svu_cluster_logs)/8_eco2.log
 svu_cluster-eco: $(svu_cluster_build)/8_eco2.odb
 
-# Threshold swap on the first round's routed database
+# Threshold swap on the second round's routed database
 # Drivers of lane inputs over their transition budgets are swapped to LVT, which keeps every route, and
 # judged on the input's extracted wires (flow/svu_cluster/eco_vt.tcl). The final database is made from it by
-# default; run 015's second ECO round ended at -9.6 ps of hold at FF.
+# default. The second round passes its input on unchanged when the first round left no timing, slew or
+# capacitance miss on the extracted wires and at most lane inputs over their budgets, which the swap mends
+# without a route (run 015's second round, run in full for one such input, ended at -9.6 ps of hold at FF).
+# In run 016 the first round left -26.2 ps of setup, -42.8 ps of hold and 27 slew pins, which only a
+# second round can take up.
 $(eval $(call content_hash,$(svu_cluster_hashes)/eco_vt.sha,flow/svu_cluster/eco_vt.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) constraints/svu_cluster_func.sdc constraints/svu_lane_budgets.toml))
-$(svu_cluster_build)/8_eco_vt.odb: $(svu_cluster_build)/8_eco.odb $(svu_cluster_hashes)/eco_vt.sha
+$(svu_cluster_build)/8_eco_vt.odb: $(svu_cluster_build)/8_eco2.odb $(svu_cluster_hashes)/eco_vt.sha
 	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
-	set -o pipefail; SVU_CLUSTER_EXTRACT_IN=$(svu_cluster_build)/8_eco.odb SVU_CLUSTER_EXTRACT_OUT=$(svu_cluster_build)/eco_vt_before.spef \
+	set -o pipefail; SVU_CLUSTER_EXTRACT_IN=$(svu_cluster_build)/8_eco2.odb SVU_CLUSTER_EXTRACT_OUT=$(svu_cluster_build)/eco_vt_before.spef \
 	  $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/extract.tcl 2>&1 \
 	  | tee $(svu_cluster_logs)/8_eco_vt_extract.log
-	set -o pipefail; SVU_CLUSTER_VT_IN=$(svu_cluster_build)/8_eco.odb SVU_CLUSTER_VT_SPEF=$(svu_cluster_build)/eco_vt_before.spef \
+	set -o pipefail; SVU_CLUSTER_VT_IN=$(svu_cluster_build)/8_eco2.odb SVU_CLUSTER_VT_SPEF=$(svu_cluster_build)/eco_vt_before.spef \
 	  SVU_CLUSTER_VT_OUT=$@ $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	  flow/svu_cluster/eco_vt.tcl 2>&1 | tee $(svu_cluster_logs)/8_eco_vt.log
 

@@ -12,6 +12,12 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 if {![grt::have_routes]} { error "$input holds no global route" }
 set_routing_layers -signal M2-M7 -clock M4-M7
+# A later round routes globally afresh once its edits are made, rather than incrementally
+# Run 016's second round, on the first round's database, stopped in setup repair on GRT-0703 (no route
+# segment at a pin position) under the incremental global route, and again with a fresh global route of its
+# input before the edits (a trial on the same database). Every net's wires are routed again on the guides
+# anyway (SVU_CLUSTER_ECO_REROUTE_ALL), so a whole global route after the edits costs only its own time.
+set incremental [expr {$input eq "$build/8_route.odb"}]
 
 # Estimate the wires of placed nets, so that nets which repair changes are timed with estimated wires
 # rather than none, and the extracted wires of every other net are read over them below
@@ -62,12 +68,14 @@ puts "before the ECO on extracted wires: $before"
 source flow/svu_cluster/eco_lane_inputs.tcl
 set lane_inputs_over [dict size [slew_lane_inputs]]
 set capacitance_violators [sta::max_capacitance_violation_count]
+# A later round also passes on a layout whose only misses are lane inputs over their budgets: the threshold
+# swap stage after it mends those without a route.
 if {[lindex $before 1] >= 0 && [lindex $before 3] >= 0 && [lindex $before 5] >= 0 && [lindex $before 7] == 0 \
-      && $capacitance_violators == 0 && $lane_inputs_over == 0} {
-  puts "ECO: nothing to repair on the extracted wires of $input; written unchanged"
+      && $capacitance_violators == 0 && ($lane_inputs_over == 0 || !$incremental)} {
+  puts "ECO: nothing to repair on the extracted wires of $input ($lane_inputs_over lane inputs over their budgets); written unchanged"
   write_db $output
   set extra [list eco_skipped 1 changed_cells 0 changed_nets 0 slew_violators 0 capacitance_violators 0 \
-    lane_inputs_over_budget_extracted 0]
+    lane_inputs_over_budget_extracted $lane_inputs_over]
   foreach {name value} [lrange $before 0 5] { lappend extra ${name}_before_ps [format %.1f $value] }
   write_stage_report $stage $extra
   exit
@@ -94,7 +102,7 @@ lassign [snapshot] cells_before nets_before
 # Repair on the extracted wires
 # The incremental global route must start before the edits, or it sees no changed net and routes none.
 # scan_en stays free, so the shift paths are repaired too.
-global_route -start_incremental
+if {$incremental} { global_route -start_incremental }
 source flow/svu_cluster/eco_skew.tcl
 # The clock edits were made in the database, which leaves the wire estimator inconsistent (EST-0104 in
 # run 011's first ECO): estimate again and read the extracted wires over the estimate, so that only the
@@ -167,7 +175,18 @@ foreach name $changed_nets {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+} else {
+  # Every net's wires are taken off first, so that every net gets a fresh guide and is routed again
+  # whatever SVU_CLUSTER_ECO_REROUTE_ALL says.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach {layer value} {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.05} { set_global_routing_layer_adjustment $layer $value }
+  global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_${::eco_tag}.rpt -allow_congestion
+}
 
 # Find the cells whose pins need fresh access
 proc cell_buckets {insts} {

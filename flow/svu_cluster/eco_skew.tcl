@@ -30,6 +30,19 @@ proc skew_driver {net} {
   return ""
 }
 
+# Take out a clock buffer that a leaf fed a level higher has left without loads
+# A leaf's driver can be a delay buffer that an earlier round put in front of it: run 016's second ECO round
+# fed three input port leaves from above the first round's delay buffers (clkbuf_leaf_69_clk_regs_eco_delay_0
+# and two more), which then drove nothing, and the detailed router stopped on their output pins (DRT-0222).
+proc skew_drop_unloaded {buffer} {
+  set out_net [[$buffer findITerm Y] getNet]
+  if {$out_net ne "NULL" && [llength [$out_net getITerms]] > 1} return
+  set name [$buffer getName]
+  odb::dbInst_destroy $buffer
+  if {$out_net ne "NULL"} { odb::dbNet_destroy $out_net }
+  puts "skew: $name drove nothing more and was taken out"
+}
+
 # Worst setup slack at SS of the paths that end at any of these pins, in ps
 proc skew_worst_into {pins} {
   set worst 1e9
@@ -127,10 +140,12 @@ dict for {leaf_name pins} $input_leaves {
     continue
   }
   set leaf_input [$leaf findITerm A]
+  set upper [[$driver findITerm A] getNet]
   $leaf_input disconnect
-  $leaf_input connect [[$driver findITerm A] getNet]
+  $leaf_input connect $upper
   incr ::skew_input_hoisted
-  puts [format "skew: input port leaf %s has %.1f ps of hold at FF: fed from %s" $leaf_name $hold [[[$driver findITerm A] getNet] getName]]
+  puts [format "skew: input port leaf %s has %.1f ps of hold at FF: fed from %s" $leaf_name $hold [$upper getName]]
+  skew_drop_unloaded $driver
 }
 puts "skew: $::skew_input_hoisted input port register leaves fed a level higher"
 
@@ -193,6 +208,7 @@ proc skew_register_inputs {leaf} {
         set leaf_input [$leaf findITerm A]
         $leaf_input disconnect
         $leaf_input connect $upper
+        skew_drop_unloaded $driver
         incr ::skew_removed
         incr ::skew_hoisted
         if {$leaf_name ni $::skew_leaves} { lappend ::skew_leaves $leaf_name }

@@ -4,8 +4,11 @@
 # This stage starts from the first round's routed database instead and swaps the driver of each such pin to
 # the LVT flavour of the same cell. The flavours share their layout but for the threshold implant, so the
 # routes stay and the extracted wires of the input stay valid: the stage reads them (SPEF of its input,
-# written by the timing ECO's own extraction) and judges the swap on them. It stops if a pin stays over
-# its budget, if the swap breaks setup or hold at SS or FF, or if a driver has no LVT flavour.
+# written by the timing ECO's own extraction) and judges the swap on them. It stops if a driver has no LVT
+# flavour. A pin still over its budget, a setup or hold miss at SS or FF or a slew miss after the swap is
+# printed and written to the stage report, and the database is written all the same, so that the final
+# stage and sign-off run on it: in run 016 this stage stopped the chain on the first round's hold miss, and
+# no sign-off run judged that layout.
 # Inputs: SVU_CLUSTER_VT_IN (database), SVU_CLUSTER_VT_SPEF (its extraction), SVU_CLUSTER_VT_OUT.
 
 source flow/svu_cluster/load.tcl
@@ -43,13 +46,21 @@ dict for {pin_name slew} [slew_lane_inputs] {
 }
 set after [figures]
 puts "after the swap on extracted wires: $after"
+set misses {}
 dict with after {
-  if {$lane_inputs_over} { error "eco_vt.tcl: $lane_inputs_over lane inputs still over their budgets" }
-  if {$setup_SS < 0 || $hold_FF < 0 || $hold_SS < 0} { error "eco_vt.tcl: the swap leaves a timing miss: $after" }
-  if {$slew_violators} { error "eco_vt.tcl: $slew_violators slew violators after the swap" }
+  if {$lane_inputs_over} { lappend misses "$lane_inputs_over lane inputs over their budgets" }
+  if {$setup_SS < 0 || $hold_FF < 0 || $hold_SS < 0} {
+    lappend misses [format "setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" $setup_SS $hold_FF $hold_SS]
+  }
+  if {$slew_violators} { lappend misses "$slew_violators slew violators" }
+}
+if {[llength $misses]} {
+  puts "MISS eco_vt.tcl: the layout still misses after the swap: [join $misses {; }]; written for sign-off to judge"
+} else {
+  puts "eco_vt.tcl: no timing, slew or lane input budget miss on the extracted wires after the swap"
 }
 write_db $output
-set extra [list swapped_cells [llength $swapped]]
+set extra [list swapped_cells [llength $swapped] misses_left [llength $misses]]
 foreach {name value} $before { lappend extra ${name}_before [expr {[string is double $value] ? [format %.1f $value] : $value}] }
 write_stage_report [file rootname [file tail $output]] $extra
 puts "wrote $output"

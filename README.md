@@ -64,10 +64,10 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 015, at `NUM_THREADS=12`, the lane took 17 minutes to its views, the top's clock tree stage was reached 10 minutes later, global route took 14 minutes, detailed route 37 and each ECO round 34 to 37; the top's whole sign-off run took 19 minutes at 12 jobs. the final layout comes by default from the first ECO round and the threshold swap stage (`SVU_CLUSTER_FINAL_SOURCE=8_eco_vt`), as in run 015; that stage stops on any timing miss, as it did in run 016) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 015, at `NUM_THREADS=12`, the lane took 17 minutes to its views, the top's clock tree stage was reached 10 minutes later, global route took 14 minutes, detailed route 37 and each ECO round 34 to 37; the top's whole sign-off run took 19 minutes at 12 jobs. the final layout comes by default from the threshold swap stage on the ECO's second round (`SVU_CLUSTER_FINAL_SOURCE=8_eco_vt`), and the second round passes its input on unchanged when the first left nothing but lane inputs over budget to mend; a miss that the swap stage still finds is printed and left to sign-off) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
-| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's first round and the threshold swap on lane input drivers, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database after the first round alone, `8_eco2` after the second, `8_route` without the ECO) |
+| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds and the threshold swap on lane input drivers, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO) |
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
 | `make handoff`, `make handoff-check` | the hand-off package of both levels in `build/handoff` with its manifest (`doc/handoff_manifest.rst`), and its read-back, which has a `-negative` target that must fail |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
