@@ -1,14 +1,15 @@
 # Metal-free ECO on a routed database: drivers of lane inputs over their transition budget swapped to LVT
 # Run 015's second timing ECO round mended one lane input over its budget (u_lane2/ub_valid, 77.7 ps
 # against 70 ps) but its hold repair and full route left -9.6 ps of hold at FF on the status link input.
-# This stage starts from the first round's routed database instead and swaps the driver of each such pin to
-# the LVT flavour of the same cell. The flavours share their layout but for the threshold implant, so the
-# routes stay and the extracted wires of the input stay valid: the stage reads them (SPEF of its input,
-# written by the timing ECO's own extraction) and judges the swap on them. It stops if a driver has no LVT
-# flavour. A pin still over its budget, a setup or hold miss at SS or FF or a slew miss after the swap is
-# printed and written to the stage report, and the database is written all the same, so that the final
-# stage and sign-off run on it: in run 016 this stage stopped the chain on the first round's hold miss, and
-# no sign-off run judged that layout.
+# This stage starts from a routed database (the second round's, which passes the first round's on when that
+# left only lane inputs over budget) and swaps the driver of each such pin to the LVT flavour of the same
+# cell. The flavours share their layout but for the threshold implant, so the routes stay and the extracted
+# wires of the input stay valid: the stage reads them (SPEF of its input, written by the timing ECO's own
+# extraction) and judges the swap on them. It stops on a driver of no known flavour. A driver that is LVT
+# already is left, and a pin still over its budget, a setup or hold miss at SS or FF or a slew miss after
+# the swap is printed and written to the stage report, and the database is written all the same, so that
+# the final stage and sign-off run on it: in run 016 this stage stopped the chain on the first round's
+# hold miss, and no sign-off run judged that layout.
 # Inputs: SVU_CLUSTER_VT_IN (database), SVU_CLUSTER_VT_SPEF (its extraction), SVU_CLUSTER_VT_OUT.
 
 source flow/svu_cluster/load.tcl
@@ -37,8 +38,15 @@ dict for {pin_name slew} [slew_lane_inputs] {
   if {[llength $drivers] != 1} { error "eco_vt.tcl: $pin_name has [llength $drivers] drivers" }
   set inst [lindex $drivers 0]
   set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_[RS]?L?$} $master _ASAP7_75t_L lvt] || $lvt eq $master} {
-    error "eco_vt.tcl: the driver [$inst getName] of $pin_name is $master, which has no LVT flavour to swap to"
+  if {![regsub {_ASAP7_75t_[RS]?L?$} $master _ASAP7_75t_L lvt]} {
+    error "eco_vt.tcl: the driver [$inst getName] of $pin_name is $master, which is no cell of the library's flavours"
+  }
+  # A driver that is LVT already has no faster flavour here: the pin stays over its budget, and the stage's
+  # miss line below names it. In run 017 the second round's slew split left u_lane0/ctl_side on an LVT
+  # BUFx12f, and the stage's stop on it broke the chain.
+  if {$lvt eq $master} {
+    puts [format "swap: %s at %.1f ps: %s is %s already, left" $pin_name $slew [$inst getName] $master]
+    continue
   }
   puts [format "swap: %s at %.1f ps: %s %s -> %s" $pin_name $slew [$inst getName] $master $lvt]
   replace_cell [get_cells [$inst getName]] $lvt
