@@ -303,11 +303,25 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        wires halfway, timed them on the placement estimate, and after the full route one leaf was clocked
        about 145 ps after its neighbours (hold -108.0 ps at FF on the scan paths into it).
      - high
-     - The slew step splits a wire that has a route halfway along that route. Steps along the channels (an
-       L-shaped path for each branch) were tried in run 016 and crowded the channel along the router
-       (-517 ps of setup at global route); a branch step that counts the route round the lane was not
-       tried.
-     - the top's first ECO round on extracted wires and the slack item of its sign-off
-     - open: run 016's first round run again with the splits along the routes clocks no leaf late, but ends
-       at -26.2 ps of setup and -42.8 ps of hold at FF (scan paths between ``u_ustore`` copies whose clocks
-       differ by about 80 ps) with 27 slew pins
+     - Each branch runs along the shortest free path through the channels (2 um grid, 1 um off the lanes
+       and the router quarter), and up to eight lagging leaves within 40 um share one branch, since one
+       branch a leaf stacked their buffers in the channel south of ``u_lane5`` (-536.9 ps of setup at
+       global route in a trial). The slew step splits a routed wire halfway along its route.
+     - the top's ECO rounds on extracted wires and the slack item of its whole sign-off run
+     - passed on run 017: no register branch step without a lane-free route (25 in run 016), no clock wire
+       split by the ECO, and hold met at sign-off (+0.2 ps at FF; run 016's class between ``u_ustore``
+       copies, -42.8 ps, is gone). Setup still misses on another cause (row 31)
+   * - 31
+     - The timing ECO's skew step feeds the launching leaf of a setup miss from higher in the tree without
+       weighing the hold of the paths out of its registers. In run 017 it clocked ``rst_hub_q`` about
+       165 ps before the register mean at SS, and hold repair then put three hold buffers (about 134 ps)
+       on ``rst_hub_q``'s output ahead of its fanout, so the path to ``u_pass_seq/ctl_abort[6]`` still
+       misses setup by 26.1 ps. In the same rounds the port leaf step delayed three leaves of ``u_ld_if`` and
+       ``u_st_if`` port registers that led the mean by 39 to 45 ps, and the input port leaf step took
+       those delays out again for hold on the stream inputs, which leaves port skew at 48.2 ps against 44.45 ps.
+     - high
+     - Not fixed in run 017. The skew step must limit a leaf's move to the hold slack of the paths out of
+       its registers at FF, less a margin, or give the launching register a leaf of its own, and the input
+       port leaf step must keep each port leaf within the port skew limit.
+     - the top's ECO rounds and the slack and clocks items of its whole sign-off run
+     - open: run 017 setup -26.1 ps at SS, port skew 48.2 ps

@@ -10,7 +10,7 @@ lane cell.
 
 ``make handoff`` writes the package to ``build/handoff`` from the final build, and ``make handoff-check``
 reads it back. The hand-off manifest lists every file with its size, SHA-256 and the make target that made
-it. Every figure below names the run it comes from. They are those of run 012, the current routed build,
+it. Every figure below names the run it comes from. Most are those of run 017, the current routed build,
 which is not signed off (section Open items).
 
 Package
@@ -56,24 +56,24 @@ Package
 The kit has one set of extraction rules, so the three parasitics files of each level come from one
 extraction. The read-back opens the merged GDS in KLayout, counts eight instances of the one lane cell in
 its top cell, compares the pins of each LEF with the ports of its netlist, holds the router pin order to the
-top LEF, and looks for every lane pin in each timing view. On the package of run 012 all ten checks passed,
-and ``make handoff-check-negative`` saw the check fail on a package with a missing file, a lane instance
-taken out, and a pin taken out of the top LEF and of the fast timing view.
+top LEF, and looks for every lane pin in each timing view. On the package of run 017 all ten checks passed.
+On run 012's package, ``make handoff-check-negative`` saw the check fail on a package with a missing file,
+a lane instance taken out, and a pin taken out of the top LEF and of the fast timing view.
 
 Outline and router quarter
 ==========================
 
-.. list-table:: Outline (run 012, top LEF)
+.. list-table:: Outline (run 017, top LEF)
    :header-rows: 1
 
    * - Item
      - Value
    * - bounding box
-     - 427.38 x 308.88 um, origin at the southwest corner
+     - 428.568 x 309.960 um, origin at the southwest corner
    * - router quarter
-     - from (213.69, 154.44) to (427.38, 308.88) um, 213.69 x 154.44 um
+     - from (214.284, 154.980) to (428.568, 309.960) um, 214.284 x 154.980 um
    * - L
-     - the bounding box less the router quarter, 99,007 um2
+     - the bounding box less the router quarter, 99,629 um2
 
 The router quarter holds no cells, rows, wires or supply straps of the cluster. The cluster's database
 blocks it on M1 to M9, and its grid keeps M8 and M9 out of it as well. You may therefore place cells and
@@ -87,7 +87,7 @@ yours may cross the L on any layer.
 Pins by edge
 ============
 
-.. list-table:: Signal pins (run 012, top LEF and ``router_pin_order.csv``)
+.. list-table:: Signal pins (run 017, top LEF and ``router_pin_order.csv``)
    :header-rows: 1
 
    * - Edge
@@ -96,30 +96,30 @@ Pins by edge
      - Span (um)
      - Pitch (um)
      - Order
-   * - notch south, y = 154.44
+   * - notch south, y = 154.98
      - M5
      - 261
-     - x = 215.676 to 425.388
+     - x = 216.300 to 426.588
      - 0.768 or 0.816 between stream pins
      - from the notch corner eastwards: ``clk``, ``rst_n``, ``ld_ready``, ``ld_valid``, ``ld_last``,
        ``ld_data[0]`` to ``ld_data[255]``
-   * - notch west, x = 213.69
+   * - notch west, x = 214.284
      - M4
      - 259
-     - y = 156.444 to 205.980
+     - y = 156.972 to 206.508
      - 0.192
      - from the notch corner northwards: ``st_valid``, ``st_last``, ``st_ready``, ``st_data[0]`` to
        ``st_data[255]``
    * - west, x = 0
      - M4
      - 10
-     - y = 98.700 to 103.020
+     - y = 98.988 to 103.308
      - 0.48
      - from south to north: ``stat_valid``, ``stat_data[0]`` to ``stat_data[7]``, ``stat_ready``
-   * - east, x = 427.38
+   * - east, x = 428.568
      - M4
      - 33
-     - y = 99.180 to 150.828
+     - y = 99.468 to 151.356
      - 1.584 or 1.632
      - from south to north: ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
        ``scan_out[15]``
@@ -130,10 +130,10 @@ centre of every pin is in ``router_pin_order.csv`` for the notch pins and in the
 Router pin order
 ================
 
-This section is the router team's part and stands on its own. The figures are those of run 012.
+This section is the router team's part and stands on its own. The figures are those of run 017.
 
 The router connects to 520 pins on the two inner edges of the notch, the south edge of its quarter
-(y = 154.44 um) and its west edge (x = 213.69 um). ``router_pin_order.csv`` lists them with columns
+(y = 154.98 um) and its west edge (x = 214.284 um). ``router_pin_order.csv`` lists them with columns
 order, pin, direction, edge, layer and the pin's centre in um, in the order below.
 
 .. list-table::
@@ -146,23 +146,23 @@ order, pin, direction, edge, layer and the pin's centre in um, in the order belo
      - Timing
    * - south edge of the router quarter
      - M5
-     - ``clk`` at x = 215.676, ``rst_n`` at 217.692, then ``ld_ready``, ``ld_valid``, ``ld_last`` and
-       ``ld_data[0]`` to ``ld_data[255]`` from x = 221.676 to 425.388
+     - ``clk`` at x = 216.300, ``rst_n`` at 218.268, then ``ld_ready``, ``ld_valid``, ``ld_last`` and
+       ``ld_data[0]`` to ``ld_data[255]`` from x = 222.300 to 426.588
      - 0.768 or 0.816 um (16 or 17 M5 tracks) between the stream pins
      - 310 ps outside delay each way, minimum delay 0
    * - west edge of the router quarter
      - M4
-     - ``st_valid`` at y = 156.444, then ``st_last``, ``st_ready`` and ``st_data[0]`` to ``st_data[255]``
-       up to 205.980
+     - ``st_valid`` at y = 156.972, then ``st_last``, ``st_ready`` and ``st_data[0]`` to ``st_data[255]``
+       up to 206.508
      - 0.192 um (4 M4 tracks)
      - 310 ps outside delay each way, minimum delay 0
 
 Word w of a beat (``ld_data[32w+31:32w]``, ``st_data[32w+31:32w]``) belongs to lane w. Each pin is
 0.024 x 0.24 um and ends on the quarter's edge. The outside delays count from the reference edge, the
-mean clock arrival at the cluster's registers (388.0 ps after the edge at ``clk`` at SS and 228.6 ps at
-FF), so clock your stream flops at that edge. Your outputs into the cluster must not change before that
-edge, and your capture flops may use at most the cluster's hold slack for their hold time and clock
-lateness (section Stream contract). The cluster assumes a BUFx4 driver on each input and 4 fF on each
+mean clock arrival at the cluster's registers (377.3 ps after the edge at ``clk`` at SS and 220.3 ps at
+FF in run 017), so clock your stream flops at that edge. Your outputs into the cluster must not change
+before that edge, and your capture flops may use at most the cluster's hold slack for their hold time and
+clock lateness (section Stream contract). The cluster assumes a BUFx4 driver on each input and 4 fF on each
 output. ``rst_n`` is asynchronous and must stay low for at least 16 cycles of ``clk``.
 
 Stream contract
@@ -195,7 +195,7 @@ clock-to-output delay and wire must be at least that long. A stream output of th
 earlier than the reference edge plus the hold slack below, and that slack is all that your capture flops
 may spend on hold time and on a clock later than the reference edge.
 
-.. list-table:: Worst flat slack at the stream ports (run 012, ``make flat-timing`` and ``make analysis``)
+.. list-table:: Worst flat slack at the stream ports (run 017, ``make flat-timing`` and ``make analysis``)
    :header-rows: 1
 
    * - Ports
@@ -203,21 +203,21 @@ may spend on hold time and on a clock later than the reference edge.
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - ``ld_valid``, ``ld_last``, ``ld_data``
-     - 288.0
-     - 44.3
-     - 16.5
+     - 263.0
+     - 59.0
+     - 33.2
    * - ``ld_ready``
-     - 246.8
-     - 257.9
-     - 122.9
+     - 225.3
+     - 267.5
+     - 128.2
    * - ``st_ready``
-     - 58.4
-     - 61.4
-     - 48.2
+     - 21.3
+     - 67.0
+     - 45.1
    * - ``st_valid``, ``st_last``, ``st_data``
-     - 22.3
-     - 180.2
-     - 76.5
+     - 34.1
+     - 148.1
+     - 59.7
 
 Status link
 ===========
@@ -227,7 +227,7 @@ way and minimum delays of 0, from the same reference edge. It leaves on the west
 stage (``u_status/u_edge``, with a skid buffer of its own) stands next to the pins. Its outputs are timed
 into 10 fF. No status word is ever dropped.
 
-.. list-table:: Worst flat slack at the status link (run 012)
+.. list-table:: Worst flat slack at the status link (run 017)
    :header-rows: 1
 
    * - Ports
@@ -235,13 +235,13 @@ into 10 fF. No status word is ever dropped.
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - ``stat_ready``
-     - 70.1
-     - 69.5
-     - 20.5
+     - 57.0
+     - 76.1
+     - 24.4
    * - ``stat_valid``, ``stat_data``
-     - 148.1
-     - 159.2
-     - 74.3
+     - 167.4
+     - 139.1
+     - 66.8
 
 Clock
 =====
@@ -251,7 +251,7 @@ the notch's south edge, the first pin east of the corner. The top builds one tre
 one for the eight lane clock pins, and the register tree starts behind delay buffers, so that every lane's
 registers take their edge at about the time of the top's registers.
 
-.. list-table:: Clock at the ports (run 012, the top's and the lane's whole sign-off runs)
+.. list-table:: Clock at the ports (run 017, the top's and the lane's whole sign-off runs)
    :header-rows: 1
 
    * - Item
@@ -259,24 +259,25 @@ registers take their edge at about the time of the top's registers.
      - TT
      - FF
    * - insertion delay from ``clk`` to the top's registers, mean (the reference edge)
-     - 388.0 ps
-     - 286.2 ps
-     - 228.6 ps
+     - 377.3 ps
+     - 276.6 ps
+     - 220.3 ps
    * - largest offset of any of the 554 port registers from that mean
-     - 30.3 ps
-     - 23.7 ps
-     - 20.6 ps
-   * - latest port register (``u_ld_if/in_data_q[204]``)
-     - 418.3 ps
-     - 309.9 ps
-     - 249.2 ps
+     - 48.2 ps
+     - 39.1 ps
+     - 33.6 ps
+   * - earliest port register (``u_ld_if/in_data_q[26]``)
+     - 329.0 ps
+     - 237.5 ps
+     - 186.8 ps
    * - insertion delay from a lane's ``clk`` pin to its registers, mean
-     - 187.8 ps
-     - 136.7 ps
-     - 108.5 ps
+     - 187.7 ps
+     - 137.0 ps
+     - 108.9 ps
 
 That offset is the skew that your stream flops see against the cluster's port registers, and the sign-off
-limit on it is 44.45 ps. The clock slew at the top's registers is at most 45.3 ps at TT.
+limit on it is 44.45 ps, which run 017 exceeds at SS (section Open items). The clock slew at the top's
+registers is at most 37.4 ps at TT in run 017.
 
 Reset
 =====
@@ -301,7 +302,7 @@ the first rising edge of ``clk`` after ``rst_n`` falls, and edge R1 the first af
      - 0x01, queued before ``ld_ready`` rises
    * - ``ld_ready`` after reset
      - no earlier than edge R8 and no later than 32 cycles after ``rst_n`` rises, and at edge R17 after
-       each of the 30 resets in the bench runs of run 012's sign-off
+       each of the 37 resets in the bench runs of run 017's sign-off
    * - first header
      - accepted in the first cycle with ``ld_ready`` at 1
 
@@ -318,7 +319,7 @@ the east edge. Chain 2k + c enters at ``scan_in[2k+c]``, runs through a share of
 then through lane k's chain c, and leaves at ``scan_out[2k+c]``. The reset synchronizer flops are outside
 the chains.
 
-.. list-table:: Chains (run 012, ``make scan-sim`` on the routed layouts)
+.. list-table:: Chains (run 017, ``make scan-sim`` on the routed layouts)
    :header-rows: 1
 
    * - Chains
@@ -326,19 +327,19 @@ the chains.
      - Lane's flops
      - Length
      - Bit at ``scan_out``
-   * - 8
-     - 512
-     - 1,278
-     - 1,790
+   * - 0 to 6, 8 to 13 and 15
+     - 547
+     - 1,281
+     - 1,828
      - as shifted in
-   * - 0 to 7 and 9 to 15
-     - 511
-     - 1,278
-     - 1,789
+   * - 7 and 14
+     - 546
+     - 1,281
+     - 1,827
      - inverted
 
 A chain of odd length delivers each bit inverted, because every flop on it passes the bit on through its
-inverting output. The scan shift simulation of run 012 shifted a flush and a random pattern through all 16
+inverting output. The scan shift simulation of run 017 shifted a flush and a random pattern through all 16
 chains, and no bank word changed during the shift. The capture cycles of a test can write the banks, so
 after a scan test you must apply a reset of at least the minimum length and load the chunk again.
 
@@ -348,7 +349,7 @@ Power
 The supply is fed at bumps on M9 over the L, where the top LEF gives the M9 straps as the VDD and VSS
 pins. There are no bumps over the router quarter.
 
-.. list-table:: Bumps (run 012, ``constraints/svu_cluster_power_sources.toml``)
+.. list-table:: Bumps (run 017, ``constraints/svu_cluster_power_sources.toml``)
    :header-rows: 1
 
    * - Rail
@@ -360,29 +361,29 @@ pins. There are no bumps over the router quarter.
      - 13.375 and every 50 um up to 413.375
      - 25 and every 50 um, up to 275 in the columns up to x = 163.375 and up to 125 in the others
    * - VSS
-     - 28
+     - 32
      - 41.5 and every 50 um up to 391.5
-     - 50 and every 50 um, up to 250 in the columns up to x = 191.5 and up to 100 in the others
+     - 50 and every 50 um, up to 300 in the columns up to x = 191.5 and up to 100 in the others
 
 The VSS bumps are offset by about half a pitch in both directions, so each VDD bump has VSS bumps on its
 diagonals. Every bump lands on an M9 strap of its own net, and the sign-off drop analysis feeds it at three
 points 6 um apart along that strap.
 
-.. list-table:: Supply at the sustained workload (run 012, sign-off power and IR drop at TT)
+.. list-table:: Supply at the sustained workload (run 017, sign-off power and IR drop at TT)
    :header-rows: 1
 
    * - Item
      - Value
    * - power of the cluster
-     - 270.0 mW, of which 32.68 mW for each lane (estimate, see below)
+     - 272.6 mW, of which 32.78 mW for each lane (estimate, see below)
    * - supply current at 0.7 V
-     - about 386 mA (270.0 mW / 0.7 V)
+     - about 389 mA (272.6 mW / 0.7 V)
    * - static drop in the top, against its 1.5% share
-     - VDD 1.24% (8.68 mV at ``u_lane6``), VSS 1.44% (10.1 mV at ``u_lane3``)
+     - VDD 1.26% (8.82 mV at ``u_lane6``), VSS 1.496% (10.5 mV at ``u_lane3``)
    * - static drop in the lane, against its 1.0% share
-     - VDD 0.30%, VSS 0.39%
+     - VDD 0.31%, VSS 0.37%
    * - sum of the two levels' worst drops, against 2.5% per rail
-     - VDD 1.54%, VSS 1.83%
+     - VDD 1.57%, VSS 1.87%
 
 The 2.5% per rail is shared as 1.0% in the lane and 1.5% in the top. Both analyses take the bumps as ideal
 supplies, so a drop in the package or in the chip's bump network comes on top of these figures. The sum
@@ -409,9 +410,10 @@ lane's constraints without ``set_driving_cell``, because the timing model writer
 driver into every arc. Each input pin carries its transition budget from the budget file as its
 ``max_transition``, which a top that times the lane by its views judges. The timing model writer leaves the
 lane's derates out, so the session that writes a view adds each input's derate share (its slack with the
-derates less its slack with them at 1.0) to that pin's setup and hold checks: up to 13.1 ps at FF and
-22.2 ps at SS on run 016's lane. On run 016's top, flat timing read each lane input's hold from 0.1 ps
-worse to 11.6 ps better than the top did through the views at FF.
+derates less its slack with them at 1.0) to that pin's setup and hold checks. On run 017's lane the share
+is up to 13.1 ps of setup and 13.2 ps of hold at FF, and up to 22.2 ps of each at SS. On run 016's top,
+flat timing read each lane input's hold from 0.1 ps worse to 11.6 ps better than the top did through the
+views at FF.
 
 These figures are estimates:
 
@@ -423,37 +425,50 @@ These figures are estimates:
 Open items
 ==========
 
-The design is not signed off. On run 012 the lane passed its whole sign-off run and the top's run ended
-SIGNOFF OPEN, with these items open.
+The design is not signed off. On run 017 the lane passed its whole sign-off run, and the top's run ended
+SIGNOFF FAIL with these items open.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State on run 012
-   * - slew at the top
-     - 2 pins over the 320 ps limit at SS (333 ps and 328 ps), both on the wire repeaters of one control net
-       of ``u_pass_seq``
+     - State on run 017
+   * - setup at the top
+     - one endpoint misses by 26.1 ps at SS (``rst_hub_q`` to ``u_pass_seq/ctl_abort[6]``), and hold is met
+       (+0.2 ps at FF, +14.2 ps at SS)
    * - flat timing
-     - one broadcast path into ``u_lane6`` misses setup by 13.5 ps at SS when both levels are timed flat,
-       while the top's run against the lane's timing view reads it as met; hold passes (+4.0 ps at FF)
-   * - lane port budgets
-     - 87 of 1,232 lane pins lie more than 40 ps from their budget without a stated reason, and the budget
-       file must be drawn again from the routed top
+     - timing both levels flat gives the same single setup miss of 26.1 ps at SS, and hold passes flat
+       (+0.2 ps at FF)
+   * - slew at the top
+     - 12 pins over their limits at SS, of which 9 exceed the 320 ps limit (worst ``wire1014/A`` at
+       428.7 ps, 8 of the 9 at wire repeater inputs)
    * - lane input slew
-     - the lane's views carry no slew limit on its inputs, and the top's timing ECO holds them to 250 ps
-       on its own extraction, with 4 pins over after its second round
+     - the other 3 of the 12 are lane inputs over their 70 ps transition budgets (``u_lane2/ctl_hold``
+       86.8 ps, ``u_lane2/ctl_start`` 76.5 ps, ``u_lane0/ctl_side`` 76.1 ps), which the threshold swap
+       stage left because their drivers are LVT already
+   * - port skew
+     - 48.2 ps at SS against the limit of 44.45 ps, with 18 of the 554 port registers over, all clocked
+       early (worst ``u_ld_if/in_data_q[26]`` at 329.0 ps against the mean of 377.3 ps). 14 of them are
+       input registers of ``u_ld_if`` and 4 are ``st_data`` registers of ``u_st_if``. This is the check
+       that fails the run, and it passes at TT (39.1 ps) and FF (33.6 ps).
+   * - wells in the top's LVS
+     - 1,384 n-wells reach no tap (see below)
+   * - lane port budgets
+     - 11 of 1,232 lane pins lie more than 40 ps from their budget without a stated reason (worst
+       ``u_lane2/ctl_hold``, flat 308.8 ps against 534.9 ps), and the budget file, drawn from run 015's
+       routed top, must be drawn again from a closed top
    * - gates on two lane-select bits
-     - 3,130 cycles, 12.2 cycles a tile against 8 (requirement 3)
+     - 2,085 cycles, 8.14 cycles a tile against 8 (requirement 3), within the goal of 2,112 cycles a gate
    * - the whole build in one run
-     - ``make signoff`` has not run with both timing ECO rounds in its chain
+     - run 017's ``make signoff`` stopped at the threshold swap stage, whose check found the driver of
+       ``u_lane0/ctl_side`` without an LVT flavour. With the stage changed to leave such a driver and name
+       it, the stage and those after it ran again on the same build, and the figures above are of that
+       layout. No ``make signoff`` has yet run the whole chain unbroken on one commit.
 
-Three rows stand because the sign-off command cannot take the design as built, and a check of the project's
-own stands in for each:
+The IR drop is within its limit on run 017 (VDD 1.26% and VSS 1.496% against 1.5% in the top).
 
-* Equivalence and the RTL check of the top count the 16 lane ``scan_in`` pins, which scan insertion
-  rewires, as differing inputs. The scan shift simulation stands in for equivalence, and the gate-level
-  simulation of the bench for the RTL check, which also left five ``u_status`` registers undecided.
-* The top's LVS reports the lanes' n-wells without taps, because their taps lie inside the lane's own GDS,
-  which the top's trace does not enter. The lane's own sign-off run, whose well and tap checks pass on the
-  same GDS, stands in.
+The row on the wells stands because the sign-off command cannot take the design as built, and a check of
+the project's own stands in for it. The top's LVS reports the lanes' n-wells without taps, because their
+taps lie inside the lane's own GDS, which the top's trace does not enter. The lane's own sign-off run,
+whose well and tap checks pass on the same GDS, stands in. Equivalence and the RTL check of the top passed
+on run 017 with ``scan_en`` at 0, and leave the 16 ``scan_out`` outputs uncompared.

@@ -179,3 +179,13 @@ run wrote.
      - 0 router markers; DRC not run
      - lane 23,430 cells synthesized; top 36,922 cells after the first ECO round
      - lane views with the derates on their input checks (flat less view at FF now -0.1 to +11.6 ps for hold, against -12.0 to +5.4 ps); budgets from run 015's routed top; first clock branch buffers on the channel's VDD straps (top IR VDD 1.26%, VSS 1.50%, both within the limit); the ECO's slew step split clock branch wires and one leaf was clocked about 145 ps after its neighbours (hold -108.0 ps at FF); run again with the splits along the routes, the round ends at -26.2 ps setup and -42.8 ps hold with 27 slew pins: top open
+   * - 017
+     - both
+     - make signoff from a fresh clone of commit b10d5b6: lane to GDS and its whole sign-off run; top from synthesis through both ECO rounds, stopped at the threshold swap stage; finished by make in the same folder at commit c95f335, with the top's whole sign-off run (recorded), the project's checks, flat timing, hand-off and analyses
+     - lane +61.4; top -26.1
+     - top -26.1
+     - lane +8.2; top +0.2
+     - 0 (two repair rounds, each followed by a full route)
+     - 0 router markers; DRC passed at both levels
+     - lane 23,430 cells synthesized; top 36,555 cells after both ECO rounds
+     - clock branches along the channels, lagging leaves sharing branches (hold class of run 016 gone, hold met); ECO's second round in the chain; top SIGNOFF FAIL on port skew (48.2 ps against 44.45 ps), open on setup (rst_hub_q, the skew step against hold repair), 12 slew pins and the lvs tool row: top open
