@@ -12,39 +12,36 @@ around the router.
 The picture shows the routed lane of run 006: the SRAM banks at the west and east edges with their pin
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
-**The design is not signed off.** The RTL was frozen again after the QUAD pass, which brings a gate on two
-lane-select bits to 2,085 cycles. Run 016 (`runs/016_views_budgets_branches.rst`) put the lane's derates
-onto the input checks of its timing views, which had left them out (flat timing had read every lane input
-up to 12 ps worse than the top did through the view), drew the lane port budgets from run 015's routed
-top, and moved the first buffers of the clock branches onto the supply straps of the channel along the
-router. The lane built against the new budgets passes its whole sign-off run (SIGNOFF PASS, recorded). The
-top was built from clean checkouts but did not close: its first ECO round split clock branch wires that
-the router had taken round a lane, one register leaf was then clocked about 145 ps late, and hold missed
-by 108.0 ps at FF, so the chain stopped at the threshold swap stage and no `make signoff` ran. On that
-layout the static IR drop is within its limit (VDD 1.26%, VSS 1.50%; run 015: VDD 1.67%) and flat timing
-between the levels passes (top to lane hold +17.5 ps at FF; run 015: -6.3 ps), while slack and slew fail
-inside the top. The last whole sign-off run of the top is run 015's (SIGNOFF OPEN on ir and the lvs tool
-row). Open items stand in `signoff/pending`.
+**The design is not signed off.** Release 1.0 (tag `v1.0`, `doc/release_notes.rst`) is made from the best
+routed build, run 017 (`runs/017_channel_branches_make_signoff.rst`). The lane passes its whole sign-off run
+(SIGNOFF PASS). The top's whole sign-off run ends SIGNOFF FAIL on one setup path (-26.1 ps at SS), 12 slew
+pins and a port skew of 48.2 ps against 44.45 ps, with the lvs tool row open; hold, IR drop, DRC and every
+other check pass. Run 017 drew the clock branches through the channels rather than across the lanes and
+let lagging leaves share branches, which took out run 016's hold class (-42.8 ps) and its detoured clock
+wires, and it ran `make signoff` from a fresh clone of commit b10d5b6: the lane's build and sign-off passed in
+it, while the top's build stopped at the threshold swap stage and was finished by make in the same folder
+at commit c95f335, which mends that stage. The figures below come from that build.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +61.4 ps at SS, hold +8.2 ps, extracted (sign-off), against the budgets drawn from the routed top of run 015 | run 016 |
-| Top clock | as the lane | run 016, after its first ECO round: setup -6.8 ps at SS, hold -108.0 ps at FF (single sign-off check), open; run 015: setup +15.2 ps, hold +1.7 ps (whole sign-off run), after the first ECO round and a threshold swap | runs 016, 015 |
-| Flat timing | setup and hold at SS and FF across both levels | between the levels: top to lane hold +17.5 ps at FF (run 015: -6.3 ps); inside the top hold -108.0 ps at FF and setup -6.8 ps at SS, as the top's own run: open | run 016 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | 34 of 1,232 pins outside, 33 worse by over 40 ps (`wout_` of `u_lane0`, `u_lane4` and `u_lane3`, `ctl_` and `ub_data[55]` of `u_lane2` and `u_lane3`, `u_lane4/rst_n`), on a top that was not closed: open | run 016 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +61.4 ps at SS, hold +8.2 ps, extracted (whole sign-off run in `make signoff`), against the budgets drawn from the routed top of run 015 | run 017 |
+| Top clock | as the lane | setup -26.1 ps at SS on one endpoint (`rst_hub_q` to `u_pass_seq/ctl_abort[6]`), hold +0.2 ps at FF and +14.2 ps at SS (whole sign-off run, recorded): open | run 017 |
+| Flat timing | setup and hold at SS and FF across both levels | setup -26.1 ps at SS on the top's own path above, hold +0.2 ps at FF and +14.2 ps at SS; the shift mode and the lane alone pass: open | run 017 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | 11 of 1,232 pins outside (run 016: 34): 3 `ctl_` pins of `u_lane2`, 5 `win_` pins of `u_lane6`, one of `u_lane3`, `u_lane0/sts_idle` and one pin of `u_lane4`: open | run 017 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles, 8 a tile (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order | bench run workload |
-| Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | RTL simulation |
-| Lane size | about 24,000 cells, limit 48,000 | 23,430 synthesized | run 016 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,916 synthesized with the per-lane feed copies (run 014); 36,922 after repair and the first ECO round, tree and hold cells included (run 016) | runs 014, 016 |
-| Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | runs 013, 015 |
-| Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 015 |
+| Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | run 017 |
+| Lane size | about 24,000 cells, limit 48,000 | 23,430 synthesized | run 017 |
+| Top's own size | about 15,000 cells, limit 30,000 | 20,916 synthesized with the per-lane feed copies; 36,555 after repair and two ECO rounds, tree and hold cells included | run 017 |
+| Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | runs 013, 017 |
+| Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 017 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
-| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 015 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.37%; top VDD 1.26%, VSS 1.50% (1.4964%), on the layout of the first ECO round (single sign-off check; run 015: VDD 1.67%) | run 016 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (recorded run, run 016); top: no whole sign-off run on run 016's layout, whose single checks fail slack and electrical (open); run 015's top ended SIGNOFF OPEN on ir and the lvs tool row | runs 016, 015 |
+| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 017 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.37%; top VDD 1.26%, VSS 1.50% (1.4964%, at a node of `u_lane3`), whole sign-off runs | run 017 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: clocks, port skew 48.2 ps against 44.45 ps; open: slack, electrical and the lvs tool row) | run 017 |
+| Release runs (`--release`) | nothing open | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: lvs, slack, clocks, electrical), on the build of run 017 at commit c74fd47 | run 017, release 1.0 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
 file. The bank macro has only a typical timing view, so every timing figure at the bank pins is an estimate.
@@ -64,7 +61,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 015, at `NUM_THREADS=12`, the lane took 17 minutes to its views, the top's clock tree stage was reached 10 minutes later, global route took 14 minutes, detailed route 37 and each ECO round 34 to 37; the top's whole sign-off run took 19 minutes at 12 jobs. the final layout comes by default from the threshold swap stage on the ECO's second round (`SVU_CLUSTER_FINAL_SOURCE=8_eco_vt`), and the second round passes its input on unchanged when the first left nothing but lane inputs over budget to mend; a miss that the swap stage still finds is printed and left to sign-off) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 017, at `NUM_THREADS=10`, the lane took 15 minutes to its views and its sign-off run 13 minutes beside the top's build; the top's global route took 11 minutes, detailed route 37 and the two ECO rounds 42 and 44; its whole sign-off run took about 25 minutes at 12 jobs). The final layout comes by default from the threshold swap stage on the ECO's second round (`SVU_CLUSTER_FINAL_SOURCE=8_eco_vt`), and the second round passes its input on unchanged when the first left nothing but lane inputs over budget to mend; a miss that the swap stage still finds is printed and left to sign-off |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
 | `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds and the threshold swap on lane input drivers, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO) |
@@ -98,28 +95,25 @@ report, a review finding or a failing test.
 
 Closed: the specification and review table, the reference model, the RTL of both levels with the QUAD pass,
 the testbench (twelve runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane
-port budget file with input transition budgets drawn from the routed top of run 015, the lane of the frozen
-RTL built against it and signed off (run 016), lane timing views that carry the lane's derates on their
-input checks (flat timing between the levels passes on run 016), the scan stitch order (the equiv and rtl
-items pass), the scan shift, four-state reset and exchange latency checks, and the hand-off package, its
-read-back check and the analyses (`make handoff` and `make handoff-check` pass on run 015's build;
-`doc/analysis.rst` still gives the figures of run 012's build, although `make analysis` passes on run
-015's). The top's static IR drop is within its limit on run 016's layout after its first ECO round (single
-sign-off check; no whole run).
+port budget file with input transition budgets, the lane of the frozen RTL built against it and signed off
+(runs 016 and 017), lane timing views that carry the lane's derates on their input checks, the scan stitch
+order (the equiv and rtl items pass), the scan shift, four-state reset and exchange latency checks, the
+top's static IR drop, hold and DRC (run 017's whole sign-off run), and the hand-off package with its
+read-back check and the analyses (`make handoff`, `make handoff-check` and `make analysis` pass on run
+017's build).
 
-Open:
-- Top timing and slew (run 016): the clock tree stage steps each branch to a lagging register leaf along
-  the straight line from the root, and the router takes some of those wires round `u_lane5` (about
-  237 um for 120 um). The ECO's slew step split ten of them halfway on the straight line; after its full
-  route one leaf was clocked about 145 ps late, hold missed by 108.0 ps at FF, and 34 pins were over the
-  slew limit. With the slew step splitting a routed wire halfway along its route, the round run again
-  clocks no leaf late but ends at -26.2 ps of setup, -42.8 ps of hold (scan paths between `u_ustore`
-  copies whose clocks differ by about 80 ps) and 27 slew pins. The ECO's second round stopped on
-  GRT-0703.
-- The port budget comparison (34 of 1,232 pins outside on run 016's unclosed top).
-- The chain itself: `make signoff` did not run in run 016, since the top's chain stopped at the threshold
-  swap stage on the hold miss; run 015's stopped in the second ECO round. No `make signoff` has run the
-  whole chain unbroken on one commit, and the release was not made.
+Open (each with its row in `signoff/pending`):
+- Top setup: one path from `rst_hub_q` to the `u_pass_seq/ctl_` copies of the far lanes misses by 26.1 ps
+  at SS. The ECO's skew step clocks `rst_hub_q` about 165 ps early, and hold repair then puts three hold
+  buffers on its output ahead of the fanout, because the step does not weigh the hold of the paths out
+  of a leaf.
+- Top slew: 9 pins over 320 ps on wire repeaters of the feeds into the `u_pass_seq/ctl_` copies, and 3 lane
+  inputs over their transition budgets whose drivers are LVT already.
+- Port skew: the ECO's port leaf step delays three leaves of `u_ld_if` and `u_st_if` port registers, and
+  its input port leaf step takes the delay out again for hold on the stream inputs, which leaves 18 port registers up to 48.2 ps early.
+- The port budget comparison (11 of 1,232 pins outside on run 017's top).
+- The chain: no `make signoff` has run the whole chain unbroken on one commit (run 017's stopped at the
+  threshold swap stage).
 - Hold at the lane-to-crossbar boundary, whose capture registers are clocked 18 ps late against the lane's
   own latency at FF, to be set in the clock tree stage.
 
