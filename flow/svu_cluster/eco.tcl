@@ -103,15 +103,6 @@ lassign [snapshot] cells_before nets_before
 # The incremental global route must start before the edits, or it sees no changed net and routes none.
 # scan_en stays free, so the shift paths are repaired too.
 if {$incremental} { global_route -start_incremental }
-source flow/svu_cluster/eco_skew.tcl
-# The clock edits were made in the database, which leaves the wire estimator inconsistent (EST-0104 in
-# run 011's first ECO): estimate again and read the extracted wires over the estimate, so that only the
-# changed clock nets keep estimated wires. An input port leaf fed a level higher is such an edit too: run
-# 015's second round, with one such leaf and no other clock edit, stopped at repair_design on EST-0104.
-if {$::skew_removed || $::skew_delayed || $::skew_input_hoisted} {
-  estimate_parasitics -placement
-  annotate ${::eco_tag}_before
-}
 # Mend the slew misses on the extracted wires first, then repair slew with a wide margin, since the estimate
 # of a repaired net runs below its extracted slew
 # repair_design times a net that it changes on the placement estimate, which ignores the lanes that the
@@ -123,15 +114,38 @@ if {$::skew_removed || $::skew_delayed || $::skew_input_hoisted} {
 source flow/svu_cluster/eco_slew.tcl
 # replace_cell leaves the wire estimator inconsistent, and repair_design then stops on EST-0104 (run 015's
 # second round, whose slew step sized up one driver and made no other edit): estimate again and read the
-# extracted wires over the estimate, as after the clock edits. A net that the step split keeps its whole
-# extracted wire over the estimate, which can only make repair_design add a buffer more.
+# extracted wires over the estimate. A net that the step split keeps its whole extracted wire over the
+# estimate, which can only make repair_design add a buffer more.
 if {$::slew_resized} {
   estimate_parasitics -placement
   annotate ${::eco_tag}_before
 }
-repair_design -slew_margin 30 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 150
+# Setup repair comes before the clock skew edits, which take only what sizing and buffering leave
+# Up to run 017 the skew step ran first. There it clocked rst_hub_q's leaf three levels earlier for its
+# paths to the lane copies at the far ends of the L (-90.4 ps on the extracted wires), which left its short
+# paths to nearby registers under their hold, and hold repair put two or three buffers (108 to 134 ps at SS)
+# on rst_hub_q's own output, ahead of all its fanout: -30.3 ps after the first round, -26.1 ps after the
+# second. Those far paths run through weak synthesis buffers (BUFx2 and BUFx3 driving 10 loads each) and RVT
+# wire repeaters that setup repair can size and swap once they are the worst paths.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+source flow/svu_cluster/eco_skew.tcl
+# The clock edits were made in the database, which leaves the wire estimator inconsistent (EST-0104 in
+# run 011's first ECO): estimate again and read the extracted wires over the estimate, so that only the
+# changed clock nets keep estimated wires. An input port leaf fed a level higher is such an edit too: run
+# 015's second round, with one such leaf and no other clock edit, stopped at repair_design on EST-0104.
+# A delayed port leaf takes setup slack from the paths into its registers, so setup is repaired again.
+if {$::skew_removed || $::skew_delayed || $::skew_input_hoisted} {
+  estimate_parasitics -placement
+  annotate ${::eco_tag}_before
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+# Hold repair keeps 35 ps of setup slack on the estimate
+# Hold repair puts its buffer at the first driver along a hold path whose loads can spare the delay in setup,
+# and it reads setup on the estimate of the nets that the ECO changed. In run 017 the stem buffers above
+# spent rst_hub_q's setup slack down to 0 on the estimate, and the extracted wires read 30.3 ps less after
+# the first round. With 35 ps kept, a stem that a setup-critical path shares is out of its reach.
+repair_timing -hold -hold_margin 5 -setup_margin 35 -max_buffer_percent 10
 
 # Legalize only the cells that repair added or resized
 # Every other cell is locked, so that routed cells keep their places.
@@ -184,8 +198,11 @@ if {$incremental} {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
   }
+  # The same adjustments and mode as the global route stage (grt.tcl)
   foreach {layer value} {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.05} { set_global_routing_layer_adjustment $layer $value }
-  global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_${::eco_tag}.rpt -allow_congestion
+  set resistance_aware [expr {[info exists ::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)] && $::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)}]
+  global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_${::eco_tag}.rpt -allow_congestion \
+    {*}[expr {$resistance_aware ? "-resistance_aware" : ""}]
 }
 
 # Find the cells whose pins need fresh access

@@ -113,7 +113,13 @@ puts "skew: [dict size $port_cells] port registers on [llength $::skew_port_leav
 # input port registers that the tree left behind the mean gives their short port paths hold misses (in run
 # 013's first tree the u_ld_if leaves sat 4.5 ps behind the mean at SS, and global route read -25.6 ps of
 # hold at FF on ld_data). Such a leaf is fed one level higher in the tree while the worst hold slack into
-# its registers from the input ports is under 20 ps at FF and their setup can spare 25 ps.
+# its registers from the input ports is under 20 ps at FF and their setup can spare 25 ps, and only where
+# none of its registers then leads the mean by more than the port leaf limit above (30 ps at SS): the move
+# is judged by the clock arrival at the leaf's input against that at the input of the buffer that feeds
+# it. Without that bound the step undid the port leaf step: in run 017 each ECO round put a delay buffer in
+# front of early u_ld_if and u_st_if leaves (43.7 to 44.9 ps ahead) and then fed those leaves from above
+# that buffer again, for their hold from ld_data, and sign-off read 48.2 ps of port skew against 44.45. A
+# leaf that is left keeps its hold miss for hold repair, which delays the port paths instead.
 set skew_input_hold 20.0
 set ::skew_input_hoisted 0
 set input_leaves {}
@@ -126,6 +132,29 @@ foreach pin [get_fanout -from $data_inputs -endpoints_only] {
   if {$leaf eq "" || ![string match clkbuf_leaf_* [$leaf getName]]} continue
   dict lappend input_leaves [$leaf getName] $pin
 }
+# The clock arrival at a pin at SS in ps, from the timer
+proc skew_pin_arrival {pin_name clock_name} {
+  set pin [get_pins $pin_name]
+  if {[llength $pin] != 1} { error "eco_skew.tcl: [llength $pin] pins named $pin_name" }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock_name SS]} { error "eco_skew.tcl: no clock arrival at SS on $pin_name" }
+  return [sta::time_sta_ui [dict get $times $clock_name SS]]
+}
+# Every register's clock arrival again, since the port leaf step may have delayed some leaves
+if {[dict size $input_leaves]} {
+  lassign [::clock_arrival::measure clk] clock_name arrival_pins arrival_means
+  set skew_mean [sta::time_sta_ui [dict get $arrival_means SS]]
+  set leaf_lead {}
+  dict for {pin times} $arrival_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set leaf [skew_driver [$iterm getNet]]
+    if {$leaf eq ""} continue
+    set offset [expr {[sta::time_sta_ui [dict get $times SS]] - $skew_mean}]
+    set name [$leaf getName]
+    if {![dict exists $leaf_lead $name] || $offset < [dict get $leaf_lead $name]} { dict set leaf_lead $name $offset }
+  }
+}
 dict for {leaf_name pins} $input_leaves {
   set hold 1e9
   foreach path [find_timing_paths -corner FF -path_delay min -from $data_inputs -to $pins -group_path_count 1] {
@@ -137,6 +166,13 @@ dict for {leaf_name pins} $input_leaves {
   set driver [skew_driver [[$leaf findITerm A] getNet]]
   if {$setup < 25.0 + $skew_margin || $driver eq "" || ![string match clkbuf_* [$driver getName]]} {
     puts [format "skew: input port leaf %s has %.1f ps of hold at FF, setup %.1f ps: left" $leaf_name $hold $setup]
+    continue
+  }
+  set advance [expr {[skew_pin_arrival $leaf_name/A $clock_name] - [skew_pin_arrival [$driver getName]/A $clock_name]}]
+  set earliest [expr {([dict exists $leaf_lead $leaf_name] ? [dict get $leaf_lead $leaf_name] : 0.0) - $advance}]
+  if {$earliest < -$skew_port_limit} {
+    puts [format "skew: input port leaf %s has %.1f ps of hold at FF, but fed from above %s its earliest register would lead the mean by %.1f ps at SS: left" \
+      $leaf_name $hold [$driver getName] [expr {-$earliest}]]
     continue
   }
   set leaf_input [$leaf findITerm A]

@@ -97,34 +97,17 @@ proc slew_route_midpoint {db_net} {
   return {}
 }
 
-# The pins over the limit, from the timer's own report
-# Every line of the report must be a header, a rule or a pin line, or the stage stops.
-proc slew_violators {} {
-  set file [file dirname $::output]/eco_slew_check.rpt
-  report_check_types -max_slew -violators > $file
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set pins {}
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack*" $line] || [regexp {^-+$} $line]} continue
-    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit slew slack]} {
-      if {$slew > $limit} { dict set pins $pin $slew }
-      continue
-    }
-    error "eco_slew.tcl: unparsed line in the slew report: $line"
-  }
-  return $pins
-}
-
 source flow/svu_cluster/eco_lane_inputs.tcl
 set ::slew_lane_before [dict size [slew_lane_inputs]]
 puts "slew: $::slew_lane_before of [llength $slew_lane_pins] lane input pins over their budgets before"
 
 set slew_split_length 120.0
+# Lane inputs are held 15 ps inside their budgets here, since a changed net is timed on the placement
+# estimate: in run 017 the second round brought u_lane2/ctl_hold from 77.1 ps to under its 70 ps budget on
+# the estimate by sizing its driver up one step, and the routed, extracted layout read 86.8 ps.
+set slew_lane_margin 15.0
 for {set slew_round 0} {$slew_round < 8} {incr slew_round} {
-  set violators [dict merge [slew_lane_inputs] [slew_violators]]
+  set violators [dict merge [slew_lane_inputs $slew_lane_margin] [slew_violators [file dirname $::output]/eco_slew_check.rpt]]
   if {![dict size $violators]} break
   set resized_before $::slew_resized
   set done {}

@@ -1,4 +1,5 @@
-# Metal-free ECO on a routed database: drivers of lane inputs over their transition budget swapped to LVT
+# Metal-free ECO on a routed database: drivers of lane inputs over their transition budget, and of pins over
+# the slew limit, swapped to LVT
 # Run 015's second timing ECO round mended one lane input over its budget (u_lane2/ub_valid, 77.7 ps
 # against 70 ps) but its hold repair and full route left -9.6 ps of hold at FF on the status link input.
 # This stage starts from a routed database (the second round's, which passes the first round's on when that
@@ -46,6 +47,34 @@ dict for {pin_name slew} [slew_lane_inputs] {
   # BUFx12f, and the stage's stop on it broke the chain.
   if {$lvt eq $master} {
     puts [format "swap: %s at %.1f ps: %s is %s already, left" $pin_name $slew [$inst getName] $master]
+    continue
+  }
+  puts [format "swap: %s at %.1f ps: %s %s -> %s" $pin_name $slew [$inst getName] $master $lvt]
+  replace_cell [get_cells [$inst getName]] $lvt
+  lappend swapped [$inst getName]
+}
+# Drivers of pins over the slew limit, swapped the same way
+# A later ECO round routes every net afresh, and its route can put a repeater net on other layers than the
+# round timed: run 017's second round ended with nine pins over the 320 ps limit (up to 428.7 ps) on nets
+# that it had not changed, with RVT drivers. The swap speeds the driver only, so a pin whose wire dominates
+# stays over the limit and is named in the miss line below.
+foreach {pin_name slew} [slew_violators [file dirname $output]/eco_vt_slew_check.rpt] {
+  if {[dict exists [slew_lane_inputs] $pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    puts "MISS eco_vt.tcl: [llength $pin] pins named $pin_name, left"
+    continue
+  }
+  set drivers {}
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] { if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } }
+  if {[llength $drivers] != 1} {
+    puts "MISS eco_vt.tcl: $pin_name has [llength $drivers] drivers, left"
+    continue
+  }
+  set inst [lindex $drivers 0]
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[RS]?L?$} $master _ASAP7_75t_L lvt] || $lvt eq $master} {
+    puts [format "swap: %s at %.1f ps: %s is %s, left" $pin_name $slew [$inst getName] $master]
     continue
   }
   puts [format "swap: %s at %.1f ps: %s %s -> %s" $pin_name $slew [$inst getName] $master $lvt]

@@ -21,11 +21,12 @@ foreach {layer value} $adjustments { set_global_routing_layer_adjustment $layer 
 foreach name {congestion_overflow congestion_repair congestion_repair2} { file delete -force $reports/$name.rpt }
 # SVU_CLUSTER_GRT_RESISTANCE_AWARE=1 lets the router weigh layer resistance for critical nets. In a trial
 # on run 011's tree (4 threads, not routed further) it took setup at SS before repair from -53.6 to
-# -16.1 ps and after repair from -62.3 to -6.6 ps, with no overflow; the default stays off until a routed
-# run has used it.
-set resistance_aware [expr {[info exists ::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)] && $::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)}]
+# -16.1 ps and after repair from -62.3 to -6.6 ps, with no overflow. On run 017's tree (5 threads) it took
+# setup before repair from -119.2 to -38.0 ps, but repair_design then stopped on GRT-0183 (heap underflow in
+# the 3D maze route of a net that repair had made), so the default stays off.
+set ::resistance_aware [expr {[info exists ::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)] && $::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)}]
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_overflow.rpt -allow_congestion -verbose \
-  {*}[expr {$resistance_aware ? "-resistance_aware" : ""}]
+  {*}[expr {$::resistance_aware ? "-resistance_aware" : ""}]
 estimate_parasitics -global_routing
 puts "worst setup slack at SS after global route: [format %.1f [sta::worst_slack -corner SS -max]] ps"
 puts "worst hold slack at FF after global route: [format %.1f [sta::worst_slack -corner FF -min]] ps"
@@ -44,6 +45,9 @@ puts "worst hold slack at FF after global route: [format %.1f [sta::worst_slack 
 # u_lane4's inputs. A full route after repair left no overflow and read -121.5 ps on a few broadcast paths
 # to the copies of u_lane6 and u_lane7, and a second, setup-led round with a full route took that to
 # +5.9 ps (trials on run 013's clock tree stage).
+# Hold repair keeps the setup repair's 25 ps of setup slack, for the same gap to the extracted layout: in run
+# 017's ECO, hold buffers that spent a stem's setup slack down to 0 on the estimate left it 30.3 ps short
+# once extracted (eco.tcl).
 # Input ports get 20 ps more hold margin than the rest. Their budgets count from the mean register clock
 # arrival, which the extracted layout puts later than this estimate does: run 010 read +6.1 ps of hold at FF
 # here and -18.5 ps at sign-off, worst from scan_in and ld_data ports. The lowered minimum input delays
@@ -54,16 +58,23 @@ proc repair_hold {} {
   global port_hold_margin input_ports
   set port_reference [at_mean_arrival clk]
   set_input_delay {*}$port_reference -min [expr {-$port_hold_margin}] $input_ports
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  repair_timing -hold -hold_margin 10 -setup_margin 25 -max_buffer_percent 40
   set_input_delay {*}$port_reference -min 0 $input_ports
 }
 proc route_again {report} {
   join_regions
   detailed_placement -max_displacement {100 100}
-  global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion
+  global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion \
+    {*}[expr {$::resistance_aware ? "-resistance_aware" : ""}]
   estimate_parasitics -global_routing
 }
-repair_design -slew_margin 30 -cap_margin 20
+# Wire repeaters at most 150 um apart
+# repair_design spaces its repeaters by the layers that this route gives a net, but a later full route may
+# put the same net on M2 and M3: in run 017 the second ECO round's fresh route took nine repeater nets of
+# 180 to 245 um on the u_pass_seq control feeds from M4 to M6 down to M2 and M3, and their slews rose from
+# 150 to 317 ps to 330 to 429 ps, over the 320 ps limit. A wire's slew grows with the square of its length,
+# so at 150 um such a net stays under the limit on any layer.
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_hold
 route_again $reports/congestion_repair.rpt
