@@ -120,7 +120,7 @@ if {$::slew_resized} {
   estimate_parasitics -placement
   annotate ${::eco_tag}_before
 }
-repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 150
+repair_design -slew_margin 30 -cap_margin 10
 # Setup repair comes before the clock skew edits, which take only what sizing and buffering leave
 # Up to run 017 the skew step ran first. There it clocked rst_hub_q's leaf three levels earlier for its
 # paths to the lane copies at the far ends of the L (-90.4 ps on the extracted wires), which left its short
@@ -198,11 +198,20 @@ if {$incremental} {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
   }
-  # The same adjustments and mode as the global route stage (grt.tcl)
+  # The global route stage's adjustments, and the router's resistance-aware mode
+  # This route puts nets on layers of its own choosing, which the round did not time: run 017's second round
+  # took nine repeater nets of 180 to 245 um on the u_pass_seq control feeds from M4 to M6 down to M2 and M3,
+  # and their slews rose from 150 to 317 ps to 330 to 429 ps at the same lengths (limit 320 ps). The
+  # resistance-aware mode weighs layer resistance for the nets with the least slack: on run 017's tree it
+  # took setup before repair from -119.2 to -38.0 ps at global route. It is used here, where no repair
+  # follows the route: at global route, repair_design stopped on GRT-0183 under it (grt.tcl). Should the
+  # mode stop the router, the round routes again without it and says so.
   foreach {layer value} {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.05} { set_global_routing_layer_adjustment $layer $value }
-  set resistance_aware [expr {[info exists ::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)] && $::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)}]
-  global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_${::eco_tag}.rpt -allow_congestion \
-    {*}[expr {$resistance_aware ? "-resistance_aware" : ""}]
+  set route_options [list -congestion_iterations 30 -congestion_report_file $reports/congestion_${::eco_tag}.rpt -allow_congestion]
+  if {[catch {global_route {*}$route_options -resistance_aware} message]} {
+    puts "ECO: the resistance-aware global route stopped ($message); routed again without it"
+    global_route {*}$route_options
+  }
 }
 
 # Find the cells whose pins need fresh access

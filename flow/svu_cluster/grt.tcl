@@ -68,13 +68,7 @@ proc route_again {report} {
     {*}[expr {$::resistance_aware ? "-resistance_aware" : ""}]
   estimate_parasitics -global_routing
 }
-# Wire repeaters at most 150 um apart
-# repair_design spaces its repeaters by the layers that this route gives a net, but a later full route may
-# put the same net on M2 and M3: in run 017 the second ECO round's fresh route took nine repeater nets of
-# 180 to 245 um on the u_pass_seq control feeds from M4 to M6 down to M2 and M3, and their slews rose from
-# 150 to 317 ps to 330 to 429 ps, over the 320 ps limit. A wire's slew grows with the square of its length,
-# so at 150 um such a net stays under the limit on any layer.
-repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_hold
 route_again $reports/congestion_repair.rpt
