@@ -200,12 +200,15 @@ if {$incremental} {
   }
   # The global route stage's adjustments, and the router's resistance-aware mode
   # This route puts nets on layers of its own choosing, which the round did not time: run 017's second round
-  # took nine repeater nets of 180 to 245 um on the u_pass_seq control feeds from M4 to M6 down to M2 and M3,
-  # and their slews rose from 150 to 317 ps to 330 to 429 ps at the same lengths (limit 320 ps). The
-  # resistance-aware mode weighs layer resistance for the nets with the least slack: on run 017's tree it
-  # took setup before repair from -119.2 to -38.0 ps at global route. It is used here, where no repair
-  # follows the route: at global route, repair_design stopped on GRT-0183 under it (grt.tcl). Should the
-  # mode stop the router, the round routes again without it and says so.
+  # left nine repeater nets of 146 to 244 um on the u_pass_seq control feeds at 323 to 429 ps of slew (limit
+  # 320 ps), against 150 to 317 ps on the first round's routes of about the same lengths: three of them moved
+  # from mostly M4 to M6 onto M2 and M3, and the other six rose on about the same layers, for a cause not
+  # found. The resistance-aware mode weighs layer resistance for the nets with the least slack: on run 017's
+  # tree it took setup before repair from -119.2 to -38.0 ps at global route, and a fresh route of run 017's
+  # first-round layout, timed on the global routes, read +8.3 ps of setup at SS, -11.8 ps of hold at FF and
+  # 4 slew misses with it, against -2.6 ps, -8.8 ps and 7 without. It is used here, where no repair follows
+  # the route: at global route, repair_design stopped on GRT-0183 under it (grt.tcl). Should the mode stop
+  # the router, the round routes again without it and says so.
   foreach {layer value} {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.05} { set_global_routing_layer_adjustment $layer $value }
   set route_options [list -congestion_iterations 30 -congestion_report_file $reports/congestion_${::eco_tag}.rpt -allow_congestion]
   if {[catch {global_route {*}$route_options -resistance_aware} message]} {
