@@ -320,8 +320,38 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        ``u_st_if`` port registers that led the mean by 39 to 45 ps, and the input port leaf step took
        those delays out again for hold on the stream inputs, which leaves port skew at 48.2 ps against 44.45 ps.
      - high
-     - Not fixed in run 017. The skew step must limit a leaf's move to the hold slack of the paths out of
-       its registers at FF, less a margin, or give the launching register a leaf of its own, and the input
-       port leaf step must keep each port leaf within the port skew limit.
+     - The ECO repairs setup before the skew step, which then takes only what sizing and buffering leave,
+       and hold repair keeps 35 ps of setup slack (25 ps at global route). The input port leaf step refuses
+       a move that would put a leaf's earliest register more than 30 ps ahead of the register mean at SS.
      - the top's ECO rounds and the slack and clocks items of its whole sign-off run
-     - open: run 017 setup -26.1 ps at SS, port skew 48.2 ps
+     - port skew passed on run 018 (16.1 ps, no port register over; the clocks row is gone), and neither
+       ECO round moved a leaf or put a hold buffer on ``rst_hub_q``'s output. Setup still misses on the
+       same path class, now for its own length (row 32)
+   * - 32
+     - ``rst_hub_q``, the hub's one reset register, resets the per-lane copies of ``ctl_`` and ``ub_``
+       beside each lane's pin front (specification, section on the wires at each cut) within one cycle. To
+       the copies of ``u_lane6`` and ``u_lane7`` at the far end of the L's upright leg that path runs
+       through about 590 ps of repeated wire (run 018 at sign-off: 591 ps from ``u_ustore/_3878_`` to
+       ``u_ustore/ub_valid[6]``), and the launch leaf must be clocked well ahead of the mean to meet it.
+       Run 017 missed it by 26.1 ps with the ECO's skew step first and run 018 by 18.8 ps with setup
+       repair first.
+     - high
+     - Not fixed. The copies need a reset of their own beside them, as the lanes have (``lane_rst_q``): one
+       more register stage per lane on the reset. Whether the reset's entry and exit windows in the
+       specification take that stage is not yet checked. It is an RTL change, with this row and run 018's
+       sign-off report as its reason.
+     - the top's slack item and ``make flat-timing``
+     - open: run 018 setup -18.8 ps at SS
+   * - 33
+     - A later ECO round routes every net afresh after its edits, and its route is not the one that the
+       round timed: in run 017 the second round's route left nine repeater nets on the ``u_pass_seq``
+       control feeds over the slew limit (323 to 429 ps, against 150 to 317 ps on the first round's
+       routes of about the same lengths), and in run 018 it took the first round's -22.1 ps of setup and
+       +2.7 ps of hold at FF to -32.8 ps and -3.4 ps, with 7 slew pins, although the resistance-aware mode
+       was on.
+     - medium
+     - Not fixed. In run 017 the second round took setup from -30.3 to -26.1 ps but the slew pins from 5
+       to 12; in run 018 it worsened setup, hold and slew. Either the first round's layout goes on to the
+       threshold swap stage when the second is worse, or the later round routes only what it changed.
+     - the ECO rounds' stage reports and the top's whole sign-off run
+     - open: run 018
