@@ -23,7 +23,8 @@ print(f"== port slack from {args.timing}", flush=True)
 # Collect the worst slack of each group, check and corner
 worst = {}
 for corner in ("SS", "FF"):
-    path = os.path.join(args.timing, f"func_{corner}", "paths.csv")
+    # Each port's own worst path (flat_timing.tcl), since paths.csv keeps only each endpoint's worst
+    path = os.path.join(args.timing, f"func_{corner}", "port_paths.csv")
     if not os.path.isfile(path):
         sys.exit(f"FAIL port slack: {path} is missing")
     with open(path) as paths:

@@ -267,6 +267,30 @@ foreach {side check} {max setup min hold} {
 }
 close $paths
 
+# Write each top port's own worst path for setup and hold
+# paths.csv keeps one path an endpoint, so a port whose endpoints all have a worse path from elsewhere has
+# no row there: run 018's FF session had none from st_ready, and the port analysis found no hold path for
+# the store stream input. The port analysis reads this file instead.
+set port_paths [open $out/port_paths.csv w]
+puts $port_paths "check,slack_ps,startpoint,endpoint"
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name eq "clk"} continue
+  set direction [get_property $port direction]
+  foreach {side check} {max setup min hold} {
+    if {$direction eq "input"} {
+      set found [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+    } else {
+      set found [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+    }
+    foreach path $found {
+      puts $port_paths [format "%s,%.1f,%s,%s" $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+close $port_paths
+
 # Find each lane port's worst slack through it
 # A port's paths all pass the leaf pins on the far side of its net: inside the lane for an input,
 # outside it for an output. clk and scan_en are left out, since neither is registered at the pin.
