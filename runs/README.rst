@@ -189,3 +189,13 @@ run wrote.
      - 0 router markers; DRC passed at both levels
      - lane 23,430 cells synthesized; top 36,555 cells after both ECO rounds
      - clock branches along the channels, lagging leaves sharing branches (hold class of run 016 gone, hold met); ECO's second round in the chain; top SIGNOFF FAIL on port skew (48.2 ps against 44.45 ps), open on setup (rst_hub_q, the skew step against hold repair), 12 slew pins and the lvs tool row: top open
+   * - 018
+     - both
+     - make signoff from a fresh clone of commit 4cc0c0f, every step in one invocation: lane to GDS and its whole sign-off run; top from synthesis through both ECO rounds, the threshold swap and GDS, its whole sign-off run, the project's checks, flat timing, hand-off and analyses; the top's whole run again with the open items brought to the run (recorded), and flat timing and analyses again at commit 284e110
+     - lane +61.4; top -18.8
+     - top -18.8
+     - lane +8.2; top -3.4
+     - 0 (two repair rounds, each followed by a full route)
+     - 0 router markers; DRC passed at both levels
+     - lane 23,430 cells synthesized; top 36,428 cells after both ECO rounds
+     - setup repair ahead of the ECO's skew edits (no leaf moved, no hold buffer on rst_hub_q's output), port skew bound (port skew 16.1 ps, passed); the far lane copies' reset from rst_hub_q misses by 18.8 ps (an RTL cause), the second ECO round's fresh route left hold -3.4 ps and 7 slew pins: top open

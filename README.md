@@ -12,35 +12,36 @@ around the router.
 The picture shows the routed lane of run 006: the SRAM banks at the west and east edges with their pin
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
-**The design is not signed off.** Release 1.0 (tag `v1.0`, `doc/release_notes.rst`) is made from the best
-routed build, run 017 (`runs/017_channel_branches_make_signoff.rst`). The lane passes its whole sign-off run
-(SIGNOFF PASS). The top's whole sign-off run ends SIGNOFF FAIL on one setup path (-26.1 ps at SS), 12 slew
-pins and a port skew of 48.2 ps against 44.45 ps, with the lvs tool row open; hold, IR drop, DRC and every
-other check pass. Run 017 drew the clock branches through the channels rather than across the lanes and
-let lagging leaves share branches, which took out run 016's hold class (-42.8 ps) and its detoured clock
-wires, and it ran `make signoff` from a fresh clone of commit b10d5b6: the lane's build and sign-off passed in
-it, while the top's build stopped at the threshold swap stage and was finished by make in the same folder
-at commit c95f335, which mends that stage. The figures below come from that build.
+**The design is not signed off.** Release 1.0 (tag `v1.0`, `doc/release_notes.rst`) is made from run 017's
+build. The figures below come from run 018 (`runs/018_repair_first_make_signoff.rst`) where a row names it, a
+`make signoff` of a fresh clone of commit 4cc0c0f that ran every step of the chain in one invocation. The lane passes its whole
+sign-off run (SIGNOFF PASS). The top's whole sign-off run, with the open items as committed, ends SIGNOFF
+OPEN, which is not signed off, since two of its open items are no tool rows: setup misses by 18.8 ps at SS on one endpoint, hold by 3.4 ps at FF on four scan
+endpoints, and 7 pins are over the slew limit, besides the lvs tool row; port skew (16.1 ps), IR drop, DRC and
+every other check pass. Run 018 put the ECO's setup repair ahead of its clock skew edits and bounded the input
+port leaf step by the port skew limit, which closed port skew and kept the hold buffers off `rst_hub_q`'s
+output; the remaining setup path is the reset of the far lane copies from the hub's one reset register
+(review row 32), which needs an RTL change.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +61.4 ps at SS, hold +8.2 ps, extracted (whole sign-off run in `make signoff`), against the budgets drawn from the routed top of run 015 | run 017 |
-| Top clock | as the lane | setup -26.1 ps at SS on one endpoint (`rst_hub_q` to `u_pass_seq/ctl_abort[6]`), hold +0.2 ps at FF and +14.2 ps at SS (whole sign-off run, recorded): open | run 017 |
-| Flat timing | setup and hold at SS and FF across both levels | setup -26.1 ps at SS on the top's own path above, hold +0.2 ps at FF and +14.2 ps at SS; the shift mode and the lane alone pass: open | run 017 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | 11 of 1,232 pins outside (run 016: 34): 3 `ctl_` pins of `u_lane2`, 5 `win_` pins of `u_lane6`, one of `u_lane3`, `u_lane0/sts_idle` and one pin of `u_lane4`: open | run 017 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +61.4 ps at SS, hold +8.2 ps, extracted (whole sign-off run in `make signoff`), against the budgets drawn from the routed top of run 015 | run 018 |
+| Top clock | as the lane | setup -18.8 ps at SS on one endpoint (`rst_hub_q` to `u_ustore/ub_valid[6]`), hold -3.4 ps at FF on 4 scan endpoints in `u_st_if` and +3.3 ps at SS (whole sign-off run): open | run 018 |
+| Flat timing | setup and hold at SS and FF across both levels | setup -18.8 ps at SS and hold -3.4 ps at FF, both on the top's own paths above; hold +3.3 ps at SS; the lane alone passes: open | run 018 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | 16 of 1,232 pins outside (run 017: 11): 4 `ctl_` pins of `u_lane2`, 7 `win_` pins of `u_lane6`, 3 `scan_in` pins of `u_lane6` and `u_lane7`, one pin each of `u_lane0` and `u_lane4`: open | run 018 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles, 8 a tile (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order | bench run workload |
-| Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | run 017 |
-| Lane size | about 24,000 cells, limit 48,000 | 23,430 synthesized | run 017 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,916 synthesized with the per-lane feed copies; 36,555 after repair and two ECO rounds, tree and hold cells included | run 017 |
+| Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | run 018 |
+| Lane size | about 24,000 cells, limit 48,000 | 23,430 synthesized | run 018 |
+| Top's own size | about 15,000 cells, limit 30,000 | 20,916 synthesized with the per-lane feed copies; 36,428 after repair and two ECO rounds, tree and hold cells included | run 018 |
 | Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | runs 013, 017 |
 | Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 017 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
-| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 017 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.37%; top VDD 1.26%, VSS 1.50% (1.4964%, at a node of `u_lane3`), whole sign-off runs | run 017 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: clocks, port skew 48.2 ps against 44.45 ps; open: slack, electrical and the lvs tool row) | run 017 |
+| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 018 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.37%; top VDD 1.26%, VSS 1.50% (1.4964%, at a node of `u_lane3`), whole sign-off runs | run 018 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN with the open items as committed (open: slack, electrical and the lvs tool row; not signed off), SIGNOFF FAIL in `make signoff` itself, whose open items were still run 017's (the clocks row had nothing left under it) | run 018 |
 | Release runs (`--release`) | nothing open | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: lvs, slack, clocks, electrical), on the build of run 017 at commit c74fd47 | run 017, release 1.0 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
@@ -61,7 +62,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 017, at `NUM_THREADS=10`, the lane took 15 minutes to its views and its sign-off run 13 minutes beside the top's build; the top's global route took 11 minutes, detailed route 37 and the two ECO rounds 42 and 44; its whole sign-off run took about 25 minutes at 12 jobs). The final layout comes by default from the threshold swap stage on the ECO's second round (`SVU_CLUSTER_FINAL_SOURCE=8_eco_vt`), and the second round passes its input on unchanged when the first left nothing but lane inputs over budget to mend; a miss that the swap stage still finds is printed and left to sign-off |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 018, at `NUM_THREADS=10`, the whole chain took about 3 hours 32 minutes: the lane 14 minutes to its views and its sign-off run 13 minutes beside the top's build; the top's build 2 hours 38 minutes, of which global route 12 minutes, detailed route 39 and the two ECO rounds 46 and 49; its whole sign-off run 27 minutes at 8 jobs; flat timing 9 minutes). The final layout comes by default from the threshold swap stage on the ECO's second round (`SVU_CLUSTER_FINAL_SOURCE=8_eco_vt`), and the second round passes its input on unchanged when the first left nothing but lane inputs over budget to mend; a miss that the swap stage still finds is printed and left to sign-off |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
 | `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds and the threshold swap on lane input drivers, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO) |
@@ -96,26 +97,27 @@ report, a review finding or a failing test.
 Closed: the specification and review table, the reference model, the RTL of both levels with the QUAD pass,
 the testbench (twelve runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane
 port budget file with input transition budgets, the lane of the frozen RTL built against it and signed off
-(runs 016 and 017), lane timing views that carry the lane's derates on their input checks, the scan stitch
+(runs 016, 017 and 018), lane timing views that carry the lane's derates on their input checks, the scan stitch
 order (the equiv and rtl items pass), the scan shift, four-state reset and exchange latency checks, the
-top's static IR drop, hold and DRC (run 017's whole sign-off run), and the hand-off package with its
+top's static IR drop, port skew and DRC (run 018's whole sign-off run), and the hand-off package with its
 read-back check and the analyses (`make handoff`, `make handoff-check` and `make analysis` pass on run
-017's build).
+018's build, the analyses at commit 284e110).
 
 Open (each with its row in `signoff/pending`):
-- Top setup: one path from `rst_hub_q` to the `u_pass_seq/ctl_` copies of the far lanes misses by 26.1 ps
-  at SS. The ECO's skew step clocks `rst_hub_q` about 165 ps early, and hold repair then puts three hold
-  buffers on its output ahead of the fanout, because the step does not weigh the hold of the paths out
-  of a leaf.
-- Top slew: 9 pins over 320 ps on wire repeaters of the feeds into the `u_pass_seq/ctl_` copies, and 3 lane
-  inputs over their transition budgets whose drivers are LVT already.
-- Port skew: the ECO's port leaf step delays three leaves of `u_ld_if` and `u_st_if` port registers, and
-  its input port leaf step takes the delay out again for hold on the stream inputs, which leaves 18 port registers up to 48.2 ps early.
-- The port budget comparison (11 of 1,232 pins outside on run 017's top).
-- The chain: no `make signoff` has run the whole chain unbroken on one commit (run 017's stopped at the
-  threshold swap stage).
+- Top setup: the path from `rst_hub_q` to the copies beside `u_lane6` misses by 18.8 ps at SS (run 018).
+  The hub's one reset register resets the per-lane copies at the far ends of the L within one cycle, over
+  about 590 ps of repeated wire (review row 32). The fix is one more reset stage beside each lane's copies,
+  an RTL change that has not been made.
+- Top hold: 4 scan endpoints in `u_st_if` miss by up to 3.4 ps at FF after the second ECO round, whose fresh
+  route worsened what the first round had left (-22.1 ps and +2.7 ps to -32.8 ps and -3.4 ps; review row 33).
+- Top slew: 7 pins over 320 ps on repeater nets of the `u_pass_seq` control feeds after the second round.
+- The port budget comparison (16 of 1,232 pins outside on run 018's top). The budgets were drawn from run
+  015's top, and no later top is closed to draw them from.
 - Hold at the lane-to-crossbar boundary, whose capture registers are clocked 18 ps late against the lane's
   own latency at FF, to be set in the clock tree stage.
+
+Closed in run 018: port skew (16.1 ps against 44.45 ps), and a `make signoff` that ran the whole chain
+unbroken on one commit.
 
 One sign-off item is open because the command cannot take the design as built (the taps inside the lanes'
 GDS); its row in `signoff/pending` starts with "tool:" and names the check that stands in (the lane's own
