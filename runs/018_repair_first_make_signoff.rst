@@ -18,7 +18,7 @@ Changes
   ``rst_hub_q`` under their hold, and hold repair put 108 to 134 ps of buffers on ``rst_hub_q``'s own
   output. A session on run 017's routed database and extraction with setup repair first, stopped before
   legalization, read +3.7 ps at SS on the estimate with no leaf moved and 19 hold buffers (96 in run
-  017's first round). Hold repair now keeps 35 ps of setup slack in the ECO and 25 ps at global route
+  017's first round); its repair_design still had the 150 um repeater bound that commit 4cc0c0f took out. Hold repair now keeps 35 ps of setup slack in the ECO and 25 ps at global route
   (the setup repair's margin there).
 - Port skew (commit d849502). The input port leaf step refuses a move that would put a leaf's earliest
   register more than 30 ps ahead of the register mean at SS, the port leaf step's own bound, judged by the
