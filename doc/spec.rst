@@ -620,7 +620,10 @@ Reset
 ``rst_n`` is asynchronous and active low. It passes through ``svu_reset_sync`` (two flops with
 asynchronous assertion and synchronous release, outside the scan chains), then two plain ``clk`` flops, and
 drives the synchronous reset of the hub. One further top register for each lane drives the lane's
-``rst_n``, and the lane registers it once more before use. The two plain flops make sure that every
+``rst_n``, and the lane registers it once more before use. The same register resets the hub's copies of
+that lane's ``ub_`` and ``ctl_`` feed registers, which stand beside the lane (section Top floorplan), so no
+reset wire crosses the L inside a cycle. It is loaded from the same stage in the same cycle as the hub's
+reset register, so those copies enter and leave reset with the hub. The two plain flops make sure that every
 register sees the reset assert and release in a known cycle, and that a metastable synchronizer output
 reaches only one flop.
 
@@ -1235,4 +1238,7 @@ for gates on two lane-select bits, the last functional change. The lane then syn
 from 94.986 x 95.040 um). The lane keeps its EXCHANGE pass (``ctl_op`` 3), although no gate kind issues it
 any more. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. A change
 that the frozen design needs after sign-off is made as an ECO: a script on the routed database, with any
-RTL or test change as a patch under ``eco/`` that make applies to a copy.
+RTL or test change as a patch under ``eco/`` that make applies to a copy. The top's RTL changed once
+after that freeze, before either level was signed off, for design review row 32: each lane's copies of the
+``ctl_`` and ``ub_valid`` feed registers take their reset from that lane's reset register rather than the
+hub's (section Reset). No port's cycle changes, and the lane's RTL is unchanged.

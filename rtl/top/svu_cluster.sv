@@ -97,7 +97,8 @@ module svu_cluster (
     .rst_sync_n  (rst_sync_n)
   );
 
-  // Delay the reset by two plain stages, then one more for the hub and for each lane.
+  // Delay the reset by two plain stages, then one more for the hub and for each lane. Each lane's reset
+  // register also resets the hub's copies of that lane's ub_ and ctl_ feed registers.
   // ld_ready resets from the second stage so that it is low before any logic behind it is in reset.
   always_ff @(posedge clk) begin
     rst_a_q    <= rst_sync_n;
@@ -157,6 +158,7 @@ module svu_cluster (
   svu_ustore u_ustore (
     .clk            (clk),
     .rst_n          (rst_hub_q),
+    .lane_rst_n     (lane_rst_q),
     .scan_en        (scan_en),
     .write          (unitary_write),
     .write_beat     (unitary_beat),
@@ -172,6 +174,7 @@ module svu_cluster (
   svu_pass_seq u_pass_seq (
     .clk             (clk),
     .rst_n           (rst_hub_q),
+    .lane_rst_n      (lane_rst_q),
     .cmd_valid       (cmd_valid),
     .cmd_op          (cmd_op),
     .cmd_t0          (cmd_t0),

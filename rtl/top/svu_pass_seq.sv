@@ -3,6 +3,7 @@
 module svu_pass_seq (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic [7:0]      lane_rst_n,
   input  logic            cmd_valid,
   input  logic [1:0]      cmd_op,
   input  logic [3:0]      cmd_t0,
@@ -359,19 +360,22 @@ module svu_pass_seq (
   assign lane_second_side = lanes_with_bit(second_bit_q);
 
   // Drive every lane from its own register, one stage after the pass registers
+  // Each lane's copies take their reset from that lane's reset register, which the floorplan places beside
+  // the lane, rather than from the hub's reset register across the whole L. Both registers are loaded from
+  // the same stage in the same cycle, so the copies enter and leave reset with the hub.
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ctl_start   <= '0;
-      ctl_op      <= '0;
-      ctl_t0      <= '0;
-      ctl_t1      <= '0;
-      ctl_ls_slot <= '0;
-      ctl_side    <= '0;
-      ctl_hold    <= '0;
-      ctl_abort   <= '0;
-    end else begin
-      for (int lane = 0; lane < 8; lane++) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lane_rst_n[lane]) begin
+        ctl_start[lane]   <= 1'b0;
+        ctl_op[lane]      <= '0;
+        ctl_t0[lane]      <= '0;
+        ctl_t1[lane]      <= '0;
+        ctl_ls_slot[lane] <= 1'b0;
+        ctl_side[lane]    <= 1'b0;
+        ctl_hold[lane]    <= 1'b0;
+        ctl_abort[lane]   <= 1'b0;
+      end else begin
         ctl_start[lane]   <= start_q;
         ctl_op[lane]      <= pass_op_q;
         ctl_t0[lane]      <= pass_t0_q;

@@ -3,6 +3,7 @@
 module svu_ustore (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [7:0]       lane_rst_n,
   input  logic             scan_en,
   input  logic             write,
   input  logic             write_beat,
@@ -120,10 +121,20 @@ module svu_ustore (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bcast_valid_q <= 1'b0;
-      ub_valid_q    <= '0;
     end else begin
       bcast_valid_q <= busy_q;
-      ub_valid_q    <= {8{bcast_valid_q}};
+    end
+  end
+
+  // Each lane's valid copy takes its reset from that lane's reset register beside the lane, which is loaded
+  // in the same cycle as the hub's
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lane_rst_n[lane]) begin
+        ub_valid_q[lane] <= 1'b0;
+      end else begin
+        ub_valid_q[lane] <= bcast_valid_q;
+      end
     end
   end
 
