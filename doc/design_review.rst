@@ -336,10 +336,13 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        Run 017 missed it by 26.1 ps with the ECO's skew step first and run 018 by 18.8 ps with setup
        repair first.
      - high
-     - Not fixed. The copies need a reset of their own beside them, as the lanes have (``lane_rst_q``): one
-       more register stage per lane on the reset. Whether the reset's entry and exit windows in the
-       specification take that stage is not yet checked. It is an RTL change, with this row and run 018's
-       sign-off report as its reason.
+     - Each lane's copies of ``ctl_`` and ``ub_valid`` take their reset from that lane's reset register
+       ``lane_rst_q``, which already stands beside the lane and is loaded from ``rst_b_q`` in the same cycle
+       as ``rst_hub_q`` (specification, section Reset). No register stage is added, so the reset's entry and
+       exit windows do not move and no port's cycle changes. ``rst_b_q`` to ``lane_rst_q`` was already a
+       path of wire alone across the L, which met setup in run 018. Synthesis of the changed top at commit
+       level: 656 feed register bits kept, as before, and 21,058 cells against 20,924, since each copy now
+       has a reset gate of its own where one gate had served all eight.
      - the top's slack item and ``make flat-timing``
      - open: run 018 setup -18.8 ps at SS
    * - 33
@@ -350,8 +353,11 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        +2.7 ps of hold at FF to -32.8 ps and -3.4 ps, with 7 slew pins, although the resistance-aware mode
        was on.
      - medium
-     - Not fixed. In run 017 the second round took setup from -30.3 to -26.1 ps but the slew pins from 5
-       to 12; in run 018 it worsened setup, hold and slew. Either the first round's layout goes on to the
-       threshold swap stage when the second is worse, or the later round routes only what it changed.
+     - In run 017 the second round took setup from -30.3 to -26.1 ps but the slew pins from 5 to 12; in
+       run 018 it worsened setup, hold and slew. A later round now scores its input and its own layout on
+       their extracted wires (negative worst setup at SS and hold at FF and SS, less 5 ps a slew pin) and
+       sends its own layout on only when the score rises and the route left no marker or open net;
+       otherwise its input goes on to the threshold swap stage unchanged, and the stage report says which.
+       On run 018's figures the first round's layout would have gone on (-32.1 against -71.2 ps).
      - the ECO rounds' stage reports and the top's whole sign-off run
      - open: run 018

@@ -157,10 +157,10 @@ svu_cluster-eco: $(svu_cluster_build)/8_eco2.odb
 # Drivers of lane inputs over their transition budgets are swapped to LVT, which keeps every route, and
 # judged on the input's extracted wires (flow/svu_cluster/eco_vt.tcl). The final database is made from it by
 # default. The second round passes its input on unchanged when the first round left no timing, slew or
-# capacitance miss on the extracted wires and at most lane inputs over their budgets, which the swap mends
-# without a route (run 015's second round, run in full for one such input, ended at -9.6 ps of hold at FF).
-# In run 016 the first round left -26.2 ps of setup, -42.8 ps of hold and 27 slew pins, which only a
-# second round can take up.
+# capacitance miss on the extracted wires, and also when its own layout scores no better than its input
+# (flow/svu_cluster/eco.tcl: run 018's second round took the first round's -22.1 ps of setup, +2.7 ps of
+# hold at FF and 2 slew pins to -32.8 ps, -3.4 ps and 7). In run 016 the first round left -26.2 ps of
+# setup, -42.8 ps of hold and 27 slew pins, which only a second round can take up.
 $(eval $(call content_hash,$(svu_cluster_hashes)/eco_vt.sha,flow/svu_cluster/eco_vt.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) constraints/svu_cluster_func.sdc constraints/svu_lane_budgets.toml))
 $(svu_cluster_build)/8_eco_vt.odb: $(svu_cluster_build)/8_eco2.odb $(svu_cluster_hashes)/eco_vt.sha
 	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports

@@ -68,8 +68,12 @@ puts "before the ECO on extracted wires: $before"
 source flow/svu_cluster/eco_lane_inputs.tcl
 set lane_inputs_over [dict size [slew_lane_inputs]]
 set capacitance_violators [sta::max_capacitance_violation_count]
-# A later round also passes on a layout whose only misses are lane inputs over their budgets: the threshold
-# swap stage after it mends those without a route.
+# A later round was meant to pass on a layout whose only misses are lane inputs over their budgets, for the
+# threshold swap stage to mend without a route. It does not: each lane input's budget is also its pin's
+# max_transition in the lane's timing view, so such a pin is a slew violator as well and the slew count
+# below is not 0 (run 018's second round ran on two such pins, u_lane2/ctl_side at 120.9 ps and
+# u_lane0/ctl_side at 99.6 ps). That is left so: the swap speeds a driver only, and the round's own layout
+# now goes on only when it scores better than its input (below).
 if {[lindex $before 1] >= 0 && [lindex $before 3] >= 0 && [lindex $before 5] >= 0 && [lindex $before 7] == 0 \
       && $capacitance_violators == 0 && ($lane_inputs_over == 0 || !$incremental)} {
   puts "ECO: nothing to repair on the extracted wires of $input ($lane_inputs_over lane inputs over their budgets); written unchanged"
@@ -371,5 +375,32 @@ set extra [list drc_markers $markers open_nets $open_nets changed_cells [dict si
 foreach {name value} [lrange $before 0 5] { lappend extra ${name}_before_ps [format %.1f $value] }
 lappend extra slew_violators_before [lindex $before 7] slew_violators [sta::max_slew_violation_count] \
   lane_inputs_over_budget_extracted [dict size [slew_lane_inputs]]
+
+# A later round sends its own layout on only when it leaves less to mend than its input
+# In run 018 the second round's fresh route made what the first round left worse: -22.1 ps of setup at SS,
+# +2.7 ps of hold at FF and 2 slew pins before it, -32.8 ps, -3.4 ps and 7 slew pins after. Each layout is
+# scored on its extracted wires by the sum of its worst setup slack at SS and worst hold slack at FF and SS,
+# each counted only when negative, less 5 ps for each slew pin (the threshold swap stage after this one
+# mends a slew pin by one driver swap, which took about 5 ps of setup each on run 018's far-copy paths). The
+# round's layout goes on if its score is higher and it left no router marker or open net; otherwise the
+# input goes on unchanged, and the stage report says which.
+proc eco_score {setup_ss hold_ff hold_ss slews} {
+  return [expr {min(0.0, $setup_ss) + min(0.0, $hold_ff) + min(0.0, $hold_ss) - 5.0 * $slews}]
+}
+set after [list setup_SS [worst_slack SS max] hold_FF [worst_slack FF min] hold_SS [worst_slack SS min] \
+  slew_violators [sta::max_slew_violation_count]]
+set sent_on output
+if {!$incremental} {
+  set score_before [eco_score {*}[dict values $before]]
+  set score_after [eco_score {*}[dict values $after]]
+  puts [format "ECO: score before %.1f ps (%s), after %.1f ps (%s)" $score_before $before $score_after $after]
+  if {$open_nets || $markers || $score_after <= $score_before} {
+    file copy -force $input $output
+    set sent_on input
+    puts "ECO: the round's layout leaves more to mend than its input; $input is written as $output unchanged"
+  }
+  lappend extra score_before_ps [format %.1f $score_before] score_after_ps [format %.1f $score_after]
+}
+lappend extra sent_on $sent_on
 write_stage_report $stage $extra
-if {$open_nets || $markers} { error "the ECO route left $markers markers and $open_nets nets without wires" }
+if {$sent_on eq "output" && ($open_nets || $markers)} { error "the ECO route left $markers markers and $open_nets nets without wires" }
