@@ -20,6 +20,13 @@ sdc = ["constraints/svu_lane_shift.sdc"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# The lane's own pins, EXCHANGE passes among them, which the cluster never issues
+[[extra_bench]]
+top = "svu_lane_tb"
+files = ["tb/svu_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=exchange +seed=1", "+test=held +seed=2", "+test=gate +seed=3", "+test=hold +seed=4", "+test=reset +seed=5"]
+
 # Drivers and loads at the lane pins
 [[timing.port]]
 name = ["*"]
