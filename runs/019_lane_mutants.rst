@@ -4,7 +4,7 @@ Lane mutant survivors at commit 3deaba9
 ``signoff run signoff/svu_lane.toml --only lock,design,bench,coverage,mutants -j 2`` on commit 3deaba9, whose
 lane RTL is the one frozen at commit c77174f, takes about 4 minutes. Every bench run passes, coverage is
 above its bars, and the mutants check passes with the same five survivors as in run 017
-(``runs/excerpts/018_lane_mutants.txt``):
+(``runs/excerpts/019_lane_mutants.txt``):
 
 .. code-block:: text
 
