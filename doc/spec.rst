@@ -1219,6 +1219,11 @@ status words. The top-level testbench checks the store stream and the status wor
 the lanes where they stand. The simulations use the project's own model of ``fakeram7_256x32``, in which a
 write replaces the word, because the platform's model ORs each write into the old one.
 
+A lane testbench, an extra bench of the lane's sign-off, drives the lane's own pins through LOAD, STORE,
+GATE and EXCHANGE passes. The cluster never issues an EXCHANGE pass, so only this bench reaches it. A
+behavioural partner lane returns its words on ``win_`` 3 cycles after the lane's ``wout_`` words, and later
+STORE passes show the banks.
+
 The project's own checks cover what the sign-off command does not measure. ``make scan-sim`` shifts a
 0101 flush and a random pattern through every chain of both levels on the netlists written from the
 databases, and compares the banks before and after the shift. ``make reset-sim`` releases a reset of the

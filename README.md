@@ -95,9 +95,9 @@ The RTL is frozen (the specification, section RTL freeze). From then on an RTL c
 report, a review finding or a failing test.
 
 Closed: the specification and review table, the reference model, the RTL of both levels with the QUAD pass,
-the testbench (twelve runs, with mutants and coverage at the bars, in CI), constraints by mode, the lane
-port budget file with input transition budgets, the lane of the frozen RTL built against it and signed off
-(runs 016, 017 and 018), lane timing views that carry the lane's derates on their input checks, the scan stitch
+the testbench (twelve runs, with mutants and coverage at the bars, in CI) and a lane testbench (five
+runs), constraints by mode, the lane port budget file with input transition budgets, the lane of the
+frozen RTL built against it and signed off (runs 016, 017 and 018), lane timing views that carry the lane's derates on their input checks, the scan stitch
 order (the equiv and rtl items pass), the scan shift, four-state reset and exchange latency checks, the
 top's static IR drop, port skew and DRC (run 018's whole sign-off run), and the hand-off package with its
 read-back check and the analyses (`make handoff`, `make handoff-check` and `make analysis` pass on run
@@ -122,6 +122,6 @@ unbroken on one commit.
 One sign-off item is open because the command cannot take the design as built (the taps inside the lanes'
 GDS); its row in `signoff/pending` starts with "tool:" and names the check that stands in (the lane's own
 whole run). `make lvs-wells-case` shows its smallest case from the merged GDS and the top's sign-off report.
-The lane keeps its EXCHANGE pass although no gate issues it any more, so its lines are not
-covered and two lane mutants in it survive.
+The lane keeps its EXCHANGE pass although no gate issues it any more. The lane testbench covers it and
+catches the two lane mutants in it (run 019), but only the cluster testbench counts at a release.
 
