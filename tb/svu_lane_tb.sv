@@ -373,7 +373,7 @@ module svu_lane_tb;
     end
     if (sent != EXCHANGE_WORDS) fail($sformatf("EXCHANGE: sts_done after %0d words", sent));
 
-    // Keep every pass in step with the first, as lanes in lockstep must be
+    // Require the timing of the first pass in every pass, since partner lanes run in lockstep
     if (exchange_first_word < 0) begin
       exchange_first_word = first_word;
       exchange_done = int'(cycle - start_cycle);
@@ -484,7 +484,7 @@ module svu_lane_tb;
         store_pass(0, 0, 0);
       end
 
-      // Exchanges and stores as the sequencer drives them, fields held from one start to the next
+      // Exchanges on bit 0 and on random bits, fields held from one start to the next as the sequencer holds them
       "held": begin
         random_fields = 0;
         load_pass(0, 0);
@@ -497,7 +497,7 @@ module svu_lane_tb;
         end
       end
 
-      // Gates on local bits, the same bank and word bits, between exchanges
+      // Gates on bank bits, on word bits of one bank and on both, between exchanges
       "gate": begin
         random_fields = $urandom % 2 == 0;
         load_pass(5, 0);
