@@ -132,7 +132,8 @@ CI time
 
 CI runs the same check for the lane in its ``lane_bench`` step, beside the cluster's and the flow chain.
 On the same machine, with ``-j 2``, the lane's run took 3 min 48 s without the extra bench and 4 min 14 s
-and 4 min 17 s with it, about 30 s more. Mutants grew from 227 s to 252 s, coverage from 64 s to 95 s
+to 4 min 18 s in three runs with it, about 30 s more. The third, on commit 429dac2, whose bench differs
+only in comments, gave the same mutants and coverage lines. Mutants grew from 227 s to 252 s, coverage from 64 s to 95 s
 (it runs beside the bench check, whose time also grew). Most of it is the bench's two Verilator builds,
 for coverage and for mutants, because its five runs take about 0.5 s together. CI gives the step
 ``-j 3``, and the step runs beside the flow chain, so the added time shows in CI only where the lane
