@@ -64,10 +64,11 @@ Why no port sees them
      - A reset empties the buffer: ``count_q`` is 0 and both one-hot selects point at entry 0. The first
        beat accepted after the reset is written into entry 0 at the edge at which ``count_q`` becomes 1, so
        ``head_valid`` never shows entry 0 before it is rewritten. The decoder uses ``head_tag``,
-       ``head_last`` and ``head_data`` only while ``head_valid`` is 1. Two loads take ``head_data`` in every
-       cycle. The crossbar passes it to the lanes' ``win_data`` in a LOAD, but a lane writes a load word only
-       with ``win_valid``, which follows the decoder's ``load_valid``. The unitary store's halves also load it
-       during reset, but a swap needs the full flag, which only a good GATE sets after writing both beats.
+       ``head_last`` and ``head_data`` only while ``head_valid`` is 1. Two loads take ``head_data`` without
+       ``head_valid``. The crossbar passes it to the lanes' ``win_data`` in a LOAD, but a lane writes a load
+       word only with ``win_valid``, which follows the decoder's ``load_valid``. The unitary store's halves
+       load it during reset, but a swap needs the full flag, which only a good GATE sets after writing both
+       beats.
    * - 27, the QUAD term of ``xbar_exchange_q``
      - ``xbar_exchange_q`` stays 0 for a QUAD pass, so the crossbar's ``exchange_mode_q`` is 0 and every
        lane's ``win_valid`` stays 0 for the whole pass. ``win_data`` is unchanged, and SPLIT passes still
