@@ -105,7 +105,7 @@ $(svu_cluster_build)/6_cts.odb: $(svu_cluster_build)/5_place.odb $(svu_cluster_h
 svu_cluster-cts: $(svu_cluster_build)/6_cts.odb
 
 # Global route, repair and antennas
-$(eval $(call content_hash,$(svu_cluster_hashes)/grt.sha,flow/svu_cluster/grt.tcl flow/svu_cluster/congestion_map.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
+$(eval $(call content_hash,$(svu_cluster_hashes)/grt.sha,flow/svu_cluster/grt.tcl flow/svu_cluster/clock_routes.tcl flow/svu_cluster/congestion_map.tcl $(svu_cluster_load) $(svu_cluster_sdc)))
 # SVU_CLUSTER_GRT_RESISTANCE_AWARE (0 or 1) chooses the router's resistance-aware mode, and a change of it
 # routes again.
 SVU_CLUSTER_GRT_RESISTANCE_AWARE ?= 0

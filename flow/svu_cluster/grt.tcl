@@ -27,6 +27,25 @@ foreach name {congestion_overflow congestion_repair congestion_repair2} { file d
 set ::resistance_aware [expr {[info exists ::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)] && $::env(SVU_CLUSTER_GRT_RESISTANCE_AWARE)}]
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_overflow.rpt -allow_congestion -verbose \
   {*}[expr {$::resistance_aware ? "-resistance_aware" : ""}]
+
+# Stop on a clock net that the router sends far round
+# The channel corner south of u_lane5, where the hub's wires to the west lanes turn, has no horizontal track
+# to spare. In run 019 the router sent four clock nets round u_lane1 or u_lane5 to avoid it (358 to 372 um
+# against 71 to 122 um of bounding box), which clocked a quarter of the register tree about 200 ps late at FF
+# and left 3,428 hold misses down to -223 ps; hold repair was still busy on them after 25 minutes. Each
+# clock net's route may run at most twice its bounding box plus 100 um (run 018's longest was 144 um for
+# 59 um). Routed alone, with the signal nets held, the same clock nets took 124 um and less.
+source flow/svu_cluster/clock_routes.tcl
+proc check_clock_routes {stage} {
+  set detours [clock_route_detours 2.0 100]
+  set handle [open $::reports/clock_detours_$stage.rpt w]
+  foreach entry $detours { puts $handle $entry }
+  close $handle
+  if {[llength $detours]} {
+    error "[llength $detours] clock nets routed far round after $stage, worst [lindex $detours 0] (net, bounding box um, route um)"
+  }
+}
+check_clock_routes first_route
 estimate_parasitics -global_routing
 puts "worst setup slack at SS after global route: [format %.1f [sta::worst_slack -corner SS -max]] ps"
 puts "worst hold slack at FF after global route: [format %.1f [sta::worst_slack -corner FF -min]] ps"
@@ -66,6 +85,7 @@ proc route_again {report} {
   detailed_placement -max_displacement {100 100}
   global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion \
     {*}[expr {$::resistance_aware ? "-resistance_aware" : ""}]
+  check_clock_routes [file rootname [file tail $report]]
   estimate_parasitics -global_routing
 }
 repair_design -slew_margin 30 -cap_margin 20
