@@ -344,7 +344,8 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        level: 656 feed register bits kept, as before, and 21,058 cells against 20,924, since each copy now
        has a reset gate of its own where one gate had served all eight.
      - the top's slack item and ``make flat-timing``
-     - open: run 018 setup -18.8 ps at SS
+     - open: the change is in (commit ab567ec); run 019 stopped at global route for row 34, before any
+       routed figure
    * - 33
      - A later ECO round routes every net afresh after its edits, and its route is not the one that the
        round timed: in run 017 the second round's route left nine repeater nets on the ``u_pass_seq``
@@ -360,4 +361,28 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        otherwise its input goes on to the threshold swap stage unchanged, and the stage report says which.
        On run 018's figures the first round's layout would have gone on (-32.1 against -71.2 ps).
      - the ECO rounds' stage reports and the top's whole sign-off run
-     - open: run 018
+     - open: the change is in (commit d97100a); run 019 stopped before the ECO
+   * - 34
+     - The global router sends clock nets of the top far round a lane when the channel corner south of
+       ``u_lane5``, where the hub's wires to the west lanes turn into the channel between the lane rows, has
+       no horizontal track to spare. In run 019 four clock nets were routed 358 to 372 um for 71 to 122 um
+       of bounding box, round ``u_lane1`` or ``u_lane5``, among them the register tree's
+       ``clknet_1_0_1_clk_regs``. At about 20 ohm/um on M4 and M5 that wire put 248 ps into one buffer
+       stage at FF, so a quarter of the register tree was clocked about 200 ps late, and the first global
+       route read -203.2 ps of hold at FF on 3,428 endpoints and -435.3 ps of setup at SS (the tree stage,
+       on the placement estimate: +4.1 and +7.1 ps).
+     - high
+     - Not fixed. The global route stage now stops on a clock net routed over twice its bounding box plus
+       100 um (``flow/svu_cluster/clock_routes.tcl``), so a run no longer spends hours repairing the skew
+       of one wire: it stops on run 019's tree and passes run 018's. Routed alone, with every signal net
+       held, the same four nets took 72 to 124 um, so the cause is the signal nets' demand in that corner,
+       not a blockage. Tried on run 019's tree without effect: no non-default rule on the clock nets (five
+       nets of 369 to 418 um, hold -216.9 ps), no tracks held back on M4 to M6 in the channels between the
+       lane rows (two nets of 370 and 395 um, hold -208.6 ps), and clock nets on M6 and M7 only (other
+       clock nets of 363 to 474 um, hold -180.4 ps, setup -732.6 ps). A
+       route of the clock nets ahead of the signal nets, by the router's incremental mode, crashed in the
+       router (a net it had not routed before). A wider channel at that corner, or clock nets routed and
+       fixed before the signal nets, is still to be tried.
+     - the global route stage's clock detour check (``clock_detours_*.rpt``) and the hold figure after
+       the first global route
+     - open: run 019

@@ -4,7 +4,7 @@ Top mutant survivors at commit 3deaba9
 ``signoff run signoff/svu_cluster.toml --only lock,design,bench,coverage,mutants -j 2`` on commit 3deaba9
 takes about 11 minutes. All twelve bench runs pass, coverage is above its bars (lines 98.97%, branches
 97.686%), and the mutants check passes with three survivors, the same three cases as in run 017, where the
-QUAD one was numbered 28 (``runs/excerpts/018_top_mutants.txt``):
+QUAD one was numbered 28 (``runs/excerpts/019_top_mutants.txt``):
 
 .. code-block:: text
 

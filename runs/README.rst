@@ -199,3 +199,13 @@ run wrote.
      - 0 router markers; DRC passed at both levels
      - lane 23,430 cells synthesized; top 36,428 cells after both ECO rounds
      - setup repair ahead of the ECO's skew edits (no leaf moved, no hold buffer on rst_hub_q's output), port skew bound (port skew 16.1 ps, passed); the far lane copies' reset from rst_hub_q misses by 18.8 ps (an RTL cause), the second ECO round's fresh route left hold -3.4 ps and 7 slew pins: top open
+   * - 019
+     - both
+     - make signoff from a fresh clone of commit 3deaba9, stopped by hand in the top's global route stage; lane to GDS and its whole sign-off run; top through the clock tree and the first global route; global route trials on the clock tree database
+     - lane +64.4; top -435.3 at the first global route (+7.1 at the clock tree)
+     - not read
+     - lane +8.3; top -203.2 at the first global route (+4.1 at the clock tree)
+     - 0
+     - lane: DRC passed
+     - lane 23,430 cells synthesized; top 21,050 own cells, 33,636 after the clock tree
+     - the router sent four clock nets round u_lane1 or u_lane5, past the channel corner south of u_lane5 that the signal nets fill, which clocked a quarter of the register tree about 200 ps late at FF; the global route stage now stops on such a net; lane signed off against budgets from run 018's top

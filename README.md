@@ -97,7 +97,7 @@ report, a review finding or a failing test.
 Closed: the specification and review table, the reference model, the RTL of both levels with the QUAD pass,
 the testbench (twelve runs, with mutants and coverage at the bars, in CI) and a lane testbench (five
 runs), constraints by mode, the lane port budget file with input transition budgets, the lane of the
-frozen RTL built against it and signed off (runs 016, 017 and 018), lane timing views that carry the lane's derates on their input checks, the scan stitch
+frozen RTL built against it and signed off (runs 016 to 019), lane timing views that carry the lane's derates on their input checks, the scan stitch
 order (the equiv and rtl items pass), the scan shift, four-state reset and exchange latency checks, the
 top's static IR drop, port skew and DRC (run 018's whole sign-off run), and the hand-off package with its
 read-back check and the analyses (`make handoff`, `make handoff-check` and `make analysis` pass on run
@@ -105,14 +105,20 @@ read-back check and the analyses (`make handoff`, `make handoff-check` and `make
 
 Open (each with its row in `signoff/pending`):
 - Top setup: the path from `rst_hub_q` to the copies beside `u_lane6` misses by 18.8 ps at SS (run 018).
-  The hub's one reset register resets the per-lane copies at the far ends of the L within one cycle, over
-  about 590 ps of repeated wire (review row 32). The fix is one more reset stage beside each lane's copies,
-  an RTL change that has not been made.
+  The hub's one reset register reset the per-lane copies at the far ends of the L within one cycle, over
+  about 590 ps of repeated wire (review row 32). Since commit ab567ec each lane's copies take their reset
+  from that lane's own reset register, with no cycle changed. No routed top has that change yet.
 - Top hold: 4 scan endpoints in `u_st_if` miss by up to 3.4 ps at FF after the second ECO round, whose fresh
   route worsened what the first round had left (-22.1 ps and +2.7 ps to -32.8 ps and -3.4 ps; review row 33).
+  Since commit d97100a a later round sends its own layout on only when it scores better than its input.
 - Top slew: 7 pins over 320 ps on repeater nets of the `u_pass_seq` control feeds after the second round.
 - The port budget comparison (16 of 1,232 pins outside on run 018's top). The budgets were drawn from run
-  015's top, and no later top is closed to draw them from.
+  018's routed top at commit 3deaba9, and the lane built against them signed off (run 019), but no top has
+  been routed on that lane yet.
+- Clock routes at the top (review row 34): run 019's global route sent four clock nets round `u_lane1` or
+  `u_lane5`, past the channel corner south of `u_lane5`, which clocked a quarter of the register tree about
+  200 ps late at FF (hold -203.2 ps). The run was stopped there. The global route stage now stops on such a
+  net, and the cause, the signal nets' demand in that corner, is not fixed.
 - Hold at the lane-to-crossbar boundary, whose capture registers are clocked 18 ps late against the lane's
   own latency at FF, to be set in the clock tree stage.
 
