@@ -381,8 +381,11 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        lane rows (two nets of 370 and 395 um, hold -208.6 ps), and clock nets on M6 and M7 only (other
        clock nets of 363 to 474 um, hold -180.4 ps, setup -732.6 ps). A
        route of the clock nets ahead of the signal nets, by the router's incremental mode, crashed in the
-       router (a net it had not routed before). A wider channel at that corner, or clock nets routed and
-       fixed before the signal nets, is still to be tried.
+       router (a net it had not routed before). In a trial with channel A 3 um wider (14.85 um, rows 1
+       and 2 moved up), the same flow's first global route sent no clock net far round and read -54.1 ps
+       of setup and -10.2 ps of hold, which confirms the corner's capacity as the cause. The requirements
+       hold every channel to 12 um, so that is no fix. The fix must cut the signal demand at that corner
+       or route and fix the clock nets ahead of the signal nets.
      - the global route stage's clock detour check (``clock_detours_*.rpt``) and the hold figure after
        the first global route
      - open: run 019

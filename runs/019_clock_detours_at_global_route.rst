@@ -114,6 +114,12 @@ The last trial was meant to route the signal nets next, around the clock routes,
 incremental mode. The router crashed there (signal 11 in its handling of a changed net that it had not
 routed before), so a route with clock precedence has not been made.
 
+A last trial widened channel A, between the south and middle lane rows, by 3 um (to 14.85 um) and ran the
+flow from the floorplan through the global route stage on run 019's lane and synthesis. No clock net was
+routed over twice its bounding box plus 100 um, and the first global route read -54.1 ps of setup at SS and
+-10.2 ps of hold at FF (run 018: -109.1 and -13.7 ps). That confirms the corner's capacity as the cause,
+but the requirements hold every channel between lanes to 12 um, so the trial's floorplan is not kept.
+
 Change
 ------
 
@@ -130,6 +136,7 @@ What failed or was not checked
 - No top was routed with the reset change, the ECO round selection or the new budgets, so review rows 32 to
   34, the top's slack and electrical items, flat timing and the budget comparison stay open on run 018's
   figures.
-- A wider channel at that corner, and clock nets routed and fixed ahead of the signal nets, were not tried.
+- No fix within the 12 um channels was tried: less signal demand at that corner, or clock nets routed and
+  fixed ahead of the signal nets.
 - The longest-route lists from ``report_wire_length`` leave out the clock nets whose names need escapes. The
   stage's own check reads every clock net.
