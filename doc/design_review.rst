@@ -381,7 +381,9 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        lane rows (two nets of 370 and 395 um, hold -208.6 ps), and clock nets on M6 and M7 only (other
        clock nets of 363 to 474 um, hold -180.4 ps, setup -732.6 ps). A
        route of the clock nets ahead of the signal nets, by the router's incremental mode, crashed in the
-       router (a net it had not routed before). In a trial with channel A 3 um wider (14.85 um, rows 1
+       router (a net it had not routed before). The router's critical-net option, and an incremental route
+       again of the four clock nets with the 783 signal nets that pass the corner, left all four as they
+       were. In a trial with channel A 3 um wider (14.85 um, rows 1
        and 2 moved up), the same flow's first global route sent no clock net far round and read -54.1 ps
        of setup and -10.2 ps of hold, which confirms the corner's capacity as the cause. The requirements
        hold every channel to 12 um, so that is no fix. The fix must cut the signal demand at that corner

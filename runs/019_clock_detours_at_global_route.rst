@@ -112,7 +112,9 @@ adjustments, and no repair:
 
 The last trial was meant to route the signal nets next, around the clock routes, with the router's
 incremental mode. The router crashed there (signal 11 in its handling of a changed net that it had not
-routed before), so a route with clock precedence has not been made.
+routed before), so a route with clock precedence has not been made. Two more trials changed nothing: the router's
+critical-net option (10%), and an incremental route again of the four clock nets together with the 783
+signal nets that have a guide in the corner.
 
 A last trial widened channel A, between the south and middle lane rows, by 3 um (to 14.85 um) and ran the
 flow from the floorplan through the global route stage on run 019's lane and synthesis. No clock net was
