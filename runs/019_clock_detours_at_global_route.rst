@@ -116,6 +116,12 @@ routed before), so a route with clock precedence has not been made. Two more tri
 critical-net option (10%), and an incremental route again of the four clock nets together with the 783
 signal nets that have a guide in the corner.
 
+Of those 783 nets, 218 join only ``u_xbar`` cells and 107 ``u_pass_seq`` cells and their repeaters. The
+lanes' own ``wout_`` buses of lanes 0, 1, 4 and 5 take 112, and the rest are ``u_ustore``, ``u_status``,
+``win_``, scan and status nets. So the crossbar's own logic, which the placer put out into the corner, uses
+the most tracks there, more than the lane wires that the specification's cut table counts. Keeping the
+hub's cells out of that corner is the first fix to try.
+
 A last trial widened channel A, between the south and middle lane rows, by 3 um (to 14.85 um) and ran the
 flow from the floorplan through the global route stage on run 019's lane and synthesis. No clock net was
 routed over twice its bounding box plus 100 um, and the first global route read -54.1 ps of setup at SS and
