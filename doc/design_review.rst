@@ -387,10 +387,10 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        and 2 moved up), the same flow's first global route sent no clock net far round and read -54.1 ps
        of setup and -10.2 ps of hold, which confirms the corner's capacity as the cause. The requirements
        hold every channel to 12 um, so that is no fix. The fix must cut the signal demand at that corner
-       or route and fix the clock nets ahead of the signal nets. Of the 783 signal nets with a guide in the
-       corner, 218 join only ``u_xbar`` cells and 107 ``u_pass_seq`` cells and their repeaters, against 112
-       ``wout_`` nets of lanes 0, 1, 4 and 5, so the crossbar's own logic, placed out into the corner, takes
-       the most tracks there. Keeping the hub's cells out of that corner is the first candidate.
+       or route and fix the clock nets ahead of the signal nets. Across channel A just west of the corner, 214 signal nets
+       have horizontal guides: 97 from ``u_xbar``, 39 lane ``wout_data``, 33 from ``u_ustore``, 17 from
+       ``u_pass_seq``, 22 between repeaters and 6 more. Which of them a floorplan or placement change could
+       take elsewhere has not been worked out.
      - the global route stage's clock detour check (``clock_detours_*.rpt``) and the hold figure after
        the first global route
      - open: run 019

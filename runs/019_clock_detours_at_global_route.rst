@@ -116,11 +116,10 @@ routed before), so a route with clock precedence has not been made. Two more tri
 critical-net option (10%), and an incremental route again of the four clock nets together with the 783
 signal nets that have a guide in the corner.
 
-Of those 783 nets, 218 join only ``u_xbar`` cells and 107 ``u_pass_seq`` cells and their repeaters. The
-lanes' own ``wout_`` buses of lanes 0, 1, 4 and 5 take 112, and the rest are ``u_ustore``, ``u_status``,
-``win_``, scan and status nets. So the crossbar's own logic, which the placer put out into the corner, uses
-the most tracks there, more than the lane wires that the specification's cut table counts. Keeping the
-hub's cells out of that corner is the first fix to try.
+Across channel A just west of the corner (x 185 to 200 um), 214 signal nets have horizontal guides: 97 from
+``u_xbar``, 39 lane ``wout_data`` bits, 33 from ``u_ustore``, 17 from ``u_pass_seq``, 22 that join only
+repeaters and 6 more. Which of them a floorplan or placement change could take elsewhere within the 12 um
+channels has not been worked out.
 
 A last trial widened channel A, between the south and middle lane rows, by 3 um (to 14.85 um) and ran the
 flow from the floorplan through the global route stage on run 019's lane and synthesis. No clock net was
