@@ -131,7 +131,7 @@ svu_cluster-route: $(svu_cluster_build)/8_route.odb
 # spacing, end-of-line keep-out and spacing on M2 to M5), each between a net that the stage routed again and
 # a neighbour that it held, which the router does not check against those rules. The stage therefore routes
 # the whole design again by default.
-$(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_skew.tcl flow/svu_cluster/eco_slew.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) $(svu_cluster_sdc) constraints/svu_lane_budgets.toml))
+$(eval $(call content_hash,$(svu_cluster_hashes)/eco.sha,flow/svu_cluster/eco.tcl flow/svu_cluster/clock_routes.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_skew.tcl flow/svu_cluster/eco_slew.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) $(svu_cluster_sdc) constraints/svu_lane_budgets.toml))
 # SVU_CLUSTER_ECO_REROUTE_ALL (1 or 0) routes the whole design again or holds the untouched nets, and a
 # change of it makes the ECO again.
 SVU_CLUSTER_ECO_REROUTE_ALL ?= 1

@@ -219,6 +219,12 @@ if {$incremental} {
     puts "ECO: the resistance-aware global route stopped ($message); routed again without it"
     global_route {*}$route_options
   }
+  # Clock nets sent far round are routed again ahead of the signal nets near them, as at global route. A
+  # detour that remains is reported, and the round's score on the extracted wires then decides.
+  source flow/svu_cluster/clock_routes.tcl
+  puts "ECO: clock nets routed again ahead of the signal nets: [route_clocks_first 2.0 100]"
+  set detours [clock_route_detours 2.0 100]
+  if {[llength $detours]} { puts "ECO: clock nets still routed far round: $detours" }
 }
 
 # Find the cells whose pins need fresh access

@@ -28,7 +28,8 @@ set ::resistance_aware [expr {[info exists ::env(SVU_CLUSTER_GRT_RESISTANCE_AWAR
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_overflow.rpt -allow_congestion -verbose \
   {*}[expr {$::resistance_aware ? "-resistance_aware" : ""}]
 
-# Stop on a clock net that the router sends far round
+# Route clock nets sent far round again ahead of the signal nets (route_clocks_first), then stop on any
+# clock net that is still far round
 # The channel corner south of u_lane5, where the hub's wires to the west lanes turn, has no horizontal track
 # to spare. In run 019 the router sent four clock nets round u_lane1 or u_lane5 to avoid it (358 to 372 um
 # against 71 to 122 um of bounding box), which clocked a quarter of the register tree about 200 ps late at FF
@@ -45,6 +46,7 @@ proc check_clock_routes {stage} {
     error "[llength $detours] clock nets routed far round after $stage, worst [lindex $detours 0] (net, bounding box um, route um)"
   }
 }
+set clock_nets_routed_first [list clock_nets_routed_first_first_route [route_clocks_first 2.0 100]]
 check_clock_routes first_route
 estimate_parasitics -global_routing
 puts "worst setup slack at SS after global route: [format %.1f [sta::worst_slack -corner SS -max]] ps"
@@ -85,7 +87,9 @@ proc route_again {report} {
   detailed_placement -max_displacement {100 100}
   global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion \
     {*}[expr {$::resistance_aware ? "-resistance_aware" : ""}]
-  check_clock_routes [file rootname [file tail $report]]
+  set stage [file rootname [file tail $report]]
+  lappend ::clock_nets_routed_first clock_nets_routed_first_$stage [route_clocks_first 2.0 100]
+  check_clock_routes $stage
   estimate_parasitics -global_routing
 }
 repair_design -slew_margin 30 -cap_margin 20
@@ -132,7 +136,7 @@ if {[file exists $file]} {
   }
   close $handle
 }
-write_stage_report 7_grt [list overflow_markers $overflow]
+write_stage_report 7_grt [concat [list overflow_markers $overflow] $clock_nets_routed_first]
 
 write_db $build/7_grt.odb
 puts "wrote $build/7_grt.odb"
