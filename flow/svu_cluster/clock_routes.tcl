@@ -118,5 +118,10 @@ proc route_clocks_first {ratio extra_um} {
     foreach iterm $iterms { $iterm connect $net }
   }
   global_route -end_incremental -congestion_iterations 30
+  # The pins taken off and put back leave the wire estimator with nets it holds as changed, and
+  # repair_design then stopped on EST-0104 (inconsistent parasitics state) in run 020's global route stage.
+  # A placement estimate clears that; the global route estimate follows.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   return [llength $detours]
 }

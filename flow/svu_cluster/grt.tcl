@@ -92,7 +92,18 @@ proc route_again {report} {
   check_clock_routes $stage
   estimate_parasitics -global_routing
 }
-repair_design -slew_margin 30 -cap_margin 20
+# After clock nets were routed ahead of the signal nets, repair_design on the global route estimate legalizes
+# its buffers itself, and the legalizer cannot take the new buffers into the hub region: it stopped on
+# DPL-0036 with 89 to 90 buffers in the rows between u_lane3 and the hub region (trials on run 019's and
+# run 020's tree). It then works on the placement estimate, and route_again legalizes its buffers after
+# adding them to their regions; the routed slews are repaired in the ECO on the extracted wires.
+if {[dict get $clock_nets_routed_first clock_nets_routed_first_first_route]} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 30 -cap_margin 20
+  estimate_parasitics -global_routing
+} else {
+  repair_design -slew_margin 30 -cap_margin 20
+}
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_hold
 route_again $reports/congestion_repair.rpt
