@@ -18,7 +18,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # run 013's clock tree stage, 7 threads).
 set adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.05}
 foreach {layer value} $adjustments { set_global_routing_layer_adjustment $layer $value }
-foreach name {congestion_overflow congestion_repair congestion_repair2} { file delete -force $reports/$name.rpt }
+foreach name {congestion_overflow congestion_design congestion_repair congestion_repair2} { file delete -force $reports/$name.rpt }
 # SVU_CLUSTER_GRT_RESISTANCE_AWARE=1 lets the router weigh layer resistance for critical nets. In a trial
 # on run 011's tree (4 threads, not routed further) it took setup at SS before repair from -53.6 to
 # -16.1 ps and after repair from -62.3 to -6.6 ps, with no overflow. On run 017's tree (5 threads) it took
@@ -96,11 +96,16 @@ proc route_again {report} {
 # its buffers itself, and the legalizer cannot take the new buffers into the hub region: it stopped on
 # DPL-0036 with 89 to 90 buffers in the rows between u_lane3 and the hub region (trials on run 019's and
 # run 020's tree). It then works on the placement estimate, and route_again legalizes its buffers after
-# adding them to their regions; the routed slews are repaired in the ECO on the extracted wires.
+# adding them to their regions and routes every net again, with the clock nets first where they are sent
+# round; the routed slews are repaired in the ECO on the extracted wires. The route in between is needed:
+# in run 020's stage, repair_timing on the global route estimate straight after the placement-mode
+# repair_design crashed the router (signal 11 in GlobalRouter::addDirtyNet), on a net that repair_design
+# had made and the router had never routed.
 if {[dict get $clock_nets_routed_first clock_nets_routed_first_first_route]} {
   estimate_parasitics -placement
   repair_design -slew_margin 30 -cap_margin 20
-  estimate_parasitics -global_routing
+  route_again $reports/congestion_design.rpt
+  puts "worst setup slack at SS after repair_design and a route: [format %.1f [sta::worst_slack -corner SS -max]] ps"
 } else {
   repair_design -slew_margin 30 -cap_margin 20
 }
