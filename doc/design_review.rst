@@ -372,25 +372,33 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        route read -203.2 ps of hold at FF on 3,428 endpoints and -435.3 ps of setup at SS (the tree stage,
        on the placement estimate: +4.1 and +7.1 ps).
      - high
-     - Not fixed. The global route stage now stops on a clock net routed over twice its bounding box plus
-       100 um (``flow/svu_cluster/clock_routes.tcl``), so a run no longer spends hours repairing the skew
-       of one wire: it stops on run 019's tree and passes run 018's. Routed alone, with every signal net
-       held, the same four nets took 72 to 124 um, so the cause is the signal nets' demand in that corner,
-       not a blockage. Tried on run 019's tree without effect: no non-default rule on the clock nets (five
-       nets of 369 to 418 um, hold -216.9 ps), no tracks held back on M4 to M6 in the channels between the
-       lane rows (two nets of 370 and 395 um, hold -208.6 ps), and clock nets on M6 and M7 only (other
-       clock nets of 363 to 474 um, hold -180.4 ps, setup -732.6 ps). A
-       route of the clock nets ahead of the signal nets, by the router's incremental mode, crashed in the
-       router (a net it had not routed before). The router's critical-net option, and an incremental route
-       again of the four clock nets with the 783 signal nets that pass the corner, left all four as they
-       were. In a trial with channel A 3 um wider (14.85 um, rows 1
-       and 2 moved up), the same flow's first global route sent no clock net far round and read -54.1 ps
-       of setup and -10.2 ps of hold, which confirms the corner's capacity as the cause. The requirements
-       hold every channel to 12 um, so that is no fix. The fix must cut the signal demand at that corner
-       or route and fix the clock nets ahead of the signal nets. Across channel A just west of the corner, 214 signal nets
+     - Clock side mended, signal side open. The global route stage routes each clock net that the router
+       sent over twice its bounding box plus 100 um again ahead of the signal nets near it
+       (``route_clocks_first`` in ``flow/svu_cluster/clock_routes.tcl``): the signal nets with a guide in
+       the clock net's pin box and the clock net lose their pins in one incremental pass, the clock nets
+       are connected and routed in a second and the signal nets in a third, because the router reroutes a
+       net only when its pins change. It runs after the first route and after each route that follows
+       repair, and the stage still stops on a clock net that is far round after it. The first
+       ``repair_design`` works on the placement estimate and a full route follows it, since on the global
+       route estimate its legalizer stopped on DPL-0036 and a repair straight after it crashed the router
+       (run 020). In run 021 every route of the stage ended with no clock net far round, and hold at FF
+       after the stage was -2.4 ps (run 019: -203.2 ps after the first route). The signal nets that the
+       third pass cannot bring back through the corner go round instead: after the stage's last route, which
+       no repair follows, 19 signal nets ran over twice their bounding box plus 100 um, mostly ``u_lane0``
+       ``win_data`` and ``wout_data``, and setup read -329.9 ps on the estimate (-25.7 ps after the
+       previous route). The ECO's slew step split them, but two of them still set the routed top's worst
+       setup (run 021). Earlier trials: routed alone, with every signal net held, the four clock nets took
+       72 to 124 um, so the cause is the signal demand in that corner, not a blockage; no non-default rule,
+       no tracks held back in the channels between the lane rows, clock nets on M6 and M7 only, the
+       router's critical-net option, an incremental route of the clock nets with the 783 signal nets
+       through the corner, and the router's CUGR mode did not help (runs 019 and 020). A channel A 3 um
+       wider routed with no clock detour (-54.1 ps setup, -10.2 ps hold before repair), but the
+       requirements hold every channel to 12 um. Across channel A just west of the corner, 214 signal nets
        have horizontal guides: 97 from ``u_xbar``, 39 lane ``wout_data``, 33 from ``u_ustore``, 17 from
-       ``u_pass_seq``, 22 between repeaters and 6 more. Which of them a floorplan or placement change could
-       take elsewhere has not been worked out.
+       ``u_pass_seq``, 22 between repeaters and 6 more. Still to do: repair after the stage's last route
+       (a session on run 021's database read +25.8 ps of setup and +10.0 ps of hold at FF after
+       repair_design, setup and hold repair, but repair_design's buffers were not legal), or less signal
+       demand at the corner.
      - the global route stage's clock detour check (``clock_detours_*.rpt``) and the hold figure after
-       the first global route
-     - open: run 019
+       the first global route, the signal nets over twice their bounding box in the stage's database
+     - open: clock side passed in run 021, signal side open

@@ -209,3 +209,13 @@ run wrote.
      - lane: DRC passed
      - lane 23,430 cells synthesized; top 21,050 own cells, 33,636 after the clock tree
      - the router sent four clock nets round u_lane1 or u_lane5, past the channel corner south of u_lane5 that the signal nets fill, which clocked a quarter of the register tree about 200 ps late at FF; the global route stage now stops on such a net; lane signed off against budgets from run 018's top
+   * - 020
+     - top
+     - global route trials on run 019's clock tree database; one start of the global route stage at commit 9fa4aad, which crashed
+     - -186.0 at the first global route with the clock nets routed first (-435.3 without)
+     - not read
+     - -12.1 at the first global route with the clock nets routed first (-203.2 without)
+     - not read
+     - not routed
+     - top 33,636 cells after the clock tree
+     - clock nets routed ahead of the signal nets in three incremental passes (the four nets 72 to 124 um); repair_design on the global route estimate after them stopped on DPL-0036 (also on a plain first route), and repair on the global route estimate after a placement-mode repair_design crashed the router, so a full route now follows that repair_design; trial logs lost with the machine

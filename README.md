@@ -115,10 +115,13 @@ Open (each with its row in `signoff/pending`):
 - The port budget comparison (16 of 1,232 pins outside on run 018's top). The budgets were drawn from run
   018's routed top at commit 3deaba9, and the lane built against them signed off (run 019), but no top has
   been routed on that lane yet.
-- Clock routes at the top (review row 34): run 019's global route sent four clock nets round `u_lane1` or
-  `u_lane5`, past the channel corner south of `u_lane5`, which clocked a quarter of the register tree about
-  200 ps late at FF (hold -203.2 ps). The run was stopped there. The global route stage now stops on such a
-  net, and the cause, the signal nets' demand in that corner, is not fixed.
+- Routes at the top (review row 34): the channel corner south of `u_lane5`, where the hub's wires to the west
+  lanes turn, has more signal demand than tracks. Run 019's router sent four clock nets round `u_lane1` or
+  `u_lane5` (hold -203.2 ps at FF). The global route stage now routes such clock nets again ahead of the
+  signal nets (run 021: no clock net far round, hold -2.4 ps at FF after the stage), but the signal nets
+  that lose the corner then go round instead: 19 after the stage's last route, which no repair follows,
+  and two of them still set the routed top's worst setup after the ECO (run 021). Repair after that last
+  route, or less demand at the corner, is still to do.
 - Hold at the lane-to-crossbar boundary, whose capture registers are clocked 18 ps late against the lane's
   own latency at FF, to be set in the clock tree stage.
 
