@@ -386,8 +386,9 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        third pass cannot bring back through the corner go round instead: after the stage's last route, which
        no repair follows, 19 signal nets ran over twice their bounding box plus 100 um, mostly ``u_lane0``
        ``win_data`` and ``wout_data``, and setup read -329.9 ps on the estimate (-25.7 ps after the
-       previous route). The ECO's slew step split them, but two of them still set the routed top's worst
-       setup (run 021). Earlier trials: routed alone, with every signal net held, the four clock nets took
+       previous route). The ECO's slew step split them; two of them set the worst setup after the first
+       ECO round (-59.7 ps), and the second round's fresh route, with no clock net far round, met setup
+       (+4.3 ps) but left 30 slew pins on lane-driven nets (run 021). Earlier trials: routed alone, with every signal net held, the four clock nets took
        72 to 124 um, so the cause is the signal demand in that corner, not a blockage; no non-default rule,
        no tracks held back in the channels between the lane rows, clock nets on M6 and M7 only, the
        router's critical-net option, an incremental route of the clock nets with the 783 signal nets

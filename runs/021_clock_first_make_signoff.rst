@@ -95,4 +95,74 @@ far longer than the round timed them on its estimate, and neither the slew step 
 the driver side, and leaves a net that a lane drives) nor the swap stage can mend a net whose driver is a
 lane. Top cells at the final stage: 37,971 (77,405 fill cells).
 
-.. RESULTS-BELOW
+Top sign-off run
+----------------
+
+The top's whole sign-off run in the chain (``signoff run signoff/svu_cluster.toml -j 8``, 1,971 s) ended
+SIGNOFF FAIL: 23 passed; failed: routing, drc, slack and record; open: lvs and electrical
+(``runs/excerpts/021_make_signoff.txt``).
+
+- slack failed only because nothing failed under the pending row ``svu_cluster:slack`` any more: setup
+  +4.5 ps at SS (func), hold +2.4 ps at FF and +16.9 ps at SS, port skew 19.2 ps. The row has been removed.
+  The reset change of review row 32 took away run 018's -18.8 ps class; no path from ``rst_hub_q`` is among
+  the worst.
+- routing and drc: one M3 corner-to-corner spacing fault (M3.S.6) at (281.51, 119.13) um between
+  ``net2599`` and ``u_st_if/_05948_``, in the second ECO round's layout, whose detailed route had reported
+  0 markers. No ECO was run on it. Both items are now pending rows.
+- record: cell area, setup slack and wire length differ from ``runs/signoff.csv``, which still holds run
+  018's figures; no run with ``--record`` was made on this build.
+- electrical: 30 slew pins at SS (above). lvs: the wells tool row, 1,384 again with signoff 1.6d.
+- Passed, among others: ir (1.4964%), clocks, constrained, sdc, equiv, rtl, gatesim, bench, coverage,
+  mutants (survivors 7, 27 and 97, as recorded in ``runs/019_top_mutants.rst``), power (272.4 mW with the
+  lanes) and goals.
+
+The pending list was brought to this run after it (slack removed, routing and drc added, electrical and
+lvs restated). No whole run was made with the new list.
+
+The chain
+---------
+
+``make signoff`` ended with 13 steps passed and 2 failed (``runs/excerpts/021_make_signoff.txt``): the
+top's sign-off run (above) and flat timing.
+
+.. code-block:: text
+
+   PASS lane_build (0 s)
+   PASS lane_signoff (820 s)
+   PASS cluster_build (14309 s)
+   PASS power_sources (1 s)
+   FAIL cluster_signoff (1971 s)
+   PASS floorplan_lane (2 s)
+   PASS floorplan_cluster (1 s)
+   PASS scan_shift (194 s)
+   PASS reset_four_state (8 s)
+   PASS exchange_latency (57 s)
+   PASS slvt_share (2 s)
+   FAIL flat_timing (943 s)
+   PASS handoff (34 s)
+   PASS handoff_check (6 s)
+   PASS analysis (22 s)
+
+Flat timing passes in all four flat sessions: func setup +4.6 ps at SS, hold +2.4 ps at FF and +16.9 ps
+at SS; shift setup +407.3 ps, hold +2.4 ps at FF; the lane alone +64.4 ps and +17.3 ps. The step fails on
+the lane port budget comparison: 118 of 1,232 lane pins are worse flat than against their budget by over
+40 ps (run 018: 16). Every one of them has positive flat setup slack, the least 125.2 ps at
+``u_lane0/win_data[19]`` (a net that went round the corner), and most are ``ctl_``, ``rst_n`` and
+``ub_valid`` inputs whose budget slack is 300 to 570 ps. The budgets were drawn from run 018's top, and
+run 021's top, with the reset change and the new routes, no longer matches them. They were not drawn again
+in this session.
+
+The top's hand-off package, its read-back check and the analyses were written from this build; the
+release notes and manifest of release 1.0 were not changed.
+
+What failed or was not checked
+------------------------------
+
+- The top is not signed off: 30 slew pins, 2 lane inputs over their transition budgets, one M3 spacing
+  fault, and the record item against run 018's figures. No ECO was run on them.
+- The lane port budgets were not drawn again from this top, and the lane was not built again against them.
+- Signal nets that lose the channel corner after the global route stage's last route are not repaired
+  there (review row 34). The sessions on the stage's database that show what repair could do left
+  repair_design's buffers unlegalized, so their figures are an estimate of the gain, not a layout.
+- No picture of the lane was made from this build; the lane's inputs and figures equal run 019's.
+- The ``lvs`` wells item was tried again with signoff 1.6d in the whole run: 1,384 again.

@@ -219,3 +219,13 @@ run wrote.
      - not routed
      - top 33,636 cells after the clock tree
      - clock nets routed ahead of the signal nets in three incremental passes (the four nets 72 to 124 um); repair_design on the global route estimate after them stopped on DPL-0036 (also on a plain first route), and repair on the global route estimate after a placement-mode repair_design crashed the router, so a full route now follows that repair_design; trial logs lost with the machine
+   * - 021
+     - both
+     - make signoff from a fresh clone of commit 8090e6e (the lane and the top's synthesis made first in the same folder), every later step in one invocation: lane to GDS and its whole sign-off run; top through global route with the clock nets routed first, detailed route, both ECO rounds, the threshold swap and GDS, its whole sign-off run, the project's checks, flat timing, hand-off and analyses
+     - lane +64.4; top +4.5; flat +4.6
+     - top 0.0
+     - lane +8.3; top +2.4; flat +2.4
+     - 0 (no clock net far round after any route; 19 signal nets round the corner after the last one)
+     - 0 router markers; lane DRC passed; top one M3 corner-spacing fault (M3.S.6)
+     - lane 23,430 cells synthesized; top 21,050 own cells, 37,975 after both ECO rounds
+     - clock nets routed ahead of the signal nets mended run 019's clock detours (hold -2.4 ps at FF after global route); top setup and hold met, flat timing met; top open on 30 slew pins on lane-driven nets after the second ECO round's fresh route, one M3 spacing fault and the record; 118 lane pins outside budgets drawn from run 018's top

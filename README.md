@@ -27,21 +27,21 @@ output; the remaining setup path is the reset of the far lane copies from the hu
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +61.4 ps at SS, hold +8.2 ps, extracted (whole sign-off run in `make signoff`), against the budgets drawn from the routed top of run 015 | run 018 |
-| Top clock | as the lane | setup -18.8 ps at SS on one endpoint (`rst_hub_q` to `u_ustore/ub_valid[6]`), hold -3.4 ps at FF on 4 scan endpoints in `u_st_if` and +3.3 ps at SS (whole sign-off run): open | run 018 |
-| Flat timing | setup and hold at SS and FF across both levels | setup -18.8 ps at SS and hold -3.4 ps at FF, both on the top's own paths above; hold +3.3 ps at SS; the lane alone passes: open | run 018 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | 16 of 1,232 pins outside (run 017: 11): 4 `ctl_` pins of `u_lane2`, 7 `win_` pins of `u_lane6`, 3 `scan_in` pins of `u_lane6` and `u_lane7`, one pin each of `u_lane0` and `u_lane4`: open | run 018 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +64.4 ps at SS, hold +8.3 ps (shift, FF), extracted (whole sign-off run in `make signoff`), against the budgets drawn from the routed top of run 018 | run 021 |
+| Top clock | as the lane | setup +4.5 ps at SS, hold +2.4 ps at FF and +16.9 ps at SS, port skew 19.2 ps (whole sign-off run in `make signoff`) | run 021 |
+| Flat timing | setup and hold at SS and FF across both levels | setup +4.6 ps at SS, hold +2.4 ps at FF and +16.9 ps at SS (func); shift passes; the lane alone passes (`make flat-timing`): met | run 021 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | 118 of 1,232 pins outside (run 018: 16), all with flat setup slack of 125 ps or more, on budgets drawn from run 018's top: open | run 021 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles, 8 a tile (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | run 018 |
 | Lane size | about 24,000 cells, limit 48,000 | 23,430 synthesized | run 018 |
-| Top's own size | about 15,000 cells, limit 30,000 | 20,916 synthesized with the per-lane feed copies; 36,428 after repair and two ECO rounds, tree and hold cells included | run 018 |
+| Top's own size | about 15,000 cells, limit 30,000 | 21,050 synthesized with the per-lane feed copies; 37,975 after repair and two ECO rounds, tree and hold cells included | run 021 |
 | Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | runs 013, 017 |
 | Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 017 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
-| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 018 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.37%; top VDD 1.26%, VSS 1.50% (1.4964%, at a node of `u_lane3`), whole sign-off runs | run 018 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN with the open items as committed (open: slack, electrical and the lvs tool row; not signed off), SIGNOFF FAIL in `make signoff` itself, whose open items were still run 017's (the clocks row had nothing left under it) | run 018 |
+| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 021 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.31%; top 1.4964% on the worst rail, whole sign-off runs | run 021 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL in `make signoff`: failed routing and drc (one M3 corner-spacing fault), slack (its pending row had nothing left under it; removed since) and record (`runs/signoff.csv` still holds run 018); open: electrical (30 slew pins) and the lvs tool row; not signed off | run 021 |
 | Release runs (`--release`) | nothing open | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: lvs, slack, clocks, electrical), on the build of run 017 at commit c74fd47 | run 017, release 1.0 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
@@ -104,23 +104,22 @@ read-back check and the analyses (`make handoff`, `make handoff-check` and `make
 018's build, the analyses at commit 284e110).
 
 Open (each with its row in `signoff/pending`):
-- Top setup: the path from `rst_hub_q` to the copies beside `u_lane6` misses by 18.8 ps at SS (run 018).
-  The hub's one reset register reset the per-lane copies at the far ends of the L within one cycle, over
-  about 590 ps of repeated wire (review row 32). Since commit ab567ec each lane's copies take their reset
-  from that lane's own reset register, with no cycle changed. No routed top has that change yet.
-- Top hold: 4 scan endpoints in `u_st_if` miss by up to 3.4 ps at FF after the second ECO round, whose fresh
-  route worsened what the first round had left (-22.1 ps and +2.7 ps to -32.8 ps and -3.4 ps; review row 33).
-  Since commit d97100a a later round sends its own layout on only when it scores better than its input.
-- Top slew: 7 pins over 320 ps on repeater nets of the `u_pass_seq` control feeds after the second round.
-- The port budget comparison (16 of 1,232 pins outside on run 018's top). The budgets were drawn from run
-  018's routed top at commit 3deaba9, and the lane built against them signed off (run 019), but no top has
-  been routed on that lane yet.
+- Top slew: 30 pins over 320 ps at SS in run 021, worst on crossbar registers whose nets `u_lane5` drives
+  straight from its `wout_data` pins (up to 1,199 ps). The second ECO round's fresh route made them; neither
+  the ECO's slew step nor the threshold swap stage mends a net that a lane drives. Two lane inputs are over
+  their transition budgets.
+- Top routing and DRC: one M3 corner-to-corner spacing fault in run 021's layout, not mended by an ECO.
+- Top setup and hold pass in run 021 (+4.5 ps at SS, +2.4 ps at FF): the reset change of review row 32
+  took away run 018's -18.8 ps class. `runs/signoff.csv` still holds run 018's figures, so the record item
+  fails until a run with `--record`.
+- The port budget comparison: 118 of 1,232 lane pins outside on run 021's top, which the budgets (drawn from
+  run 018's top) no longer describe; the budgets must be drawn again from run 021 and the lane built again.
 - Routes at the top (review row 34): the channel corner south of `u_lane5`, where the hub's wires to the west
   lanes turn, has more signal demand than tracks. Run 019's router sent four clock nets round `u_lane1` or
   `u_lane5` (hold -203.2 ps at FF). The global route stage now routes such clock nets again ahead of the
   signal nets (run 021: no clock net far round, hold -2.4 ps at FF after the stage), but the signal nets
   that lose the corner then go round instead: 19 after the stage's last route, which no repair follows,
-  and two of them still set the routed top's worst setup after the ECO (run 021). Repair after that last
+  and two of them set the worst setup after the first ECO round (-59.7 ps; run 021). Repair after that last
   route, or less demand at the corner, is still to do.
 - Hold at the lane-to-crossbar boundary, whose capture registers are clocked 18 ps late against the lane's
   own latency at FF, to be set in the clock tree stage.
