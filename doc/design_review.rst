@@ -344,8 +344,8 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        level: 656 feed register bits kept, as before, and 21,058 cells against 20,924, since each copy now
        has a reset gate of its own where one gate had served all eight.
      - the top's slack item and ``make flat-timing``
-     - open: the change is in (commit ab567ec); run 019 stopped at global route for row 34, before any
-       routed figure
+     - passed: run 021's whole sign-off run read +4.5 ps of setup at SS with no path from ``rst_hub_q``
+       among the worst, and ``make flat-timing`` +4.6 ps
    * - 33
      - A later ECO round routes every net afresh after its edits, and its route is not the one that the
        round timed: in run 017 the second round's route left nine repeater nets on the ``u_pass_seq``
@@ -361,7 +361,9 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        otherwise its input goes on to the threshold swap stage unchanged, and the stage report says which.
        On run 018's figures the first round's layout would have gone on (-32.1 against -71.2 ps).
      - the ECO rounds' stage reports and the top's whole sign-off run
-     - open: the change is in (commit d97100a); run 019 stopped before the ECO
+     - passed in run 021: the second round scored -160.0 ps against its input's -309.7 ps (setup +4.3
+       against -59.7 ps, 32 slew pins against 50) and was sent on; a round that scores worse has not yet
+       been met
    * - 34
      - The global router sends clock nets of the top far round a lane when the channel corner south of
        ``u_lane5``, where the hub's wires to the west lanes turn into the channel between the lane rows, has
