@@ -30,12 +30,11 @@ svu_cluster_lane_gds   := $(SVU_LANE_VIEWS)/final.gds
 svu_cluster_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 svu_cluster_vt := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(svu_cluster_config))
 
-# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco_vt, the threshold
-# swap on the timing ECO's second round, 8_eco, the first round alone, 8_eco2, the second, or 8_route), and
-# a change of source makes it again. The default is the threshold swap, from which run 015's final database
-# was made: that run's second round mended its one lane input over budget but ended at -9.6 ps of hold at FF
-# on the status link input, while the swap on the first round met setup, hold and every transition budget.
-SVU_CLUSTER_FINAL_SOURCE ?= 8_eco_vt
+# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco_wire, the wire ECO on
+# the threshold swap, 8_eco_vt, the threshold swap on the timing ECO's second round, 8_eco, the first round
+# alone, 8_eco2, the second, or 8_route), and a change of source makes it again. The default is the wire ECO
+# (run 022); run 015's to 021's final databases came from the threshold swap.
+SVU_CLUSTER_FINAL_SOURCE ?= 8_eco_wire
 svu_cluster_env := NUM_THREADS=$(NUM_THREADS) SVU_CLUSTER_FINAL_SOURCE=$(SVU_CLUSTER_FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) SVU_LANE_VIEWS=$(abspath $(SVU_LANE_VIEWS)) \
                    SVU_CLUSTER_NETLIST=$(svu_cluster_netlist) SVU_CLUSTER_VT="$(svu_cluster_vt)" \
                    SVU_CLUSTER_DONT_USE="$(svu_cluster_dont_use)"
@@ -170,6 +169,22 @@ $(svu_cluster_build)/8_eco_vt.odb: $(svu_cluster_build)/8_eco2.odb $(svu_cluster
 	set -o pipefail; SVU_CLUSTER_VT_IN=$(svu_cluster_build)/8_eco2.odb SVU_CLUSTER_VT_SPEF=$(svu_cluster_build)/eco_vt_before.spef \
 	  SVU_CLUSTER_VT_OUT=$@ $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	  flow/svu_cluster/eco_vt.tcl 2>&1 | tee $(svu_cluster_logs)/8_eco_vt.log
+
+# Wire ECO on the threshold swap stage's routed database
+# Long wires over the slew limit or a lane input's transition budget on the extracted wires get repeaters
+# along their routes, short ones a larger driver, and the router's check on the whole die has the nets that
+# it names routed again (flow/svu_cluster/eco_wire.tcl). Run 021's threshold swap stage left 30 slew pins,
+# the worst on wires that u_lane5 drives round itself, which no earlier stage mends, and its sign-off
+# routing check found one M3 corner spacing fault that the router's check finds on the database too.
+$(eval $(call content_hash,$(svu_cluster_hashes)/eco_wire.sha,flow/svu_cluster/eco_wire.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) constraints/svu_cluster_func.sdc constraints/svu_lane_budgets.toml))
+$(svu_cluster_build)/8_eco_wire.odb: $(svu_cluster_build)/8_eco_vt.odb $(svu_cluster_hashes)/eco_wire.sha
+	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
+	set -o pipefail; SVU_CLUSTER_EXTRACT_IN=$(svu_cluster_build)/8_eco_vt.odb SVU_CLUSTER_EXTRACT_OUT=$(svu_cluster_build)/eco_wire_before.spef \
+	  $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/extract.tcl 2>&1 \
+	  | tee $(svu_cluster_logs)/8_eco_wire_extract.log
+	set -o pipefail; SVU_CLUSTER_WIRE_IN=$(svu_cluster_build)/8_eco_vt.odb SVU_CLUSTER_WIRE_SPEF=$(svu_cluster_build)/eco_wire_before.spef \
+	  SVU_CLUSTER_WIRE_OUT=$@ $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	  flow/svu_cluster/eco_wire.tcl 2>&1 | tee $(svu_cluster_logs)/8_eco_wire.log
 
 # Fill, supply connections and the final database
 $(svu_cluster_build)/final_source: FORCE

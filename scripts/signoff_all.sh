@@ -37,11 +37,16 @@ verdict() {
     fi
 }
 
+# SIGNOFF_RECORD=1 has both sign-off runs write their figures to runs/signoff.csv (--record), for the run
+# whose figures the README and the records quote
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+
 # Build the lane to GDS and write its views
 step lane_build make svu_lane-final svu_lane-abstract
 
 # Sign off the lane, in both modes, beside the top's build, which needs only the lane's views
-( step lane_signoff signoff run signoff/svu_lane.toml -j "$lane_jobs"; verdict svu_lane ) &
+( step lane_signoff signoff run signoff/svu_lane.toml -j "$lane_jobs" "${record[@]}"; verdict svu_lane ) &
 lane_signoff=$!
 
 # Build the top to GDS, with the lane's layout merged in
@@ -50,7 +55,7 @@ step power_sources make svu_cluster-power-sources
 wait "$lane_signoff"
 
 # Sign off the top, in both modes
-step cluster_signoff signoff run signoff/svu_cluster.toml -j "$jobs"
+step cluster_signoff signoff run signoff/svu_cluster.toml -j "$jobs" "${record[@]}"
 verdict svu_cluster
 
 # Run the project's own checks
