@@ -8,14 +8,14 @@
 # dominates. The sign-off routing check of the same run found one M3 corner spacing fault that the router's
 # own check finds on the database too (drt::check_drc), although its detailed route had ended with none.
 #
-# This stage starts from the threshold swap stage's database and its extraction, and keeps every route that
-# it does not need to change:
+# This stage starts from the threshold swap stage's database and its extraction, and keeps every global
+# route that it does not need to change:
 # - each pin over the slew limit or its transition budget on the extracted wires is taken in turn. A driver
 #   that is a buffer or an inverter on a routed wire of at most 120 um is sized up one step. Any other pin
 #   gets BUFx12f repeaters (LVT) along its net's route from the driver to the pin, one for each 150 um of that
 #   walk less one and at least one, at even shares of its length. Pins left are named in the log.
-# - the new and resized cells are legalized with every other cell locked, the changed nets lose their wires
-#   and are routed globally and in detail, incrementally.
+# - the new and resized cells are legalized with every other cell locked, the changed nets are routed
+#   globally, incrementally, and every net is routed again in detail on its guide.
 # - the router's check runs on the whole die; each net that a marker names loses its wires and is routed
 #   again, up to three times.
 # - the output is extracted in a session of its own, and setup and hold at SS and FF, the slew pins and the
@@ -335,30 +335,25 @@ foreach name $changed_nets {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_${stage}.rpt
 
-# Take off the access points of the first route, so that pin access is computed afresh
-# With them kept, the router stopped in its second pass on a flop's D pin that the stage had not touched
-# (DRT-1231, no access point; trial on run 021's database). The timing ECO rounds take them off too.
+# Route every net again on its guide
+# With the wires of unchanged nets kept, the router stopped in its second pass on a flop's D pin that the
+# stage had not touched (DRT-1231, no access point), with the access points of the earlier route kept and
+# with them taken off (on run 021's database; that pin has an access point after pin_access alone). The
+# timing ECO rounds take every signal net's wires and access points off and route the whole design again on
+# the kept guides, which has not stopped so; the new and changed nets have their guides from the incremental
+# global route above.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
 }
 foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 
 # Route in detail, then route again each net that the router's check on the whole die names
-# A pin that the router still finds without an access point has its net's wires taken off, and the route
-# runs again, up to three times.
 set drc_report $reports/${stage}_drc.rpt
-proc route_detail {} {
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::drc_report -verbose 1} message]} return
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} { error $message }
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] != 1} { error $message }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    puts "wire ECO: $pin_name has no access point; the wires of [$net getName] are taken off and the route runs again"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
-route_detail
+detailed_route -output_drc $drc_report -verbose 1
 proc count_markers {file} {
   set markers 0
   if {[file exists $file]} {
@@ -398,7 +393,7 @@ while {1} {
     lappend rerouted [$net getName]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  route_detail
+  detailed_route -output_drc $drc_report -verbose 1
   incr check_rounds
 }
 
