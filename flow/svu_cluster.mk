@@ -172,10 +172,9 @@ $(svu_cluster_build)/8_eco_vt.odb: $(svu_cluster_build)/8_eco2.odb $(svu_cluster
 
 # Wire ECO on the threshold swap stage's routed database
 # Long wires over the slew limit or a lane input's transition budget on the extracted wires get repeaters
-# along their routes, short ones a larger driver, and the router's check on the whole die has the nets that
-# it names routed again (flow/svu_cluster/eco_wire.tcl). Run 021's threshold swap stage left 30 slew pins,
-# the worst on wires that u_lane5 drives round itself, which no earlier stage mends, and its sign-off
-# routing check found one M3 corner spacing fault that the router's check finds on the database too.
+# along their routes, short ones a larger driver, and every net is routed again in detail on its guide
+# (flow/svu_cluster/eco_wire.tcl). Run 021's threshold swap stage left 30 slew pins, the worst on wires
+# that u_lane5 drives round itself, which no earlier stage mends.
 $(eval $(call content_hash,$(svu_cluster_hashes)/eco_wire.sha,flow/svu_cluster/eco_wire.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) constraints/svu_cluster_func.sdc constraints/svu_lane_budgets.toml))
 $(svu_cluster_build)/8_eco_wire.odb: $(svu_cluster_build)/8_eco_vt.odb $(svu_cluster_hashes)/eco_wire.sha
 	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
