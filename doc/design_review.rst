@@ -404,4 +404,24 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        demand at the corner.
      - the global route stage's clock detour check (``clock_detours_*.rpt``) and the hold figure after
        the first global route, the signal nets over twice their bounding box in the stage's database
-     - open: clock side passed in run 021, signal side open
+     - open: clock side passed in run 021, signal side open; the slew that such routes leave at the end is
+       row 35's
+   * - 35
+     - A wire that a lane drives, or a repeater wire, that the last ECO round's route takes round a lane ends
+       far over the slew limit, and no later stage mends it: the ECO's slew step leaves a net that a lane
+       drives, and the threshold swap speeds only a cell. In run 021, 30 pins at SS were over 320 ps, the
+       worst on crossbar registers fed by ``u_lane5``'s ``wout_data`` pins over about 370 um of wire for
+       some 65 um of bounding box (up to 1,199 ps), and 2 lane inputs were over their transition budgets.
+     - high
+     - A wire ECO stage on the routed database (``flow/svu_cluster/eco_wire.tcl``) takes each such pin on
+       the extracted wires: a buffer or inverter on a wire of at most 120 um is sized up one step, any other
+       pin gets BUFx12f repeaters at even shares of its route from driver to pin, one for each 150 um less
+       one, lane drivers included. Only the changed nets are routed globally; every net is routed again in
+       detail on its guide, because with the other nets' wires kept the router stopped on a pin access
+       fault (DRT-1231). After run 022 the stage also takes pins within 40 ps of the limit and lane inputs
+       within 10 ps of their budgets, since the route of every net again moves slews.
+     - the stage's report on its own extraction and the electrical item of the top's whole sign-off run
+     - open: in run 022 the stage mended all 30 pins and both lane inputs (44 repeaters, one driver sized;
+       setup +11.4 ps at SS and hold +3.3 ps at FF at sign-off), but 4 pins that it had not changed went from
+       312 to 320 ps to 324 to 351 ps in its route of every net, and the electrical item stays open on them.
+       The version with the 40 ps margin has not run on the chain

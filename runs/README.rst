@@ -229,3 +229,13 @@ run wrote.
      - 0 router markers; lane DRC passed; top one M3 corner-spacing fault (M3.S.6)
      - lane 23,430 cells synthesized; top 21,050 own cells, 37,975 after both ECO rounds
      - clock nets routed ahead of the signal nets mended run 019's clock detours (hold -2.4 ps at FF after global route); top setup and hold met, flat timing met; top open on 30 slew pins on lane-driven nets after the second ECO round's fresh route, one M3 spacing fault and the record; 118 lane pins outside budgets drawn from run 018's top
+   * - 022
+     - top
+     - the wire ECO stage on run 021's routed top (make signoff in run 021's folder at commit b6e7758, which made that stage and what follows it again), the top's whole sign-off run with ``--record``, the project's checks and flat timing
+     - top +11.4; flat +12.8
+     - top 0.0
+     - top +3.3; flat +3.3
+     - not routed globally again (75 changed nets routed incrementally)
+     - 0 router markers; top DRC and routing passed
+     - top 38,019 placed cells (44 repeaters and one driver sized by the stage)
+     - the wire ECO mended run 021's 30 slew pins and 2 lane inputs over budget; 4 other pins came out over the limit after its route of every net again (top SIGNOFF OPEN on electrical and the lvs tool row); the stage now also takes pins within 40 ps of the limit

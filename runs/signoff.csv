@@ -1,30 +1,30 @@
 name,figure,value
 svu_cluster,bench_ls2_gate_cycles,2085
 svu_cluster,bench_pass_cycles,2080
-svu_cluster,cell_area_um2,6203.27
+svu_cluster,cell_area_um2,6374.23
 svu_cluster,core_area_um2,132831
 svu_cluster,die_area_um2,132839
 svu_cluster,excepted_endpoints,8
 svu_cluster,exceptions,6
-svu_cluster,hold_slack_ns,-0.003428
+svu_cluster,hold_slack_ns,0.003277
 svu_cluster,max_delays_ns,0.44
 svu_cluster,period_ns,0.889
-svu_cluster,power_mw,272.564
-svu_cluster,setup_slack_ns,-0.018806
-svu_cluster,synth_cells,20916
+svu_cluster,power_mw,272.388
+svu_cluster,setup_slack_ns,0.011441
+svu_cluster,synth_cells,21050
 svu_cluster,timed_endpoints,37482
-svu_cluster,wire_length_um,439398
+svu_cluster,wire_length_um,478830
 svu_lane,bench_ls2_gate_cycles,2085
 svu_lane,bench_pass_cycles,2080
-svu_lane,cell_area_um2,3478.42
+svu_lane,cell_area_um2,3473.73
 svu_lane,core_area_um2,8661.83
 svu_lane,die_area_um2,9068.56
 svu_lane,excepted_endpoints,0
 svu_lane,exceptions,2
-svu_lane,hold_slack_ns,0.008196
+svu_lane,hold_slack_ns,0.008272
 svu_lane,period_ns,0.889
-svu_lane,power_mw,32.7812
-svu_lane,setup_slack_ns,0.061403
+svu_lane,power_mw,32.773
+svu_lane,setup_slack_ns,0.064384
 svu_lane,synth_cells,23430
 svu_lane,timed_endpoints,10670
-svu_lane,wire_length_um,109263
+svu_lane,wire_length_um,109175

@@ -13,35 +13,35 @@ The picture shows the routed lane of run 006: the SRAM banks at the west and eas
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
 **The design is not signed off.** Release 1.0 (tag `v1.0`, `doc/release_notes.rst`) is made from run 017's
-build. The figures below come from run 018 (`runs/018_repair_first_make_signoff.rst`) where a row names it, a
-`make signoff` of a fresh clone of commit 4cc0c0f that ran every step of the chain in one invocation. The lane passes its whole
-sign-off run (SIGNOFF PASS). The top's whole sign-off run, with the open items as committed, ends SIGNOFF
-OPEN, which is not signed off, since two of its open items are no tool rows: setup misses by 18.8 ps at SS on one endpoint, hold by 3.4 ps at FF on four scan
-endpoints, and 7 pins are over the slew limit, besides the lvs tool row; port skew (16.1 ps), IR drop, DRC and
-every other check pass. Run 018 put the ECO's setup repair ahead of its clock skew edits and bounded the input
-port leaf step by the port skew limit, which closed port skew and kept the hold buffers off `rst_hub_q`'s
-output; the remaining setup path is the reset of the far lane copies from the hub's one reset register
-(review row 32), which needs an RTL change.
+build. The figures below come from run 022 (`runs/022_wire_eco.rst`) where a row names it: run 021's chain (a
+`make signoff` of a fresh clone of commit 8090e6e) with one stage more, the wire ECO on the routed top, made
+by `make signoff` in the same folder at commit b6e7758, where make remade only that stage and what follows
+it. The lane passes its whole sign-off run (SIGNOFF PASS). The top's whole sign-off run ends SIGNOFF OPEN,
+which is not signed off: besides the lvs tool row, 4 pins are over the 320 ps slew limit at SS (324 to
+351 ps, repeater inputs on the `u_ustore` broadcast feeds). Setup (+11.4 ps at SS), hold (+3.3 ps at FF),
+port skew (20.2 ps), IR drop, routing, DRC and every other check pass. The wire ECO mended run 021's 30 slew
+pins (up to 1,199 ps on wires that `u_lane5` drives round itself) and its 2 lane inputs over their budgets,
+and the route of every net again took run 021's M3 spacing fault away.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +64.4 ps at SS, hold +8.3 ps (shift, FF), extracted (whole sign-off run in `make signoff`), against the budgets drawn from the routed top of run 018 | run 021 |
-| Top clock | as the lane | setup +4.5 ps at SS, hold +2.4 ps at FF and +16.9 ps at SS, port skew 19.2 ps (whole sign-off run in `make signoff`) | run 021 |
-| Flat timing | setup and hold at SS and FF across both levels | setup +4.6 ps at SS, hold +2.4 ps at FF and +16.9 ps at SS (func); shift passes; the lane alone passes (`make flat-timing`): met | run 021 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | 118 of 1,232 pins outside (run 018: 16), all with flat setup slack of 125 ps or more, on budgets drawn from run 018's top: open | run 021 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +64.4 ps at SS, hold +8.3 ps (shift, FF), extracted (whole sign-off run in `make signoff`), against the budgets drawn from the routed top of run 018 | runs 021, 022 |
+| Top clock | as the lane | setup +11.4 ps at SS, hold +3.3 ps at FF and +18.3 ps at SS, port skew 20.2 ps (whole sign-off run in `make signoff`) | run 022 |
+| Flat timing | setup and hold at SS and FF across both levels | setup +12.8 ps at SS, hold +3.3 ps at FF and +18.3 ps at SS (func); shift passes; the lane alone passes (`make flat-timing`): met | run 022 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why | 119 of 1,232 pins outside (run 018: 16), all with flat setup slack of 120 ps or more, on budgets drawn from run 018's top: open | run 022 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles, 8 a tile (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | run 018 |
 | Lane size | about 24,000 cells, limit 48,000 | 23,430 synthesized | run 018 |
-| Top's own size | about 15,000 cells, limit 30,000 | 21,050 synthesized with the per-lane feed copies; 37,975 after repair and two ECO rounds, tree and hold cells included | run 021 |
+| Top's own size | about 15,000 cells, limit 30,000 | 21,050 synthesized with the per-lane feed copies; 38,019 placed after repair, two ECO rounds and the wire ECO, tree and hold cells included | run 022 |
 | Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | runs 013, 017 |
 | Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 017 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
-| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 021 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.31%; top 1.4964% on the worst rail, whole sign-off runs | run 021 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL in `make signoff`: failed routing and drc (one M3 corner-spacing fault), slack (its pending row had nothing left under it; removed since) and record (`runs/signoff.csv` still holds run 018); open: electrical (30 slew pins) and the lvs tool row; not signed off | run 021 |
+| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 022 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.31%; top 1.4964% on the worst rail (VSS; VDD 1.26%), whole sign-off runs | runs 021, 022 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN in `make signoff` (26 passed): open electrical (4 slew pins, 324 to 351 ps) and the lvs tool row; not signed off | run 022 |
 | Release runs (`--release`) | nothing open | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: lvs, slack, clocks, electrical), on the build of run 017 at commit c74fd47 | run 017, release 1.0 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
@@ -62,10 +62,10 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 018, at `NUM_THREADS=10`, the whole chain took about 3 hours 32 minutes: the lane 14 minutes to its views and its sign-off run 13 minutes beside the top's build; the top's build 2 hours 38 minutes, of which global route 12 minutes, detailed route 39 and the two ECO rounds 46 and 49; its whole sign-off run 27 minutes at 8 jobs; flat timing 9 minutes). The final layout comes by default from the threshold swap stage on the ECO's second round (`SVU_CLUSTER_FINAL_SOURCE=8_eco_vt`), and the second round passes its input on unchanged when the first left nothing but lane inputs over budget to mend; a miss that the swap stage still finds is printed and left to sign-off |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 021, at `NUM_THREADS=10`, the lane took about 12 minutes to its views and its sign-off run 14 minutes beside the top's build; the top's build 3 hours 58 minutes, of which global route 52 minutes, detailed route 45 and the two ECO rounds 60 and 68; its whole sign-off run 33 minutes at 8 jobs; flat timing 16 minutes; the wire ECO stage added in run 022 took 59 minutes more). The final layout comes by default from the wire ECO stage (`SVU_CLUSTER_FINAL_SOURCE=8_eco_wire`), which runs on the threshold swap stage on the ECO's second round; the second round passes its input on unchanged when the first left nothing to mend or when its own layout scores worse; a miss that the last stage still finds is printed and left to sign-off. `SIGNOFF_RECORD=1 make signoff` has both sign-off runs write their figures to `runs/signoff.csv` (`--record`) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
-| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds and the threshold swap on lane input drivers, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco` makes the final database after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO) |
+| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds, the threshold swap on lane input drivers and the wire ECO, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco_vt` makes the final database without the wire ECO, `8_eco` after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO) |
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
 | `make handoff`, `make handoff-check` | the hand-off package of both levels in `build/handoff` with its manifest (`doc/handoff_manifest.rst`), and its read-back, which has a `-negative` target that must fail |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
@@ -104,25 +104,25 @@ read-back check and the analyses (`make handoff`, `make handoff-check` and `make
 018's build, the analyses at commit 284e110).
 
 Open (each with its row in `signoff/pending`):
-- Top slew: 30 pins over 320 ps at SS in run 021, worst on crossbar registers whose nets `u_lane5` drives
-  straight from its `wout_data` pins (up to 1,199 ps). The second ECO round's fresh route made them; neither
-  the ECO's slew step nor the threshold swap stage mends a net that a lane drives. Two lane inputs are over
-  their transition budgets.
-- Top routing and DRC: one M3 corner-to-corner spacing fault in run 021's layout, not mended by an ECO.
-- Top setup and hold pass in run 021 (+4.5 ps at SS, +2.4 ps at FF): the reset change of review row 32
-  took away run 018's -18.8 ps class. `runs/signoff.csv` still holds run 018's figures, so the record item
-  fails until a run with `--record`.
-- The port budget comparison: 118 of 1,232 lane pins outside on run 021's top, which the budgets (drawn from
-  run 018's top) no longer describe; the budgets must be drawn again from run 021 and the lane built again.
+- Top slew: 4 pins over 320 ps at SS in run 022 (324 to 351 ps), repeater inputs on the `u_ustore`
+  broadcast feeds that the wire ECO did not change and that its route of every net again took from 312 to
+  320 ps over the limit. The stage now also takes pins within 40 ps of the limit; that version has not run
+  on the chain.
+- The port budget comparison: the lane of runs 021 and 022 was built against budgets drawn from run 018's
+  top, which run 021's top no longer matches (118 of 1,232 pins outside in run 021). Budgets drawn again
+  from run 022's top, with 30 ps of room, and a lane built against them (run 023) are the next chain's.
 - Routes at the top (review row 34): the channel corner south of `u_lane5`, where the hub's wires to the west
-  lanes turn, has more signal demand than tracks. Run 019's router sent four clock nets round `u_lane1` or
-  `u_lane5` (hold -203.2 ps at FF). The global route stage now routes such clock nets again ahead of the
-  signal nets (run 021: no clock net far round, hold -2.4 ps at FF after the stage), but the signal nets
-  that lose the corner then go round instead: 19 after the stage's last route, which no repair follows,
-  and two of them set the worst setup after the first ECO round (-59.7 ps; run 021). Repair after that last
-  route, or less demand at the corner, is still to do.
+  lanes turn, has more signal demand than tracks. The global route stage routes clock nets sent far round
+  again ahead of the signal nets (run 021: no clock net far round, hold -2.4 ps at FF after the stage), but
+  signal nets that lose the corner go round instead, and no repair follows the stage's last route. The
+  wire ECO stage now puts repeaters on those that end over the slew limit (run 022), and the timing ECO's
+  setup repair takes the rest; repair after that last route, or less demand at the corner, is still to do.
 - Hold at the lane-to-crossbar boundary, whose capture registers are clocked 18 ps late against the lane's
   own latency at FF, to be set in the clock tree stage.
+
+Closed in run 022: top setup and hold (+11.4 ps at SS, +3.3 ps at FF; the reset change of review row 32 took
+away run 018's -18.8 ps class in run 021), routing and DRC (run 021's M3 spacing fault is gone after the
+wire ECO's route), and the record of the top's figures in `runs/signoff.csv`.
 
 Closed in run 018: port skew (16.1 ps against 44.45 ps), and a `make signoff` that ran the whole chain
 unbroken on one commit.
