@@ -9,10 +9,11 @@
 #
 # This stage starts from the threshold swap stage's database and its extraction, and keeps every global
 # route that it does not need to change:
-# - each pin over the slew limit or its transition budget on the extracted wires is taken in turn. A driver
-#   that is a buffer or an inverter on a routed wire of at most 120 um is sized up one step. Any other pin
-#   gets BUFx12f repeaters (LVT) along its net's route from the driver to the pin, one for each 150 um of that
-#   walk less one and at least one, at even shares of its length. Pins left are named in the log.
+# - each pin over the slew limit or its transition budget on the extracted wires, or near either, is taken
+#   in turn. A driver that is a buffer or an inverter on a routed wire of at most 120 um is sized up one
+#   step. Any other pin gets BUFx12f repeaters (LVT) along its net's route from the driver to the pin, one
+#   for each 150 um of that walk less one and at least one, at even shares of its length. Pins left are
+#   named in the log.
 # - the new and resized cells are legalized with every other cell locked, the changed nets are routed
 #   globally, incrementally, and every net is routed again in detail on its guide.
 # - the output is extracted in a session of its own, and setup and hold at SS and FF, the slew pins and the
@@ -224,8 +225,18 @@ set ladders {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f B
              INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 set resize_length 120.0
 set repeater_pitch 150.0
-set violators [dict merge [slew_lane_inputs] [slew_violators [file dirname $output]/${stage}_slew_before.rpt]]
-puts "wire ECO: [dict size $violators] pins over the slew limit or their transition budgets"
+# Pins within 40 ps of the slew limit, and lane inputs within 10 ps of their budgets, are taken too, since
+# the route of every net again moves slews: in run 022 this stage mended all 30 pins over the limit and both
+# lane inputs over their budgets, but 4 repeater inputs on the u_ustore broadcast feeds, which it had not
+# changed, went from 312 to 320 ps before to 324 to 351 ps after; 51 pins were over 280 ps before. The limit
+# is the cell libraries' max_transition of 320 ps, which sign-off holds every pin to; the design limit is
+# set below it for the count and back to it after.
+set slew_limit 320
+set slew_margin 40
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+set violators [dict merge [slew_lane_inputs 10] [slew_violators [file dirname $output]/${stage}_slew_before.rpt]]
+set_max_transition $slew_limit [current_design]
+puts "wire ECO: [dict size $violators] pins within $slew_margin ps of the slew limit or 10 ps of their transition budgets"
 set resized 0
 set repeaters 0
 set left {}
@@ -279,11 +290,12 @@ dict for {pin_name slew} $violators {
     incr count
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins $target]]] \
       -load_pins [list $target] -location $point -buffer_name $name -net_name ${name}_net
-    # insert_buffer appends a number to the name that it is given, so the repeater is found as its load's driver
+    # insert_buffer appends a number to the name that it is given, and puts the load's hierarchy ahead of it
+    # (u_xbar/eco_wire_repeater_28... for a u_xbar pin), so the repeater is found as its load's driver
     set new_net [[sta::sta_to_db_pin [get_pins $target]] getNet]
     set repeater {}
     foreach iterm [$new_net getITerms] { if {[$iterm isOutputSignal]} { set repeater [[$iterm getInst] getName] } }
-    if {![string match ${name}* $repeater]} { error "eco_wire.tcl: the repeater for $pin_name was not found ($repeater)" }
+    if {![string match *${name}* $repeater]} { error "eco_wire.tcl: the repeater for $pin_name was not found ($repeater)" }
     set target $repeater/A
     incr repeaters
   }
