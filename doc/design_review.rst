@@ -225,7 +225,11 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        top had 113 outside) and from run 015's (28 outside), each time with the lane built against them.
        On run 016's top, which was not closed (34 slew pins on the crossbar inputs), 34 pins are outside,
        33 of them worse by over 40 ps (``wout_`` of ``u_lane0``, ``u_lane4`` and ``u_lane3``, ``ctl_`` and
-       ``ub_data[55]`` of ``u_lane2`` and ``u_lane3``, ``u_lane4/rst_n``); each new top moves the contexts
+       ``ub_data[55]`` of ``u_lane2`` and ``u_lane3``, ``u_lane4/rst_n``); each new top moves the contexts.
+       Drawn from run 018's top (16 outside on it); run 021's and run 022's tops, with the reset change of
+       row 32 and other routes, had 118 and 119 outside. Run 023 drew them from run 022's top with 30 ps of
+       room added to each delay budget, and the lane built against them passed every check of its whole
+       sign-off run but the record; no top has been built on that lane yet
    * - 25
      - No sign-off run judged transitions at the lane inputs, and only the timing ECO held them, to 250 ps.
      - medium

@@ -239,3 +239,13 @@ run wrote.
      - 0 router markers; top DRC and routing passed
      - top 38,019 placed cells (44 repeaters and one driver sized by the stage)
      - the wire ECO mended run 021's 30 slew pins and 2 lane inputs over budget; 4 other pins came out over the limit after its route of every net again (top SIGNOFF OPEN on electrical and the lvs tool row); the stage now also takes pins within 40 ps of the limit
+   * - 023
+     - lane
+     - lane port budgets drawn from run 022's routed top with 30 ps of room, and the lane alone built against them and through its whole sign-off run (in a separate clone)
+     - lane +32.6
+     - lane 0.0
+     - lane +14.6
+     - none
+     - lane DRC passed
+     - lane 23,430 cells synthesized, 25,826 placed
+     - every lane check passed but record (run 022's lane figures in ``runs/signoff.csv``); the budgets are the next chain's; no top built on this lane yet

@@ -15,6 +15,11 @@ ROUNDING_PS = 10
 # budgets down to 40 ps (rst_n) from one layout, which any rebuilt top would have to meet to the picosecond.
 # The lane is timed with the larger value, which is pessimistic for it.
 TRANSITION_MARGIN_PS = 20
+# Room added to each delay budget for the same reason: run 021's top moved the contexts of 118 lane pins by
+# more than 40 ps beyond the budgets drawn from run 018's top (the per-lane reset copies and the routes round
+# the channel corner south of u_lane5), against 16 pins on run 018 itself. The lane is timed against the larger
+# value, and a flat slack that is better by the margin is stated in the entry's Spread line.
+DELAY_MARGIN_PS = 30
 GROUP_SPREAD_PS = 30
 ALLOWED_PS = 40
 
@@ -100,7 +105,8 @@ def write(arguments):
         "",
         "# Each entry is the most time that the top takes outside the lane in the functional mode at SS, over the",
         "# eight lanes in the top, the mirrored (MX) ones with their own pin positions and wires. It counts from the",
-        f"# mean clock arrival at the lane's registers and is rounded up to the next {ROUNDING_PS} ps. Buses share an entry where",
+        f"# mean clock arrival at the lane's registers, has {DELAY_MARGIN_PS} ps added for the next top layout and is rounded up",
+        f"# to the next {ROUNDING_PS} ps. Buses share an entry where",
         f"# their worst contexts lie within {GROUP_SPREAD_PS} ps of each other. A Spread line gives the most by which a port's",
         "# flat slack can exceed its slack against the entry, where that is over 40 ps.",
         "# Hold keeps an outside delay of 0 ps on every port, which no context in the top reaches, so only setup slack",
@@ -124,7 +130,7 @@ def write(arguments):
         lines += ["", f"# {title}"]
         for group in groups:
             found = [item for bus in group for item in buses[bus]]
-            budget = math.ceil(max(delay for delay, _ in found) / ROUNDING_PS) * ROUNDING_PS
+            budget = math.ceil((max(delay for delay, _ in found) + DELAY_MARGIN_PS) / ROUNDING_PS) * ROUNDING_PS
             names = patterns if len(groups) == 1 else sorted(group)
             excess = max(budget - delay for delay, _ in found)
             if excess > ALLOWED_PS:
