@@ -161,12 +161,19 @@ svu_cluster-eco: $(svu_cluster_build)/8_eco2.odb
 # hold at FF and 2 slew pins to -32.8 ps, -3.4 ps and 7). In run 016 the first round left -26.2 ps of
 # setup, -42.8 ps of hold and 27 slew pins, which only a second round can take up.
 $(eval $(call content_hash,$(svu_cluster_hashes)/eco_vt.sha,flow/svu_cluster/eco_vt.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) constraints/svu_cluster_func.sdc constraints/svu_lane_budgets.toml))
-$(svu_cluster_build)/8_eco_vt.odb: $(svu_cluster_build)/8_eco2.odb $(svu_cluster_hashes)/eco_vt.sha
+# SVU_CLUSTER_ECO_ROUNDS (1 or 2) chooses whether the swap runs on the first round's database or on the
+# second's, and a change of it makes the swap again.
+SVU_CLUSTER_ECO_ROUNDS ?= 2
+svu_cluster_vt_source := $(if $(filter 1,$(SVU_CLUSTER_ECO_ROUNDS)),8_eco,8_eco2)
+$(svu_cluster_build)/eco_rounds: FORCE
+	@mkdir -p $(svu_cluster_build); echo rounds=$(SVU_CLUSTER_ECO_ROUNDS) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(svu_cluster_build)/8_eco_vt.odb: $(svu_cluster_build)/$(svu_cluster_vt_source).odb $(svu_cluster_hashes)/eco_vt.sha $(svu_cluster_build)/eco_rounds
 	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
-	set -o pipefail; SVU_CLUSTER_EXTRACT_IN=$(svu_cluster_build)/8_eco2.odb SVU_CLUSTER_EXTRACT_OUT=$(svu_cluster_build)/eco_vt_before.spef \
+	set -o pipefail; SVU_CLUSTER_EXTRACT_IN=$(svu_cluster_build)/$(svu_cluster_vt_source).odb SVU_CLUSTER_EXTRACT_OUT=$(svu_cluster_build)/eco_vt_before.spef \
 	  $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/extract.tcl 2>&1 \
 	  | tee $(svu_cluster_logs)/8_eco_vt_extract.log
-	set -o pipefail; SVU_CLUSTER_VT_IN=$(svu_cluster_build)/8_eco2.odb SVU_CLUSTER_VT_SPEF=$(svu_cluster_build)/eco_vt_before.spef \
+	set -o pipefail; SVU_CLUSTER_VT_IN=$(svu_cluster_build)/$(svu_cluster_vt_source).odb SVU_CLUSTER_VT_SPEF=$(svu_cluster_build)/eco_vt_before.spef \
 	  SVU_CLUSTER_VT_OUT=$@ $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	  flow/svu_cluster/eco_vt.tcl 2>&1 | tee $(svu_cluster_logs)/8_eco_vt.log
 

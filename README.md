@@ -65,7 +65,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 021, at `NUM_THREADS=10`, the lane took about 12 minutes to its views and its sign-off run 14 minutes beside the top's build; the top's build 3 hours 58 minutes, of which global route 52 minutes, detailed route 45 and the two ECO rounds 60 and 68; its whole sign-off run 33 minutes at 8 jobs; flat timing 16 minutes; the wire ECO stage added in run 022 took 59 minutes more). The final layout comes by default from the wire ECO stage (`SVU_CLUSTER_FINAL_SOURCE=8_eco_wire`), which runs on the threshold swap stage on the ECO's second round; the second round passes its input on unchanged when the first left nothing to mend or when its own layout scores worse; a miss that the last stage still finds is printed and left to sign-off. `SIGNOFF_RECORD=1 make signoff` has both sign-off runs write their figures to `runs/signoff.csv` (`--record`) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
-| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds, the threshold swap on lane input drivers and the wire ECO, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco_vt` makes the final database without the wire ECO, `8_eco` after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO) |
+| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds, the threshold swap on lane input drivers and the wire ECO, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco_vt` makes the final database without the wire ECO, `8_eco` after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO; `SVU_CLUSTER_ECO_ROUNDS=1` runs the swap and the wire ECO on the first round without the second) |
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
 | `make handoff`, `make handoff-check` | the hand-off package of both levels in `build/handoff` with its manifest (`doc/handoff_manifest.rst`), and its read-back, which has a `-negative` target that must fail |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
