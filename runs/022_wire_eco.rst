@@ -58,6 +58,15 @@ pins within 40 ps of the limit (51 on run 021's layout) and the lane inputs with
 (commit after this run); that version has not been run on the chain. Standard cells in the stage reports:
 38,015 after the stage, 37,971 after the threshold swap stage.
 
+A trial session of 5 threads ran the threshold swap and then the stage with the 40 ps margin on run 021's
+first timing ECO round (``8_eco.odb``, with its extraction), without the second round, to see whether the
+second round's fresh route of the whole design (68 minutes in run 021) could be left out
+(``SVU_CLUSTER_ECO_ROUNDS=1``). After the swap its input read setup -44.0 ps at SS, 45 slew pins and 8 lane inputs over their
+budgets; the stage took 77 pins, sized 7 drivers and
+put in 88 repeaters (one pin left: no walk along its route was found), and routed with 0 markers; on its
+own extraction it read setup -21.4 ps at SS, hold +2.2 ps at FF, 3 slew pins and 2 lane inputs over their
+budgets. So the second round stays in the default chain.
+
 Top sign-off run
 ----------------
 
@@ -127,6 +136,6 @@ What failed or was not checked
 - The figures come from run 021's chain continued by make in the same folder at a later commit, not from a
   ``make signoff`` of a clean checkout; the stages before the wire ECO were not made again.
 - The lane port budgets were not drawn again before this run; run 023 draws them from this top.
-- The wire ECO's version with the 40 ps slew margin has not run on the chain; nor has a chain with the
-  router's own check after the stage (taken out, above).
+- The wire ECO's version with the 40 ps slew margin has not run on the chain, only in the trial session on
+  the first ECO round above, where it left 3 slew pins and 2 lane inputs over their budgets.
 - No picture of the lane was made from this build; the lane is run 021's.
