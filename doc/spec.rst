@@ -63,8 +63,10 @@ Each output row r is out[r] = sum over c of U[r][c] x in[c], computed separately
 * imaginary accumulator = sum over c of (ur x ai + ui x ar)
 * result = (acc + 2^13 - (1 if acc < 0 else 0)) >>> 14, then saturated
 
-The shift is arithmetic. The sum of the eight products of one part always fits in 34 bits, so the
-accumulator never wraps and the order of accumulation does not change the result.
+The shift is arithmetic, and the order of accumulation does not change the result. Any 16 entries are
+accepted. The sum of one part fits in 34 bits for every input but one: a row of four entries -2-2i on four
+amplitudes -1-1i sums its imaginary part to 2^33, which wraps to -2^33 and gives -32768. No unitary has
+such a row.
 
 Chunk, lanes and banks
 ======================
