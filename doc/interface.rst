@@ -6,7 +6,8 @@ Paternoster-SVU interface
 and to a distant sequencer through an 8-bit status link. Every port is synchronous to ``clk`` except
 ``rst_n``. On each link a transfer happens on a rising edge of ``clk`` in a cycle in which valid and ready
 are both 1. The cluster holds an output's valid, data and last unchanged until the transfer happens. The
-router may raise and drop ``ld_valid`` between beats as it likes.
+router may raise and drop ``ld_valid`` between beats as it likes. ``ld_valid`` may also fall before an
+offered beat is accepted.
 
 This document gives what you see at the ports, which is what verification checks. The specification
 explains the passes behind it.
@@ -522,17 +523,16 @@ Where requests meet
    * - Case
      - Outcome
    * - A GATE header arrives while the shadow unitary is full
-     - The header waits in the load skid buffer and ``ld_ready`` falls after at most 4 more beats. When the
-       earlier gate's pass starts and clears the flag, the header is taken and its unitary beats go into the
-       shadow. Each gate uses its own unitary.
+     - The header waits in the load skid buffer, and at most 4 more beats after the edge that accepts the
+       held header are accepted before ``ld_ready`` falls. When the earlier gate's pass starts and clears the
+       flag, the header is taken and its unitary beats go into the shadow. Each gate uses its own unitary.
    * - A GATE's unitary beats arrive while a pass runs
      - They go into the shadow half, and the full flag is set. The running gate keeps its copy.
    * - ``ld_valid`` drops between the two unitary beats of a GATE
      - No effect. The flag is set by the last unitary beat, whenever it comes.
    * - A LOAD or STORE header arrives while a pass runs, or while a gate waits for its pass
-     - Packets run in order. The LOAD or STORE pass starts after every earlier packet's pass has ended.
-       LOAD data beats are not taken before the LOAD pass starts, so ``ld_ready`` falls once the skid buffer
-       is full.
+     - Packets run in order. The LOAD or STORE pass starts after every earlier packet's pass has ended,
+       and at most 4 LOAD data beats are accepted before the LOAD pass starts.
    * - ``st_ready`` is low for a long time during a STORE
      - The lanes stop reading through ``ctl_hold``, and no beat is lost or reordered. The STORE resumes
        where it stopped.
@@ -544,8 +544,9 @@ Where requests meet
      - No word is dropped. The sequencer starts no LOAD, STORE or gate without a free unreserved entry, so
        passes stop. Words resume in order when ``stat_ready`` rises.
    * - An error is found while a pass runs and the only free entry is reserved for that pass
-     - An error word never takes an entry reserved for a running pass's done word. The decoder stalls and
-       ``ld_ready`` falls once the skid buffer is full. The error word is written after the done word.
+     - An error word never takes an entry reserved for a running pass's done word. The decoder stalls, and
+       at most 4 beats after the failing one are accepted before ``ld_ready`` falls. The error word is
+       written after the done word.
    * - Two packets both need status words
      - The words leave in packet order. An error word waits until every earlier packet's word is in the
        FIFO, which for an earlier gate means after its last pass.
@@ -568,7 +569,7 @@ Where requests meet
    * - Order of tiles within a pass
      - Free. It is not visible at the ports.
    * - Which beats the skid buffer takes before ``ld_ready`` falls
-     - Free, up to the limit of 4 beats after a held header.
+     - Free, within the limits of 4 beats given above.
 
 Reset
 =====

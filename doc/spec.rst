@@ -609,8 +609,8 @@ keeps one reserved entry for the status word of the pass that runs.
   not start one without a free unreserved entry. The pass's done word, or the error word of an aborted
   LOAD, fills that entry.
 * The decoder writes an error word only into a free unreserved entry, and only once every earlier packet
-  has its status word in the FIFO. Until then it stalls, and ``ld_ready`` falls when the load skid buffer
-  is full.
+  has its status word in the FIFO. Until then it stalls, and at most 4 beats after the failing one are
+  accepted before ``ld_ready`` falls.
 * After a reset the sequencer reserves an entry for the reset-done word in the same way.
 
 An error word can never take the entry that a running pass needs, so the done word always fits, and the
