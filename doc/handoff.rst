@@ -299,7 +299,8 @@ the first rising edge of ``clk`` after ``rst_n`` falls, and edge R1 the first af
    * - during reset
      - ``ld_ready``, ``st_valid`` and ``stat_valid`` are 0 after those edges
    * - first status word
-     - 0x01, queued before ``ld_ready`` rises
+     - 0x01, queued before ``ld_ready`` rises. With ``stat_ready`` at 1, 0x01 is on ``stat_valid`` 2 cycles
+       after ``ld_ready`` rises.
    * - ``ld_ready`` after reset
      - no earlier than edge R8 and no later than 32 cycles after ``rst_n`` rises, and at edge R17 after
        each of the 37 resets in the bench runs of run 017's sign-off

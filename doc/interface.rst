@@ -174,7 +174,8 @@ The first failing check sets the error code. It also checks ``ld_last`` on every
 
 If the beat on which an error is found carries ``ld_last``, the next beat is a header. Otherwise the
 decoder discards beats up to and including the next ``ld_last``. Each failing packet gives exactly one
-error word, which covers any run of discarded beats.
+error word, which covers any run of discarded beats. The error word is queued once every earlier packet has
+its word, without waiting for the end of the discarded run.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,7 @@ Status words
      - Sent
    * - 0x01
      - reset done
-     - first word after every reset, before ``ld_ready`` rises
+     - first word after every reset (section Reset)
    * - 0x10
      - LOAD done
      - after the 1,024th word is written in every lane
@@ -591,7 +592,8 @@ the first rising edge after ``rst_n`` rises.
    * - ``ld_ready``, ``st_valid``, ``stat_valid``
      - 0 after those edges until the reset has ended
    * - first status word
-     - 0x01, queued before ``ld_ready`` rises
+     - 0x01, queued before ``ld_ready`` rises. With ``stat_ready`` at 1, 0x01 is on ``stat_valid`` 2 cycles
+       after ``ld_ready`` rises.
    * - ``ld_ready`` rises
      - no earlier than edge R8 and no later than 32 cycles after ``rst_n`` rises
    * - first header

@@ -566,7 +566,8 @@ packet. Each failing packet gives one error word in place of its done word.
 Recovery depends on the beat on which the error is found. If that beat carries ``ld_last``, the next beat
 is taken as a header and nothing else is discarded. Otherwise the decoder discards beats up to and
 including the next ``ld_last``, and the one error word covers the whole discarded run. A good packet that
-follows a short one is therefore kept.
+follows a short one is therefore kept. The error word is queued once every earlier packet has its word,
+without waiting for the end of the discarded run.
 
 .. list-table::
    :header-rows: 1
@@ -667,8 +668,8 @@ word.
 
 **Release.** The hub counts the fixed cycles until the lanes have left reset, waits for every lane's
 ``sts_idle``, and queues the reset-done word 0x01. Only then does ``ld_ready`` rise, no earlier than edge
-R8 and no later than 32 cycles after ``rst_n`` rises. A header offered in the first cycle with
-``ld_ready`` high is accepted.
+R8 and no later than 32 cycles after ``rst_n`` rises. With ``stat_ready`` at 1, 0x01 is on ``stat_valid``
+2 cycles after ``ld_ready`` rises. A header offered in the first cycle with ``ld_ready`` high is accepted.
 
 **Minimum length.** ``rst_n`` must stay low for at least 16 cycles of ``clk``. The reset needs 5 edges to
 reach the last register (the lanes' control registers), plus one for a late synchronizer. The minimum
