@@ -627,7 +627,8 @@ the first rising edge after ``rst_n`` rises.
      - kept
      - 0x01, no STORE word
      - the store stream stops, and a new STORE returns the whole chunk
-   * - a unitary broadcast
+   * - a unitary broadcast, with edge 1 within 14 cycles after the edge that accepts a gate's last unitary
+       beat while no pass runs or waits
      - kept
      - 0x01, no GATE word
      - the lanes' beat counts restart at 0
