@@ -257,8 +257,8 @@ multiply-accumulate cycles a row. Each multiplier takes two pipeline stages, fol
 a round stage. The tile register file holds two tiles of inputs and a result buffer, so the gather of the
 next tile overlaps the compute and scatter of the previous ones.
 
-The pass takes 258 slots, 2,064 cycles from its first read to its last write. With ``NUM_PE`` = 1 the slot
-is 16 cycles and a pass takes about 4,130 cycles.
+The pass takes 258 slots, 2,064 cycles from its first read to its last write. With ``NUM_PE`` = 1 the pass
+takes 4,115 cycles from ``ctl_start`` to ``sts_done`` at the lane pins.
 
 SPLIT pass
 ----------
@@ -276,6 +276,9 @@ different rows in the same cycle.
 
 The partner's word read in cycle n reaches the lane's input register in cycle n + 7 (section EXCHANGE
 pass). Both lanes of a pair read the same local addresses in the same cycle.
+
+With ``NUM_PE`` = 1 the slot is 16 cycles, as for GATE, and the pass takes 4,115 cycles from ``ctl_start``
+to ``sts_done`` at the lane pins.
 
 EXCHANGE pass
 -------------
