@@ -277,7 +277,9 @@ drives every lane input from a top register with the same number of stages to ev
      - in
      - 1
      - 489 ps budget for the top's side
-     - synchronous reset, active low, from a top register
+     - synchronous reset, active low, from a top register, with a minimum length of one cycle. One cycle
+       low at the pin ends any pass and leaves the lane idle. A ``ctl_start`` in the first cycle with
+       ``rst_n`` at 1 is taken.
    * - ``ctl_start``
      - in
      - 1
@@ -355,7 +357,7 @@ drives every lane input from a top register with the same number of stages to ev
      - out
      - 1
      - as ``sts_idle``
-     - a word out
+     - a word out, 0 in LOAD and GATE passes and while idle
    * - ``wout_data``
      - out
      - 32
@@ -384,7 +386,7 @@ They are later rewritten from the routed top.
 Timing at the lane pins
 -----------------------
 
-Cycle n is the cycle in which a value is on the pin.
+Cycle n is the cycle in which a value is on the pin, and C is the cycle of ``ctl_start`` at the pin.
 
 * **Start.** The top raises ``ctl_start`` only while the lane is idle. For GATE, SPLIT and QUAD the
   unitary broadcast has ended before ``ctl_start``. A lane that runs a pass ignores ``ctl_start``.
@@ -392,8 +394,8 @@ Cycle n is the cycle in which a value is on the pin.
   idle. The lane counts beats b from 0 after reset, wrapping after 7.
 * **LOAD.** Each cycle with ``win_valid`` writes ``win_data`` to the next local index, from 0 to 1,023
   (bank k[1:0], word k[9:2]). The first ``win_valid`` comes no earlier than 2 cycles after ``ctl_start``.
-  ``sts_done`` follows the 1,024th write. ``ctl_abort`` ends the pass with no ``sts_done``, and the top
-  sends it only during a LOAD.
+  ``sts_done`` comes 3 cycles after the 1,024th ``win_valid``. ``ctl_abort`` ends the pass with no
+  ``sts_done``, and the top sends it only during a LOAD.
 * **STORE.** The lane reads local index 0 to 1,023 in order, one a cycle while its registered
   ``ctl_hold`` is 0. Each word appears on ``wout_`` a fixed number of cycles after its read. At most 6 words
   come out after the first cycle in which ``ctl_hold`` is 1 at the pin, counting that cycle. ``sts_done``
@@ -403,16 +405,18 @@ Cycle n is the cycle in which a value is on the pin.
   timing).
 * **EXCHANGE with bit l and side s.** The lane reads each of its 512 words whose local bit l is not s,
   sends it on ``wout_``, and writes the word received to the address that it read 7 cycles earlier. The
-  lane counts over the other nine bits in ascending order, the same in every lane.
+  lane counts over the other nine bits in ascending order, the same in every lane. The pass takes 522
+  cycles from ``ctl_start`` to ``sts_done``.
 * **QUAD with positions.** The lane's quad position is p = {``ctl_ls_slot``, ``ctl_side``}. In slot s
   (0 to 255) it reads local indices 4s + (p xor 1), 4s + (p xor 2), 4s + (p xor 3) and 4s + p in
-  cycles C + 3 + 8s to C + 6 + 8s, where C is the cycle of ``ctl_start`` at the pin. It sends the first
-  three on ``wout_`` and computes the tile at local index 4s + p. It writes local indices
-  4s + (p xor 1), 4s + (p xor 2), 4s + p and 4s + (p xor 3) in cycles C + 24 + 8s, C + 25 + 8s,
-  C + 26 + 8s and C + 31 + 8s, the three received ones straight from the ``win_`` word of the same cycle.
+  cycles C + 3 + 8s to C + 6 + 8s. It sends the first three on ``wout_`` and computes the tile at local
+  index 4s + p. It writes local indices 4s + (p xor 1), 4s + (p xor 2), 4s + p and 4s + (p xor 3) in
+  cycles C + 24 + 8s, C + 25 + 8s, C + 26 + 8s and C + 31 + 8s, the three received ones straight from
+  the ``win_`` word of the same cycle.
   The slot table of the specification (section QUAD pass) gives the rest of the schedule.
 * **Done.** ``sts_done`` pulses for one cycle when a LOAD, GATE, SPLIT, EXCHANGE or QUAD pass has made its
-  last bank write, and when a STORE has sent its last word. ``sts_idle`` is 0 while a pass runs.
+  last bank write, and when a STORE has sent its last word. ``sts_idle`` is 0 from cycle C + 2 and 1 again
+  from the cycle of ``sts_done``.
 
 Crossbar timing
 ---------------
