@@ -354,8 +354,9 @@ A gate whose four amplitudes share one bank runs at the same rate as every other
 lane-select target: 2,080 cycles between done words, of which 2,064 are the pass itself (258 slots of 8
 cycles for 256 tiles) and the rest the gap between passes. The bench's ``FIGURE pass_cycles 2080`` is this
 worst interval. A gate on two lane-select bits takes 2,085 cycles (``FIGURE ls2_gate_cycles 2085``), 8.14
-cycles a tile against the 8 of requirement 3, and stays a listed miss. Its figure is that of the schedule
-at commit bd021a9.
+cycles a tile, because its QUAD pass runs the same 256 slots of 8 cycles but ends 5 cycles later than a
+GATE pass. Like the 8.12 of the other gate kinds, it meets requirement 3 as the locked goal states
+(``bench_ls2_gate_cycles`` at most 2,112). Its figure is that of the schedule at commit bd021a9.
 
 Not analysed
 ============

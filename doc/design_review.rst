@@ -46,9 +46,10 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        and 33 of the 78 target pairs involve a lane-select bit.
      - high
      - A gate with one lane-select target runs as a SPLIT pass at the full rate, with partner words through
-       the crossbar and a unitary copy in each lane. Two lane-select targets remain a listed miss (row 16).
+       the crossbar and a unitary copy in each lane. A gate on two lane-select targets runs as a QUAD pass
+       (row 21).
      - testbench run workload (``pass_cycles`` over gates with at most one lane-select target)
-     - passed, ``pass_cycles`` 2,080
+     - passed, ``pass_cycles`` 2,080, with two lane-select targets closed by row 21
    * - 5
      - After a malformed LOAD header the decoder parsed the 1,024 data beats as headers, and a reset or a
        short LOAD lost the packet boundary without a trace.
@@ -136,15 +137,14 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - utilization check
      - passed, 53.9%, run 003
    * - 16
-     - A gate on two lane-select bits runs EXCHANGE, SPLIT, EXCHANGE at about 12 cycles a tile and misses
+     - A gate on two lane-select bits ran EXCHANGE, SPLIT, EXCHANGE at about 12 cycles a tile and missed
        the 8-cycle rate. The argument that it needs 1.5 partner words a cycle is wrong, because each of the
-       four lanes that share a tile could compute one whole tile in four, with 8 bank accesses and 6 words
+       four lanes that share a tile can compute one whole tile in four, with 8 bank accesses and 6 words
        each way per 8-cycle slot.
      - high
-     - None built. The miss stays listed with ``ls2_gate_cycles``, and the whole-tile schedule is the
-       proposed fix.
+     - The whole-tile schedule, built as the QUAD pass (row 21).
      - testbench run workload (``ls2_gate_cycles``)
-     - open, listed miss, 3,130 cycles
+     - passed, closed by row 21: 2,085 cycles against 2,112
    * - 17
      - ``rst_n`` asserted asynchronously into registers with synchronous resets could clear some of them a
        cycle before others and pass metastability into the logic.

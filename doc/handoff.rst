@@ -458,8 +458,6 @@ SIGNOFF FAIL with these items open.
      - 11 of 1,232 lane pins lie more than 40 ps from their budget without a stated reason (worst
        ``u_lane2/ctl_hold``, flat 308.8 ps against 534.9 ps), and the budget file, drawn from run 015's
        routed top, must be drawn again from a closed top
-   * - gates on two lane-select bits
-     - 2,085 cycles, 8.14 cycles a tile against 8 (requirement 3), within the goal of 2,112 cycles a gate
    * - the whole build in one run
      - run 017's ``make signoff`` stopped at the threshold swap stage, whose check found the driver of
        ``u_lane0/ctl_side`` without an LVT flavour. With the stage changed to leave such a driver and name
