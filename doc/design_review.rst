@@ -65,7 +65,7 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - medium
      - Synchronizer flops with asynchronous assertion, ``ld_ready`` raised only after every lane has left
        reset, a reset-done word, a stated entry window, and a chunk that is undefined after a reset during a
-       LOAD, GATE or EXCHANGE.
+       LOAD, GATE, SPLIT, QUAD or EXCHANGE pass.
      - testbench runs reset_load, reset_gate (in a GATE, a SPLIT and an EXCHANGE pass), reset_store and
        reset_min (an access in the first cycle after reset, the minimum length from a random start)
      - passed

@@ -307,18 +307,17 @@ the first rising edge of ``clk`` after ``rst_n`` falls, and edge R1 the first af
    * - first header
      - accepted in the first cycle with ``ld_ready`` at 1
 
-A reset keeps the bank contents, but the chunk is undefined after a reset during a LOAD, GATE, SPLIT or
-EXCHANGE pass, and a partly sent packet is lost. The interface description gives the outcome of a reset in
-each pass.
+A reset keeps the bank contents, but the chunk is undefined after a reset during a LOAD, GATE, SPLIT, QUAD
+or EXCHANGE pass, and a partly sent packet is lost. The interface description gives the outcome of a reset
+in each pass.
 
 Scan
 ====
 
 In mode ``shift``, ``scan_en`` is 1 and ``clk`` runs at 10 ns (100 MHz). ``scan_en`` reaches every flop
 and clock gate unregistered, so the shift does not depend on the data in the chains. The chain ports are on
-the east edge. Chain 2k + c enters at ``scan_in[2k+c]``, runs through a share of the top's own flops and
-then through lane k's chain c, and leaves at ``scan_out[2k+c]``. The reset synchronizer flops are outside
-the chains.
+the east edge. Chain 2k + c enters at ``scan_in[2k+c]``, runs through lane k's chain c and then a share of
+the top's own flops, and leaves at ``scan_out[2k+c]``. The reset synchronizer flops are outside the chains.
 
 .. list-table:: Chains (run 017, ``make scan-sim`` on the routed layouts)
    :header-rows: 1
