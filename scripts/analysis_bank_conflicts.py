@@ -18,7 +18,8 @@ from gen_cases import LANE_SELECT_BITS
 # Local bits 0 and 1 select the bank (the specification, section Chunk, lanes and banks)
 BANK_BITS = 2
 TILE_AMPLITUDES = 4
-TILE_GOAL = 8
+# Longest interval between GATE done words for every gate kind (the specification, section Throughput)
+GATE_GOAL_CYCLES = 2112
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True, help="the bench's workload run log")
@@ -135,7 +136,10 @@ double = max(value for value, _ in intervals.get("two lane-select bits", [(0, No
 if not same_bank or not double:
     print("FAIL bank conflict analysis: the run measured no all-same-bank or no two-lane-select gate")
     sys.exit(1)
-if double / tiles > TILE_GOAL:
-    print(f"two lane-select bits: {double / tiles:.2f} cycles a tile, over the goal of {TILE_GOAL} (a listed miss)")
-print(f"PASS bank conflict analysis: all four in one bank {same_bank / tiles:.2f} cycles a tile, "
-      f"two lane-select bits {double / tiles:.2f} (goal {TILE_GOAL}), bench at commit {commit}")
+for name in intervals:
+    if max(value for value, _ in intervals[name]) > GATE_GOAL_CYCLES:
+        print(f"{name}: {max(value for value, _ in intervals[name])} cycles between done words, over the goal of "
+              f"{GATE_GOAL_CYCLES} (a miss of requirement 3)")
+print(f"PASS bank conflict analysis: all four in one bank {same_bank} cycles ({same_bank / tiles:.2f} a tile), "
+      f"two lane-select bits {double} ({double / tiles:.2f} a tile), goal {GATE_GOAL_CYCLES} cycles, "
+      f"bench at commit {commit}")
