@@ -429,3 +429,12 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        setup +11.4 ps at SS and hold +3.3 ps at FF at sign-off), but 4 pins that it had not changed went from
        312 to 320 ps to 324 to 351 ps in its route of every net, and the electrical item stays open on them.
        The version with the 40 ps margin has not run on the chain
+   * - 36
+     - CI ran the top's early sign-off on its synthesized netlist although it places the top in the next
+       step, so the tap rule, the stitched scan chains and the scan-mode constraints on the inserted scan
+       logic were judged only by the whole sign-off run.
+     - medium
+     - CI runs the top's early sign-off on the placed database that its floorplan check builds.
+     - CI (``cluster_early`` on ``build/svu_cluster/5_place.odb``)
+     - passed: in a CI run of this change in a fresh clone (15 passed, 0 failed) the step judged the tap
+       rule on 24,233 of 24,233 placed cells and passed its exceptions, constrained and sdc items

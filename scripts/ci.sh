@@ -23,8 +23,9 @@ step() {
 }
 
 # Run the lane's flow through global placement, its scan shift simulation, its early sign-off and the floorplan check,
-# then synthesize the top, which reads the lane's abstract, hold its constraints to the limits, and place
-# it for the floorplan check of channels, lane slots, pins and the router quarter.
+# then synthesize the top, which reads the lane's abstract, and place it for the floorplan check of channels,
+# lane slots, pins and the router quarter and for its early sign-off, which judges the tap rule, the stitched
+# chains and the constraints on the placed database.
 # One chain, because the top's synthesis builds the lane's views in the same folder. The views come from
 # the placed lane here, since CI does not route it.
 flow_chain() {
@@ -38,8 +39,8 @@ flow_chain() {
     step cluster_synth make svu_cluster-synth
     step reset_sim make reset-sim
     step reset_sim_negative make reset-sim-negative
-    step cluster_early signoff run signoff/svu_cluster.toml --early build/svu_cluster/orfs/results/asap7/svu_cluster/base/1_2_yosys.v --out build/signoff/svu_cluster.early
     step cluster_floorplan_check make svu_cluster-check-floorplan
+    step cluster_early signoff run signoff/svu_cluster.toml --early build/svu_cluster/5_place.odb --out build/signoff/svu_cluster.early
 }
 
 flow_chain &

@@ -59,7 +59,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis with its early sign-off, and its placement with the floorplan check). It ends with `N passed, N failed`. |
+| `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis, and its placement with the floorplan check and the early sign-off on the placed database). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 021, at `NUM_THREADS=10`, the lane took about 12 minutes to its views and its sign-off run 14 minutes beside the top's build; the top's build 3 hours 58 minutes, of which global route 52 minutes, detailed route 45 and the two ECO rounds 60 and 68; its whole sign-off run 33 minutes at 8 jobs; flat timing 16 minutes; the wire ECO stage added in run 022 took 59 minutes more). The final layout comes by default from the wire ECO stage (`SVU_CLUSTER_FINAL_SOURCE=8_eco_wire`), which runs on the threshold swap stage on the ECO's second round; the second round passes its input on unchanged when the first left nothing to mend or when its own layout scores worse; a miss that the last stage still finds is printed and left to sign-off. `SIGNOFF_RECORD=1 make signoff` has both sign-off runs write their figures to `runs/signoff.csv` (`--record`) |
