@@ -37,12 +37,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Port budgets
-# Each entry of the budget file names a group of ports and the top's share of the period in ns, taken
-# from the worst of the eight routed lane contexts.
+# Each entry of the budget file names a group of ports and the top's least and most time outside the lane
+# in ns, taken from the eight routed lane contexts. The least is negative where the top's capture clock
+# is late, and it is the hold side's outside delay.
 foreach line [split $budgets \n] {
   if {[regexp {^name = \[(.*)\]$} $line -> names]} { set ports [get_ports [string map {\" "" , ""} $names]] }
-  if {[regexp {^(input|output)_ns = \[[^,]*, *([0-9.]+)\]$} $line -> direction budget]} {
-    set_${direction}_delay {*}$outside -max [expr {1000 * $budget}] $ports
-    set_${direction}_delay {*}$outside -min 0 $ports
+  if {[regexp {^(input|output)_ns = \[ *(-?[0-9.]+), *(-?[0-9.]+)\]$} $line -> direction least most]} {
+    set_${direction}_delay {*}$outside -max [expr {1000 * $most}] $ports
+    set_${direction}_delay {*}$outside -min [expr {1000 * $least}] $ports
   }
 }

@@ -438,3 +438,18 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - CI (``cluster_early`` on ``build/svu_cluster/5_place.odb``)
      - passed: in a CI run of this change in a fresh clone (15 passed, 0 failed) the step judged the tap
        rule on 24,233 of 24,233 placed cells and passed its exceptions, constrained and sdc items
+   * - 37
+     - Every lane port budget had a minimum of 0 ps, and the budget file said that no context in the top
+       reaches it. Run 013's hold classes list 69 endpoints from lane ``wout_`` outputs into ``u_xbar``
+       capture registers (worst -9.0 ps at FF) whose clock arrives 136 ps after the lane's clock pin against
+       the lane's own latency of 118 ps, so the lane met its own hold check and could still miss hold in the
+       top. Flat timing compared setup slack only.
+     - high
+     - ``make lane-budgets`` measures each lane pin's earliest path on the routed, extracted top with
+       propagated clocks at SS and FF, over the eight lanes, and writes the least time outside, less 20 ps,
+       as each entry's first value. The lane's constraints apply it as the ``-min`` delay, and ``make
+       flat-timing`` compares each pin's flat hold slack at SS and FF with its hold slack against the budget
+       under the same 40 ps rule as setup.
+     - ``make flat-timing`` (port budget comparison, hold at SS and FF) on a top built on a lane built
+       against such budgets
+     - open

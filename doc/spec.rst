@@ -1206,9 +1206,11 @@ Every budget counts from the mean clock arrival at the registers.
 
 The lane budgets are starting values. Once the top is routed, each lane port's budget is rewritten from the
 worst of its eight routed contexts, mirrored ones included, with extracted wires and propagated clocks, into
-a budget file that the lane's configuration reads, so that one lane layout serves every instance. In every
-instance, each lane port's flat slack must lie within 40 ps of its slack against the budget, or the budget
-file says why.
+a budget file that the lane's configuration reads, so that one lane layout serves every instance. Each
+budget has two sides: the most time outside the lane on the latest path at SS (the ``-max`` delay) and the
+least on the earliest path at SS or FF (the ``-min`` delay), which is negative where the top clocks a
+capture register later than the lane. In every instance, each lane port's flat slack, setup at SS and hold
+at SS and FF, must lie within 40 ps of its slack against the budget, or the budget file says why.
 
 The same file gives each lane input bus a transition budget, the slowest transition at SS on any of its bits
 over the eight routed contexts, rounded up to 10 ps. The lane's timing views carry it as the
@@ -1237,7 +1239,7 @@ minimum length from an all-unknown start in Icarus and requires every control ou
 afterwards. ``make exchange-latency`` traces every word of three QUAD passes over the crossbar, each
 component from its bank read to the partner's tile register and each result row from ``wout_`` to its bank
 write, and holds each leg to 8 cycles. ``make flat-timing`` times both levels flat and compares each
-lane port's flat slack with its slack against the budget file, and ``make slvt-share`` counts SLVT cells.
+lane port's flat setup and hold slack with its slack against the budget file, and ``make slvt-share`` counts SLVT cells.
 Each check has a negative target that must fail on a broken input.
 
 RTL freeze

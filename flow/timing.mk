@@ -36,36 +36,42 @@ flat-timing:
 	@$(call timing_session,flat,shift,SS) | tee -a $(TIMING_BUILD)/flat_timing.txt
 	@$(call timing_session,flat,shift,FF) | tee -a $(TIMING_BUILD)/flat_timing.txt
 	@$(call timing_session,svu_lane,func,SS) | tee -a $(TIMING_BUILD)/flat_timing.txt
+	@$(call timing_session,svu_lane,func,FF) | tee -a $(TIMING_BUILD)/flat_timing.txt
 	@log=$(TIMING_BUILD)/logs/port_budgets.log; echo "== lane ports against budget, log $$log"; \
 	  $(PYTHON) scripts/lane_budgets.py compare --flat $(TIMING_BUILD)/flat/func_SS/ports.csv \
-	  --lane $(TIMING_BUILD)/svu_lane/func_SS/ports.csv --budgets $(TIMING_BUDGETS) --out $(TIMING_BUILD)/ports > $$log 2>&1; \
+	  --flat-fast $(TIMING_BUILD)/flat/func_FF/ports.csv --lane $(TIMING_BUILD)/svu_lane/func_SS/ports.csv \
+	  --lane-fast $(TIMING_BUILD)/svu_lane/func_FF/ports.csv --budgets $(TIMING_BUDGETS) --out $(TIMING_BUILD)/ports > $$log 2>&1; \
 	  line=$$(tail -n 1 $$log | grep -E '^(PASS|FAIL) ') || line="FAIL lane port budgets: the comparison stopped, see $$log"; \
 	  echo "$$line" | tee -a $(TIMING_BUILD)/flat_timing.txt
 	@for file in $(TIMING_BUILD)/flat/*/summary.txt $(TIMING_BUILD)/ports/port_budgets.txt; do \
 	  [ -f $$file ] && { echo; cat $$file; }; done; echo
 	@failed=$$(grep -c '^FAIL' $(TIMING_BUILD)/flat_timing.txt); passed=$$(grep -c '^PASS' $(TIMING_BUILD)/flat_timing.txt); \
-	  if [ "$$failed" -eq 0 ] && [ "$$passed" -eq 6 ]; then echo "PASS flat timing: $$passed of 6 steps passed"; \
-	  else echo "FAIL flat timing: $$failed of 6 steps failed, see $(TIMING_BUILD)/flat_timing.txt"; exit 1; fi
+	  if [ "$$failed" -eq 0 ] && [ "$$passed" -eq 7 ]; then echo "PASS flat timing: $$passed of 7 steps passed"; \
+	  else echo "FAIL flat timing: $$failed of 7 steps failed, see $(TIMING_BUILD)/flat_timing.txt"; exit 1; fi
 
 # Rewrite the lane budget file from the eight lane contexts in the routed top
 # It reads only what the two flows write, the top's final database with its extraction and the lane's routed
-# netlist, extraction and SS view, so it can run as soon as the top is routed. The lane is timed alone first
-# only for its mean clock arrival, so its own slack does not stop this target.
+# netlist, extraction and views, so it can run as soon as the top is routed. The lane is timed alone first
+# only for its mean clock arrival at each corner, so its own slack does not stop this target.
 BUDGET_CLUSTER_DB   ?= build/svu_cluster/final.odb
 BUDGET_CLUSTER_SPEF ?= build/svu_cluster/final.spef
 BUDGET_LANE_NETLIST ?= build/svu_lane/final.v
 BUDGET_LANE_SPEF    ?= build/svu_lane/final.spef
-BUDGET_LANE_LIB     ?= build/svu_lane/svu_lane_SS.lib
+BUDGET_LANE_LIBS    ?= build/svu_lane/svu_lane_%.lib
 BUDGET_SOURCE       ?= $(BUDGET_CLUSTER_DB) (routed, extracted, propagated clocks)
 lane-budgets:
-	@rm -f $(TIMING_BUILD)/svu_lane/func_SS/clock_arrival.txt
-	@export TIMING_LANE_NETLIST=$(BUDGET_LANE_NETLIST) TIMING_LANE_SPEF=$(BUDGET_LANE_SPEF); $(call timing_session,svu_lane,func,SS)
+	@rm -f $(TIMING_BUILD)/svu_lane/func_*/clock_arrival.txt
+	@export TIMING_LANE_NETLIST=$(BUDGET_LANE_NETLIST) TIMING_LANE_SPEF=$(BUDGET_LANE_SPEF); \
+	  $(call timing_session,svu_lane,func,SS); $(call timing_session,svu_lane,func,FF)
 	@mkdir -p $(TIMING_BUILD)/budgets
-	set -o pipefail; $(TIMING_ENV) TIMING_CLUSTER_DB=$(BUDGET_CLUSTER_DB) TIMING_CLUSTER_SPEF=$(BUDGET_CLUSTER_SPEF) \
-	  TIMING_LANE_LIB=$(BUDGET_LANE_LIB) TIMING_OUT=$(TIMING_BUILD)/budgets $(TIMING_OPENROAD) scripts/lane_budgets.tcl \
-	  2>&1 | tee $(TIMING_BUILD)/logs/lane_contexts.log | grep -v '^\[WARNING STA-1212\]\|^  '
-	$(PYTHON) scripts/lane_budgets.py write --contexts $(TIMING_BUILD)/budgets/contexts.csv \
-	  --lane-clock $(TIMING_BUILD)/svu_lane/func_SS/clock_arrival.txt --source "$(BUDGET_SOURCE)" --out $(TIMING_BUDGETS)
+	set -o pipefail; for corner in SS FF; do \
+	  $(TIMING_ENV) TIMING_CORNER=$$corner TIMING_CLUSTER_DB=$(BUDGET_CLUSTER_DB) TIMING_CLUSTER_SPEF=$(BUDGET_CLUSTER_SPEF) \
+	  TIMING_LANE_LIB=$(subst %,$$corner,$(BUDGET_LANE_LIBS)) TIMING_OUT=$(TIMING_BUILD)/budgets/$$corner \
+	  $(TIMING_OPENROAD) scripts/lane_budgets.tcl 2>&1 | tee $(TIMING_BUILD)/logs/lane_contexts_$$corner.log \
+	  | grep -v '^\[WARNING STA-1212\]\|^  ' || exit 1; done
+	$(PYTHON) scripts/lane_budgets.py write --contexts $(TIMING_BUILD)/budgets/SS/contexts.csv \
+	  --fast-contexts $(TIMING_BUILD)/budgets/FF/contexts.csv --lane-clock $(TIMING_BUILD)/svu_lane/func_SS/clock_arrival.txt \
+	  --fast-lane-clock $(TIMING_BUILD)/svu_lane/func_FF/clock_arrival.txt --source "$(BUDGET_SOURCE)" --out $(TIMING_BUDGETS)
 
 # Count SLVT cells at each level
 slvt-share:

@@ -7,14 +7,15 @@ proc setting {name default} {
 
 set database [setting TIMING_CLUSTER_DB build/svu_cluster/final.odb]
 set spef [setting TIMING_CLUSTER_SPEF build/svu_cluster/final.spef]
-set lane_lib [setting TIMING_LANE_LIB build/svu_lane/svu_lane_SS.lib]
+set corner [setting TIMING_CORNER SS]
+set lane_lib [setting TIMING_LANE_LIB build/svu_lane/svu_lane_$corner.lib]
 set clocks [setting TIMING_CLOCKS propagated]
 set parasitics [setting TIMING_CLUSTER_PARASITICS spef]
 set out [setting TIMING_OUT build/timing/budgets]
 set sdc constraints/svu_cluster_func.sdc
 set_thread_count [setting NUM_THREADS 2]
 file mkdir $out
-puts "lane contexts: cluster $database, lane view $lane_lib, clocks $clocks, parasitics $parasitics"
+puts "lane contexts: cluster $database, corner $corner, lane view $lane_lib, clocks $clocks, parasitics $parasitics"
 
 proc finish {passed message} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] lane contexts: $message"
@@ -24,16 +25,16 @@ proc finish {passed message} {
 foreach file [concat $database $lane_lib $sdc [expr {$parasitics eq "spef" ? $spef : {}}]] {
   if {![file isfile $file]} { finish 0 "$file is missing" }
 }
-if {$clocks ni {propagated ideal} || $parasitics ni {spef estimate}} {
-  finish 0 "unknown setting (clocks $clocks, parasitics $parasitics)"
+if {$clocks ni {propagated ideal} || $parasitics ni {spef estimate} || $corner ni {SS FF}} {
+  finish 0 "unknown setting (corner $corner, clocks $clocks, parasitics $parasitics)"
 }
 
-# Read the slow corner, with the lanes as their timing view
+# Read the corner, with the lanes as their timing view
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 foreach vt {RVT LVT SLVT} {
   foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
                   SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $vt]
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list _SS_ _${corner}_] [format $family $vt]]
   }
 }
 read_liberty $lane_lib
@@ -88,27 +89,39 @@ if {$parasitics eq "spef"} {
   if {[llength $missed]} { finish 0 "[llength $missed] drivers lack parasitics, first [lrange $missed 0 2]" }
 }
 
-# Find the period and the setup uncertainty
+# Find the period and the uncertainties
 set source [open $sdc]
 set text [read $source]
 close $source
 if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+)} $text -> uncertainty]} {
   finish 0 "no setup uncertainty in $sdc"
 }
+if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} $text -> hold_uncertainty]} {
+  finish 0 "no hold uncertainty in $sdc"
+}
 set period [get_property [get_clocks clk] period]
-puts "period $period ps, setup uncertainty $uncertainty ps, worst slack [format %.1f [worst_slack -max]] ps"
+puts "period $period ps, uncertainty $uncertainty ps setup and $hold_uncertainty ps hold, worst slack\
+  [format %.1f [worst_slack -max]] ps setup and [format %.1f [worst_slack -min]] ps hold"
 
 # Measure each lane pin
 # An input's context is its latest arrival less the clock's arrival at the lane's clk pin. An output's is
 # the time left after its required time, counted the same way, so either can be compared with the
-# lane's own input or output delay once the lane's internal clock latency is added.
-proc pin_time {pin side} {
-  foreach end [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
+# lane's own input or output delay once the lane's internal clock latency is added. The hold context is
+# the same on the earliest path: an input's earliest arrival, and for an output the clock's arrival plus the
+# hold uncertainty less the earliest time at which the pin may change, which is negative where the top's
+# capture register is clocked later than the lane.
+proc pin_time {pin side delay} {
+  foreach end [find_timing_paths -through $pin -path_delay $delay -group_path_count 1] {
     set far [get_property $end [expr {$side eq "input" ? "startpoint" : "endpoint"}]]
     foreach point [get_property $end points] {
       if {[get_full_name [get_property $point pin]] ne [get_full_name $pin]} continue
       set arrival [get_property $point arrival]
-      set time [expr {$side eq "input" ? $arrival : $arrival + [get_property $end slack]}]
+      set slack [get_property $end slack]
+      if {$side eq "input"} {
+        set time $arrival
+      } else {
+        set time [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
+      }
       return [list $time [get_full_name $far]]
     }
   }
@@ -116,7 +129,7 @@ proc pin_time {pin side} {
 }
 set block [ord::get_db_block]
 set table [open $out/contexts.csv w]
-puts $table "instance,orient,x_um,y_um,port,direction,clock_pin_ps,pin_time_ps,context_ps,far_end,slew_ps"
+puts $table "instance,orient,x_um,y_um,port,direction,clock_pin_ps,pin_time_ps,context_ps,far_end,slew_ps,hold_pin_time_ps,hold_context_ps,hold_far_end"
 set dbu [$block getDbUnitsPerMicron]
 set lanes 0
 set untimed {}
@@ -140,25 +153,30 @@ foreach inst [$block getInsts] {
     if {$port in {clk scan_en}} continue
     set pin [get_pins $name/$port]
     set direction [expr {[$iterm isInputSignal] ? "input" : "output"}]
-    set found [pin_time $pin $direction]
+    set found [pin_time $pin $direction max]
+    set early [pin_time $pin $direction min]
     # A pin that the top ties off (lane 0's ctl_side, for one) carries no path and sets no delay budget, but
     # its transition still counts against the pin's limit.
     if {![llength $found] && [sta::pin_sim_logic_value $pin] in {0 1}} {
-      puts $table [format "%s,%s,%s,%.1f,constant,constant,,%.1f" $place $port $direction $latency [get_property $pin slew_max]]
+      puts $table [format "%s,%s,%s,%.1f,constant,constant,,%.1f,constant,constant," $place $port $direction $latency \
+        [get_property $pin slew_max]]
       continue
     }
-    if {![llength $found]} {
+    if {![llength $found] || ![llength $early]} {
       lappend untimed $name/$port
       continue
     }
     lassign $found time far
+    lassign $early hold_time hold_far
     if {$direction eq "input"} {
       set context [expr {$time - $latency}]
+      set hold_context [expr {$hold_time - $latency}]
     } else {
       set context [expr {$period - $uncertainty + $latency - $time}]
+      set hold_context [expr {$latency + $hold_uncertainty - $hold_time}]
     }
-    puts $table [format "%s,%s,%s,%.1f,%.1f,%.1f,%s,%.1f" $place $port $direction $latency $time $context $far \
-      [get_property $pin slew_max]]
+    puts $table [format "%s,%s,%s,%.1f,%.1f,%.1f,%s,%.1f,%.1f,%.1f,%s" $place $port $direction $latency $time $context $far \
+      [get_property $pin slew_max] $hold_time $hold_context $hold_far]
   }
   puts "$name ([$inst getOrient]) measured, clock at its pin [format %.1f $latency] ps"
 }

@@ -70,7 +70,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make handoff`, `make handoff-check` | the hand-off package of both levels in `build/handoff` with its manifest (`doc/handoff_manifest.rst`), and its read-back, which has a `-negative` target that must fail |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
 | `make lvs-wells-case` | the smallest case of the top's open wells item: the lane instances, their taps and n-wells in the merged GDS against the count in the top's sign-off report (`lvs-wells-case-negative`, on the lane's own GDS, must fail) |
-| `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the routed top (its final database and extraction, with the lane's routed netlist and SS view), and the SLVT share; `scripts/view_flat_difference.py` then gives, for each lane input, its flat slack less the top's slack through the lane's timing view |
+| `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the routed top (its final database and extraction, with the lane's routed netlist and its SS and FF views; setup contexts at SS, hold contexts at SS and FF), and the SLVT share; `scripts/view_flat_difference.py` then gives, for each lane input, its flat slack less the top's slack through the lane's timing view |
 | `make analysis` | the floorplan and risk analyses of `doc/analysis.rst` from the final build (`analysis-negative` must fail) |
 
 Each stage is redone when the content of its inputs changes, not their dates. Results go to `build/`.
