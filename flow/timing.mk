@@ -16,7 +16,8 @@ TIMING_ENV = FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) TIMING_CLOCKS=$(T
 TIMING_STA = sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl
 TIMING_OPENROAD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
-.PHONY: flat-timing lane-budgets slvt-share timing-placed-views flat-timing-placed lane-budgets-placed
+.PHONY: flat-timing lane-budgets slvt-share timing-placed-views flat-timing-placed lane-budgets-placed \
+  timing-routed-views flat-timing-routed
 
 # Run one timing session: $(call timing_session,LEVEL,MODE,CORNER)
 # A session that stops without its own result line counts as failed.
@@ -91,3 +92,17 @@ flat-timing-placed lane-budgets-placed: timing-placed-views
 	  BUDGET_CLUSTER_DB=$(TIMING_PLACED)/svu_cluster/layout/final.odb BUDGET_LANE_NETLIST=$(TIMING_PLACED)/svu_lane/layout/final.v \
 	  BUDGET_LANE_SPEF=$(TIMING_PLACED)/svu_lane/parasitics/SS.spef \
 	  TIMING_CLOCKS=ideal TIMING_CLUSTER_PARASITICS=estimate BUDGET_SOURCE="build/svu_cluster/5_place.odb (placement estimate)"
+
+# Write views of a routed top with the flow's own extraction, to time it flat before its sign-off run
+# The lane's views are those of its whole sign-off run. The default is the top's first detailed route with
+# the extraction that the timing ECO's first round writes of it.
+TIMING_ROUTED    := $(TIMING_BUILD)/routed
+ROUTED_CLUSTER_DB   ?= build/svu_cluster/8_route.odb
+ROUTED_CLUSTER_SPEF ?= build/svu_cluster/eco_before.spef
+timing-routed-views:
+	@mkdir -p $(TIMING_BUILD)/logs
+	set -o pipefail; TIMING_DATABASE=$(ROUTED_CLUSTER_DB) TIMING_SPEF=$(ROUTED_CLUSTER_SPEF) TIMING_VIEWS=$(TIMING_ROUTED)/svu_cluster \
+	  $(TIMING_ENV) $(TIMING_OPENROAD) scripts/flat_timing_views.tcl 2>&1 | tee $(TIMING_BUILD)/logs/views_routed.log | tail -n 1
+
+flat-timing-routed: timing-routed-views
+	$(MAKE) flat-timing TIMING_CLUSTER_VIEWS=$(TIMING_ROUTED)/svu_cluster

@@ -1,4 +1,4 @@
-# Placed views for flat timing
+# Placed or routed views for flat timing
 
 set database $::env(TIMING_DATABASE)
 set out $::env(TIMING_VIEWS)
@@ -26,11 +26,19 @@ set block [ord::get_db_block]
 
 # Unescape hierarchical names
 # The sign-off export writes the netlist with plain slashes in kept-module names, so these views do the same.
+# A routed database given with the flow's own extraction keeps its names, which that extraction uses.
+set spef [expr {[info exists ::env(TIMING_SPEF)] ? $::env(TIMING_SPEF) : ""}]
+if {$spef ne "" && ![file isfile $spef]} {
+  puts "FAIL flat timing views: $spef is missing"
+  exit 1
+}
 set renamed 0
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[regsub -all {\\/} [$object getName] / plain]} {
-    $object rename $plain
-    incr renamed
+if {$spef eq ""} {
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+      $object rename $plain
+      incr renamed
+    }
   }
 }
 puts "names unescaped: $renamed"
@@ -48,12 +56,17 @@ foreach inst [$block getInsts] {
 }
 puts "cells left out of the netlist: $physical"
 
-# Write the database, the netlist and the placement estimate of the parasitics
+# Write the database, the netlist and the parasitics
+# Without an extraction they are the placement estimate.
 file mkdir $out/layout $out/parasitics
 write_db $out/layout/final.odb
 write_verilog -remove_cells $physical $out/layout/final.v
-source $platform/setRC.tcl
-estimate_parasitics -placement -spef_file $out/parasitics/SS.spef
+if {$spef ne ""} {
+  file copy -force $spef $out/parasitics/SS.spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement -spef_file $out/parasitics/SS.spef
+}
 file copy -force $out/parasitics/SS.spef $out/parasitics/FF.spef
 
 foreach file [list $out/layout/final.odb $out/layout/final.v $out/parasitics/SS.spef] {
