@@ -452,4 +452,7 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        under the same 40 ps rule as setup.
      - ``make flat-timing`` (port budget comparison, hold at SS and FF) on a top built on a lane built
        against such budgets
-     - open
+     - open: with the 0 ps minimums the comparison failed on run 025's first route (1,072 of 1,232 pins
+       outside, hold at SS and FF); the budgets drawn from run 025's top after the timing ECO's first round
+       (minimums -60 to +20 ps) pass it on that top with run 025's lane, and run 026's lane passes its whole
+       sign-off run against them; no top has been built on that lane

@@ -249,3 +249,33 @@ run wrote.
      - lane DRC passed
      - lane 23,430 cells synthesized, 25,826 placed
      - every lane check passed but record (run 022's lane figures in ``runs/signoff.csv``); the budgets are the next chain's; no top built on this lane yet
+   * - 024
+     - both
+     - make signoff from a fresh clone of commit abf8b8a, lost with its machine during the top's detailed route
+     - lane +32.6; top -111.3 at global route
+     - not kept
+     - lane +14.6; top +2.2 at global route
+     - 0
+     - not read
+     - top 37,470 cells after global route
+     - none; the figures are those of run 025, which repeated it
+   * - 025
+     - both
+     - make signoff from a fresh clone of commit 2fc1d01, stopped by hand after the timing ECO's first round; flat timing of its first route and of that round with ``make flat-timing-routed``; lane port budgets with a hold side drawn from that round (record ``025_hold_budgets.rst``)
+     - lane +32.6; top -111.3 at global route, -145.1 on the extracted first route, -633.6 after the first round
+     - top -453.4 at detailed route
+     - lane +14.6; top +2.2 at global route, -10.4 on the extracted first route, -16.6 after the first round
+     - 0
+     - 0 router markers after detailed route and after the round
+     - top 37,470 cells after global route, 38,266 after the round
+     - the port comparison fails on budgets with 0 ps minimums (1,072 of 1,232 pins outside, hold at SS and FF); budgets with a hold side from the first round (-60 to +20 ps) pass it on that top with run 025's lane
+   * - 026
+     - lane
+     - make signoff from a fresh clone of commit 3526067 with the new budget file (commit b0768f9), stopped at the session's end during the top's build
+     - lane +13.8
+     - lane 0.0
+     - lane +0.6
+     - none
+     - lane DRC passed
+     - lane 23,430 cells synthesized, 25,855 placed
+     - the lane against budgets with a hold side: SIGNOFF PASS; no top built on it yet

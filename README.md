@@ -21,16 +21,18 @@ which is not signed off: besides the lvs tool row, 4 pins are over the 320 ps sl
 351 ps, repeater inputs on the `u_ustore` broadcast feeds). Setup (+11.4 ps at SS), hold (+3.3 ps at FF),
 port skew (20.2 ps), IR drop, routing, DRC and every other check pass. The wire ECO mended run 021's 30 slew
 pins (up to 1,199 ps on wires that `u_lane5` drives round itself) and its 2 lane inputs over their budgets,
-and the route of every net again took run 021's M3 spacing fault away.
+and the route of every net again took run 021's M3 spacing fault away. The lane built against the budget file
+of this commit, whose minimums (the hold side) and maximums were drawn from run 025's routed top, passes its
+whole sign-off run (run 026, `runs/025_hold_budgets.rst`); no top has been built on that lane yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +64.4 ps at SS, hold +8.3 ps (shift, FF), extracted (whole sign-off run in `make signoff`), against the budgets drawn from the routed top of run 018 | runs 021, 022 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +13.8 ps at SS, hold +0.6 ps at FF (func), extracted (whole sign-off run in `make signoff`), against the budgets with a hold side drawn from run 025's routed top; the lane in run 022's top (budgets from run 018's top, 0 ps minimums): setup +64.4 ps, hold +8.3 ps | run 026; runs 021, 022 |
 | Top clock | as the lane | setup +11.4 ps at SS, hold +3.3 ps at FF and +18.3 ps at SS, port skew 20.2 ps (whole sign-off run in `make signoff`) | run 022 |
 | Flat timing | setup and hold at SS and FF across both levels | setup +12.8 ps at SS, hold +3.3 ps at FF and +18.3 ps at SS (func); shift passes; the lane alone passes (`make flat-timing`): met | run 022 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why | 119 of 1,232 pins outside (run 018: 16), all with flat setup slack of 120 ps or more, on budgets drawn from run 018's top: open | run 022 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on the top that the budgets with a hold side were drawn from (run 025 after the timing ECO's first round, with its lane): 1,232 of 1,232 pins within 40 ps or explained; not yet judged on a top built on a lane built against them (run 026's lane): open. Run 022 (setup only, budgets from run 018's top): 119 of 1,232 outside | runs 025, 022 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order: met | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | run 018 |
@@ -40,8 +42,8 @@ and the route of every net again took run 021's M3 spacing fault away.
 | Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 017 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
 | SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 022 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.31%; top 1.4964% on the worst rail (VSS; VDD 1.26%), whole sign-off runs | runs 021, 022 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN in `make signoff` (26 passed): open electrical (4 slew pins, 324 to 351 ps) and the lvs tool row; not signed off | run 022 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.31%; top 1.4964% on the worst rail (VSS; VDD 1.26%), whole sign-off runs | runs 026, 022 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS against the budgets with a hold side (run 026); top SIGNOFF OPEN in `make signoff` (26 passed), built on the lane of runs 021 and 022: open electrical (4 slew pins, 324 to 351 ps) and the lvs tool row; not signed off | runs 026, 022 |
 | Release runs (`--release`) | nothing open | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: lvs, slack, clocks, electrical), on the build of run 017 at commit c74fd47 | run 017, release 1.0 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
@@ -70,7 +72,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make handoff`, `make handoff-check` | the hand-off package of both levels in `build/handoff` with its manifest (`doc/handoff_manifest.rst`), and its read-back, which has a `-negative` target that must fail |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
 | `make lvs-wells-case` | the smallest case of the top's open wells item: the lane instances, their taps and n-wells in the merged GDS against the count in the top's sign-off report (`lvs-wells-case-negative`, on the lane's own GDS, must fail) |
-| `make flat-timing`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison, the budget file from the routed top (its final database and extraction, with the lane's routed netlist and its SS and FF views; setup contexts at SS, hold contexts at SS and FF), and the SLVT share; `scripts/view_flat_difference.py` then gives, for each lane input, its flat slack less the top's slack through the lane's timing view |
+| `make flat-timing`, `make flat-timing-routed`, `make lane-budgets`, `make slvt-share` | flat timing of both levels with the port budget comparison (`flat-timing-routed` times the top's first detailed route with the extraction that the timing ECO's first round writes of it, before the top's sign-off run; `ROUTED_CLUSTER_DB` and `ROUTED_CLUSTER_SPEF` name another routed stage and its extraction), the budget file from the routed top (by default its final database and extraction, or those named by `BUDGET_CLUSTER_DB` and `BUDGET_CLUSTER_SPEF`, with the lane's routed netlist and its SS and FF views; setup contexts at SS, hold contexts at SS and FF), and the SLVT share; `scripts/view_flat_difference.py` then gives, for each lane input, its flat slack less the top's slack through the lane's timing view |
 | `make analysis` | the floorplan and risk analyses of `doc/analysis.rst` from the final build (`analysis-negative` must fail) |
 
 Each stage is redone when the content of its inputs changes, not their dates. Results go to `build/`.
@@ -96,8 +98,8 @@ report, a review finding or a failing test.
 
 Closed: the specification and review table, the reference model, the RTL of both levels with the QUAD pass,
 the testbench (twelve runs, with mutants and coverage at the bars, in CI) and a lane testbench (five
-runs), constraints by mode, the lane port budget file with input transition budgets, the lane of the
-frozen RTL built against it and signed off (runs 016 to 019), lane timing views that carry the lane's derates on their input checks, the scan stitch
+runs), constraints by mode, the lane port budget file with input transition budgets and a hold side, the lane of the
+frozen RTL built against it and signed off (runs 016 to 019, and run 026 against the budgets with a hold side), lane timing views that carry the lane's derates on their input checks, the scan stitch
 order (the equiv and rtl items pass), the scan shift, four-state reset and exchange latency checks, the
 top's static IR drop, port skew and DRC (run 018's whole sign-off run), and the hand-off package with its
 read-back check and the analyses (`make handoff`, `make handoff-check` and `make analysis` pass on run
@@ -108,17 +110,22 @@ Open (each with its row in `signoff/pending`):
   broadcast feeds that the wire ECO did not change and that its route of every net again took from 312 to
   320 ps over the limit. The stage now also takes pins within 40 ps of the limit; that version has not run
   on the chain.
-- The port budget comparison: the lane of runs 021 and 022 was built against budgets drawn from run 018's
-  top, which run 021's top no longer matches (118 of 1,232 pins outside in run 021). Budgets drawn again
-  from run 022's top, with 30 ps of room, and a lane built against them (run 023) are the next chain's.
+- The port budget comparison of exit criterion 3, with its hold side: the budgets now carry a minimum for
+  each port (-60 to +20 ps), drawn with their maximums from run 025's top after the timing ECO's first
+  round, and the lane of run 026 passes against them; a top built on that lane, with its sign-off run and
+  flat timing, is the next chain's. On run 025's own top the comparison passes; on its first route with the
+  earlier 0 ps minimums it failed on 1,072 of 1,232 pins. The budgets carry that round's long routes
+  (`wout_data` 700 ps outside, a `ctl_side` transition budget of 360 ps), so the lane's `wout_data`
+  outputs meet both sides with little room (+13.8 ps setup, +0.6 ps hold at FF).
 - Routes at the top (review row 34): the channel corner south of `u_lane5`, where the hub's wires to the west
   lanes turn, has more signal demand than tracks. The global route stage routes clock nets sent far round
   again ahead of the signal nets (run 021: no clock net far round, hold -2.4 ps at FF after the stage), but
   signal nets that lose the corner go round instead, and no repair follows the stage's last route. The
   wire ECO stage now puts repeaters on those that end over the slew limit (run 022), and the timing ECO's
   setup repair takes the rest; repair after that last route, or less demand at the corner, is still to do.
-- Hold at the lane-to-crossbar boundary, whose capture registers are clocked 18 ps late against the lane's
-  own latency at FF, to be set in the clock tree stage.
+- Hold at the lane-to-crossbar boundary, whose capture registers are clocked after the lane's registers at
+  FF: the budget's minimum for `wout_data` (-50 ps) now makes the lane hold its outputs that much longer
+  (run 026); a top built on that lane has not been timed.
 
 Closed in run 022: top setup and hold (+11.4 ps at SS, +3.3 ps at FF; the reset change of review row 32 took
 away run 018's -18.8 ps class in run 021), routing and DRC (run 021's M3 spacing fault is gone after the
