@@ -86,8 +86,8 @@ Run 026
 
 ``SIGNOFF_RECORD=1 NUM_THREADS=12 LANE_SIGNOFF_JOBS=3 make signoff`` of a fresh clone of commit 3526067 in
 ``/var/cache/run26`` with the budget file above committed on it (commit b0768f9; the same change is commit
-8dcadb6 on the main line), started at 06:07 (UTC) and stopped at the end of the session, during the top's
-build (``runs/excerpts/026_lane_signoff.txt``).
+8dcadb6 on the main line), started at 06:07 (UTC) and stopped at the end of the session, after the top's global
+route (``runs/excerpts/026_lane_signoff.txt``).
 
 - Lane built in 1,258 s. Its own report after detailed route read setup +12.9 ps at SS (``wout_data``
   outputs, against 700 ps outside) and hold +0.7 ps at FF (``wout_data`` outputs, against -50 ps); global
@@ -98,6 +98,10 @@ build (``runs/excerpts/026_lane_signoff.txt``).
   +1.1 ps, ``win_valid`` to ``u_xbar/word_in_valid``), 23,430 cells synthesized and 25,855 placed, cell area
   3,479.3 um2, IR drop 0.31%, 32.75 mW, DRC and electrical passed. Its figures are those of the lane in
   ``runs/signoff.csv``.
+- Top on this lane, to global route before the stop (``reports/7_grt.rpt``, global route estimate):
+  setup +10.4 ps at SS (run 025: -111.3 ps), hold -6.1 ps at FF (TNS -208.0 ps; run 025: +2.2 ps) and
+  +19.9 ps at SS, 37,534 cells, no overflow. The worst hold paths at FF lie inside ``u_ustore``
+  (``ub_data[23]`` to ``ub_data[17]``), not at lane pins; the timing ECO, which repairs hold, did not run.
 - The outputs ``wout_data`` are held between the two sides of their budget with little room: 13.8 ps of
   setup at SS against a budget that carries the first round's long routes, and 0.6 ps of hold at FF against
   a minimum that already has 20 ps of room below the least measured context.

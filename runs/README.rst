@@ -271,11 +271,11 @@ run wrote.
      - the port comparison fails on budgets with 0 ps minimums (1,072 of 1,232 pins outside, hold at SS and FF); budgets with a hold side from the first round (-60 to +20 ps) pass it on that top with run 025's lane
    * - 026
      - lane
-     - make signoff from a fresh clone of commit 3526067 with the new budget file (commit b0768f9), stopped at the session's end during the top's build
-     - lane +13.8
-     - lane 0.0
-     - lane +0.6
-     - none
+     - make signoff from a fresh clone of commit 3526067 with the new budget file (commit b0768f9), stopped at the session's end after the top's global route
+     - lane +13.8; top +10.4 at global route
+     - lane 0.0; top 0.0 at global route
+     - lane +0.6; top -6.1 at global route (inside ``u_ustore``)
+     - 0
      - lane DRC passed
      - lane 23,430 cells synthesized, 25,855 placed
      - the lane against budgets with a hold side: SIGNOFF PASS; no top built on it yet
