@@ -405,7 +405,10 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        ``u_pass_seq``, 22 between repeaters and 6 more. Still to do: repair after the stage's last route
        (a session on run 021's database read +25.8 ps of setup and +10.0 ps of hold at FF after
        repair_design, setup and hold repair, but repair_design's buffers were not legal), or less signal
-       demand at the corner.
+       demand at the corner. The timing ECO's first round, whose route is incremental, can add such
+       routes: in run 025 its slew step's split buffers and its repeaters took the signal nets that
+       ``scripts/route_detours.py`` finds far round from 26 to 51, and each of its 15 worst setup paths
+       (-633.6 to -199.7 ps) ran through one of the new ones. No stage checks signal nets for detours.
      - the global route stage's clock detour check (``clock_detours_*.rpt``) and the hold figure after
        the first global route, the signal nets over twice their bounding box in the stage's database
      - open: clock side passed in run 021, signal side open; the slew that such routes leave at the end is

@@ -34,8 +34,36 @@ replace.
   -16.6 ps and 79 slew pins on its own extracted wires after its edits (38,266 cells, 0 markers, 3,717 s).
   Its worst path, a ``u_ustore`` broadcast feed to ``ub_data[403]``, takes about 900 ps in the wire into a
   buffer that the round's slew step inserted (``eco_slew_split_2413618``). Run 021's first round had read
-  -59.7 ps; why this one reads so much worse was not analysed, and the second round, which routes globally
-  afresh, did not run.
+  -59.7 ps. The second round, which routes globally afresh, did not run; the section below reads why the
+  first round came out so much worse.
+
+Why the first round read -633.6 ps
+----------------------------------
+
+Read afterwards from run 025's databases (``runs/excerpts/025_eco1_detours.txt``: the round's worst paths on
+its own extraction, and ``scripts/route_detours.py``, which lists the signal nets whose detailed route is
+longer than twice their pins' half-perimeter plus 100 um).
+
+- The wire from ``wire2009`` to the split buffer ``eco_slew_split_2413618`` on a ``u_ustore`` broadcast feed
+  (net ``net1993``) spans 127 um of half-perimeter but is routed 513 um, 406 um of it on M2 and M3; its
+  extraction reads 16,065 ohm and 95 fF, and the path takes 944 ps in that stage. The round's slew step put
+  the buffer halfway along the net's old route; the round's incremental global route and its detailed route
+  then sent the new wire far round.
+- The first route had 26 such nets (23 of them ``u_lane5``'s ``wout_data`` into ``u_xbar``, at the corner
+  of review row 34); after the round there were 51. Of the 29 that are new, 5 are ``u_ustore`` broadcast
+  feeds split by the slew step (109 to 131 um of half-perimeter, 455 to 513 um routed, nearly all on M2 and
+  M3), 2 are ``u_pass_seq`` control feeds (``net1057``, ``net1106``: 68 and 69 um, 397 and 390 um), and 22
+  are nets of the round's own repeaters into ``u_xbar`` word and window registers (about 100 um, 320 to 338
+  um routed).
+- Each of the 15 worst of the round's 19 setup violators at SS (-633.6 to -199.7 ps) runs through one of
+  the 5 ``u_ustore`` feeds or the 2 ``u_pass_seq`` feeds; the other four are ``st_data`` outputs (-29.3 to
+  -4.8 ps), whose paths the query did not read.
+
+So the round's own edits, routed incrementally where the region round the channel corner is full, made its
+worst paths. The flow checks clock nets for such detours after each global route, not signal nets. In run
+021 the second round, which routes globally afresh, and the wire ECO took the top from its first round's
+-59.7 ps to +11.4 ps (run 022); whether they do the same from -633.6 ps is shown only by a chain that runs
+them.
 
 The check fails on 0 ps minimums
 --------------------------------
