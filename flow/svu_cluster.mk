@@ -30,11 +30,12 @@ svu_cluster_lane_gds   := $(SVU_LANE_VIEWS)/final.gds
 svu_cluster_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 svu_cluster_vt := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(svu_cluster_config))
 
-# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco_wire, the wire ECO on
-# the threshold swap, 8_eco_vt, the threshold swap on the timing ECO's second round, 8_eco, the first round
-# alone, 8_eco2, the second, or 8_route), and a change of source makes it again. The default is the wire ECO
-# (run 022); run 015's to 021's final databases came from the threshold swap.
-SVU_CLUSTER_FINAL_SOURCE ?= 8_eco_wire
+# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco_setup, the setup
+# threshold swap on the wire ECO, 8_eco_wire, the wire ECO on the threshold swap, 8_eco_vt, the threshold swap
+# on the timing ECO's second round, 8_eco, the first round alone, 8_eco2, the second, or 8_route), and a
+# change of source makes it again. The default is the setup threshold swap (run 027); run 022's final
+# database came from the wire ECO, and run 015's to 021's from the threshold swap.
+SVU_CLUSTER_FINAL_SOURCE ?= 8_eco_setup
 svu_cluster_env := NUM_THREADS=$(NUM_THREADS) SVU_CLUSTER_FINAL_SOURCE=$(SVU_CLUSTER_FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) SVU_LANE_VIEWS=$(abspath $(SVU_LANE_VIEWS)) \
                    SVU_CLUSTER_NETLIST=$(svu_cluster_netlist) SVU_CLUSTER_VT="$(svu_cluster_vt)" \
                    SVU_CLUSTER_DONT_USE="$(svu_cluster_dont_use)"
@@ -191,6 +192,18 @@ $(svu_cluster_build)/8_eco_wire.odb: $(svu_cluster_build)/8_eco_vt.odb $(svu_clu
 	set -o pipefail; SVU_CLUSTER_WIRE_IN=$(svu_cluster_build)/8_eco_vt.odb SVU_CLUSTER_WIRE_SPEF=$(svu_cluster_build)/eco_wire_before.spef \
 	  SVU_CLUSTER_WIRE_OUT=$@ $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit \
 	  flow/svu_cluster/eco_wire.tcl 2>&1 | tee $(svu_cluster_logs)/8_eco_wire.log
+
+# Setup threshold swap on the wire ECO's routed database
+# RVT cells on the paths that still miss setup at SS go to LVT, which keeps every route, judged on the wire
+# ECO's own extraction (flow/svu_cluster/eco_setup_vt.tcl). Run 027's wire ECO ended at -6.3 ps of setup at
+# SS on st_ready's paths into u_st_if, with no slew pin left, and no later stage sped a cell.
+$(eval $(call content_hash,$(svu_cluster_hashes)/eco_setup.sha,flow/svu_cluster/eco_setup_vt.tcl $(svu_cluster_load) constraints/svu_cluster_func.sdc))
+$(svu_cluster_build)/8_eco_setup.odb: $(svu_cluster_build)/8_eco_wire.odb $(svu_cluster_hashes)/eco_setup.sha
+	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
+	set -o pipefail; SVU_CLUSTER_SETUP_IN=$(svu_cluster_build)/8_eco_wire.odb \
+	  SVU_CLUSTER_SETUP_SPEF=$(svu_cluster_build)/8_eco_wire_after.spef SVU_CLUSTER_SETUP_OUT=$@ $(svu_cluster_env) \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/eco_setup_vt.tcl 2>&1 \
+	  | tee $(svu_cluster_logs)/8_eco_setup.log
 
 # Fill, supply connections and the final database
 $(svu_cluster_build)/final_source: FORCE
