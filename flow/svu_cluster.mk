@@ -146,11 +146,15 @@ $(svu_cluster_build)/8_eco.odb: $(svu_cluster_build)/8_route.odb $(svu_cluster_h
 # The first round times the nets that it changes on estimated wires; on run 012 its own repair added wire
 # buffers to a broadcast path whose clock leaf it had not moved, and its extracted layout missed setup by
 # 23.5 ps and hold by 9.8 ps. The second round starts from that layout and extracts it again.
+# A round that sends its input on copies the file, and Tcl's copy keeps the input's date to the whole second,
+# which is older than the input itself: the next make then ran the round again (run 027). The recipe dates
+# the output anew.
 $(svu_cluster_build)/8_eco2.odb: $(svu_cluster_build)/8_eco.odb $(svu_cluster_hashes)/eco.sha $(svu_cluster_build)/eco_options
 	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
 	set -o pipefail; SVU_CLUSTER_ECO_IN=$(svu_cluster_build)/8_eco.odb SVU_CLUSTER_ECO_OUT=$(svu_cluster_build)/8_eco2.odb \
 	  $(svu_cluster_env) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/eco.tcl 2>&1 \
 	  | tee $(svu_cluster_logs)/8_eco2.log
+	touch $@
 svu_cluster-eco: $(svu_cluster_build)/8_eco2.odb
 
 # Threshold swap on the second round's routed database
