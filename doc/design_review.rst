@@ -366,8 +366,9 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        On run 018's figures the first round's layout would have gone on (-32.1 against -71.2 ps).
      - the ECO rounds' stage reports and the top's whole sign-off run
      - passed in run 021: the second round scored -160.0 ps against its input's -309.7 ps (setup +4.3
-       against -59.7 ps, 32 slew pins against 50) and was sent on; a round that scores worse has not yet
-       been met
+       against -59.7 ps, 32 slew pins against 50) and was sent on; in run 027 the second round scored
+       -309.4 ps against its input's -86.6 ps (setup -44.4 against -11.6 ps, 53 slew pins against 15) and
+       its input was sent on unchanged
    * - 34
      - The global router sends clock nets of the top far round a lane when the channel corner south of
        ``u_lane5``, where the hub's wires to the west lanes turn into the channel between the lane rows, has
@@ -430,8 +431,9 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - the stage's report on its own extraction and the electrical item of the top's whole sign-off run
      - open: in run 022 the stage mended all 30 pins and both lane inputs (44 repeaters, one driver sized;
        setup +11.4 ps at SS and hold +3.3 ps at FF at sign-off), but 4 pins that it had not changed went from
-       312 to 320 ps to 324 to 351 ps in its route of every net, and the electrical item stays open on them.
-       The version with the 40 ps margin has not run on the chain
+       312 to 320 ps to 324 to 351 ps in its route of every net. Closed in run 027: the version with the 40
+       ps margin took 37 pins (41 repeaters, 3 drivers sized) and left none over the limit, and the
+       electrical item of the top's whole sign-off run passes
    * - 36
      - CI ran the top's early sign-off on its synthesized netlist although it places the top in the next
        step, so the tap rule, the stitched scan chains and the scan-mode constraints on the inserted scan
@@ -458,4 +460,7 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
      - open: with the 0 ps minimums the comparison failed on run 025's first route (1,072 of 1,232 pins
        outside, hold at SS and FF); the budgets drawn from run 025's top after the timing ECO's first round
        (minimums -60 to +20 ps) pass it on that top with run 025's lane, and run 026's lane passes its whole
-       sign-off run against them; no top has been built on that lane
+       sign-off run against them. On run 027's top, built on that lane, no ``wout_`` pin is outside at FF and
+       flat hold reads +2.1 ps at FF; 2 ``sts_done`` pins are outside (flat slack further ahead of budget
+       than the spread lines state, 328.4 ps on setup and 315.1 ps on hold at SS), which budgets drawn from
+       run 027's top would settle

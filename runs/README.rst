@@ -279,3 +279,13 @@ run wrote.
      - lane DRC passed
      - lane 23,430 cells synthesized, 25,855 placed
      - the lane against budgets with a hold side: SIGNOFF PASS; no top built on it yet
+   * - 027
+     - both
+     - make signoff carried on in run 026's build at commit 4376eb9 from the top's detailed route; after the wire ECO (-6.3 ps) the new setup threshold swap stage (commit cd59de6), the final database, the top's whole sign-off run (twice: the first failed only on the stale electrical pending row), flat timing and the project's own checks by hand (record ``027_top_on_hold_budget_lane.rst``)
+     - lane +13.8; top +13.8 (sign-off), -11.6 after the first ECO round, -6.3 after the wire ECO
+     - top 0.0
+     - lane +0.6; top +2.1
+     - 0
+     - top DRC passed; 0 router markers after every route
+     - top 38,023 cells after the last stage
+     - the top on a lane built against budgets with a hold side: SIGNOFF OPEN, only the lvs tool row open; flat timing met; port comparison 1,230 of 1,232 pins within 40 ps or explained, 2 ``sts_done`` pins outside

@@ -29,21 +29,21 @@ whole sign-off run (run 026, `runs/025_hold_budgets.rst`); no top has been built
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +13.8 ps at SS, hold +0.6 ps at FF (func), extracted (whole sign-off run in `make signoff`), against the budgets with a hold side drawn from run 025's routed top; the lane in run 022's top (budgets from run 018's top, 0 ps minimums): setup +64.4 ps, hold +8.3 ps | run 026; runs 021, 022 |
-| Top clock | as the lane | setup +11.4 ps at SS, hold +3.3 ps at FF and +18.3 ps at SS, port skew 20.2 ps (whole sign-off run in `make signoff`) | run 022 |
-| Flat timing | setup and hold at SS and FF across both levels | setup +12.8 ps at SS, hold +3.3 ps at FF and +18.3 ps at SS (func); shift passes; the lane alone passes (`make flat-timing`): met | run 022 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on the top that the budgets with a hold side were drawn from (run 025 after the timing ECO's first round, with its lane): 1,232 of 1,232 pins within 40 ps or explained; not yet judged on a top built on a lane built against them (run 026's lane): open. Run 022 (setup only, budgets from run 018's top): 119 of 1,232 outside | runs 025, 022 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +13.8 ps at SS, hold +0.6 ps at FF (func), extracted (whole sign-off run in `make signoff`), against the budgets with a hold side drawn from run 025's routed top | runs 026, 027 |
+| Top clock | as the lane | setup +13.8 ps at SS, hold +2.1 ps at FF and +15.9 ps at SS, port skew 36.9 ps (whole sign-off run), on the lane of run 026 | run 027 |
+| Flat timing | setup and hold at SS and FF across both levels | setup +13.8 ps at SS, hold +2.1 ps at FF and +15.9 ps at SS (func); shift passes (setup +400.2 ps, hold +2.1 ps at FF); the lane alone passes at SS and FF (hold +0.7 ps at FF) (`make flat-timing`): met | run 027 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on run 027's top and lane, both built against the budgets with a hold side: 1,230 of 1,232 pins within 40 ps or explained; 2 outside, both `sts_done`, whose flat slack runs further ahead of budget than the budget file's spread lines state (`u_lane3` setup at SS 328.4 ps ahead against 285 ps stated, `u_lane6` hold at SS 315.1 ps against 255 ps): open | run 027 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order: met | bench run workload |
-| Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | run 018 |
+| Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | runs 018, 027 |
 | Lane size | about 24,000 cells, limit 48,000 | 23,430 synthesized | run 018 |
-| Top's own size | about 15,000 cells, limit 30,000 | 21,050 synthesized with the per-lane feed copies; 38,019 placed after repair, two ECO rounds and the wire ECO, tree and hold cells included | run 022 |
+| Top's own size | about 15,000 cells, limit 30,000 | 21,050 synthesized with the per-lane feed copies; 38,023 placed after repair, the ECO rounds, the wire ECO and the threshold swaps, tree and hold cells included | run 027 |
 | Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | runs 013, 017 |
 | Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 017 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
-| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 022 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.31%; top 1.4964% on the worst rail (VSS; VDD 1.26%), whole sign-off runs | runs 026, 022 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS against the budgets with a hold side (run 026); top SIGNOFF OPEN in `make signoff` (26 passed), built on the lane of runs 021 and 022: open electrical (4 slew pins, 324 to 351 ps) and the lvs tool row; not signed off | runs 026, 022 |
+| SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 027 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.31%; top 1.4953% on the worst rail, whole sign-off runs | runs 026, 027 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS against the budgets with a hold side (runs 026, 027); top SIGNOFF OPEN (27 passed) on that lane, open only the lvs tool row; not signed off. Run 027 at commit 2394195: the top's last steps run by hand, not one unbroken `make signoff` | runs 026, 027 |
 | Release runs (`--release`) | nothing open | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: lvs, slack, clocks, electrical), on the build of run 017 at commit c74fd47 | run 017, release 1.0 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
@@ -64,7 +64,7 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis, and its placement with the floorplan check and the early sign-off on the placed database). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 021, at `NUM_THREADS=10`, the lane took about 12 minutes to its views and its sign-off run 14 minutes beside the top's build; the top's build 3 hours 58 minutes, of which global route 52 minutes, detailed route 45 and the two ECO rounds 60 and 68; its whole sign-off run 33 minutes at 8 jobs; flat timing 16 minutes; the wire ECO stage added in run 022 took 59 minutes more). The final layout comes by default from the wire ECO stage (`SVU_CLUSTER_FINAL_SOURCE=8_eco_wire`), which runs on the threshold swap stage on the ECO's second round; the second round passes its input on unchanged when the first left nothing to mend or when its own layout scores worse; a miss that the last stage still finds is printed and left to sign-off. `SIGNOFF_RECORD=1 make signoff` has both sign-off runs write their figures to `runs/signoff.csv` (`--record`) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 021, at `NUM_THREADS=10`, the lane took about 12 minutes to its views and its sign-off run 14 minutes beside the top's build; the top's build 3 hours 58 minutes, of which global route 52 minutes, detailed route 45 and the two ECO rounds 60 and 68; its whole sign-off run 33 minutes at 8 jobs; flat timing 16 minutes; the wire ECO stage added in run 022 took 59 minutes more). The final layout comes by default from the setup threshold swap stage (`SVU_CLUSTER_FINAL_SOURCE=8_eco_setup`, 72 s in run 027), which swaps RVT cells on paths still missing setup to LVT on the wire ECO's layout; the wire ECO runs on the threshold swap stage on the ECO's second round; the second round passes its input on unchanged when the first left nothing to mend or when its own layout scores worse; a miss that the last stage still finds is printed and left to sign-off. `SIGNOFF_RECORD=1 make signoff` has both sign-off runs write their figures to `runs/signoff.csv` (`--record`) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
 | `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds, the threshold swap on lane input drivers and the wire ECO, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco_vt` makes the final database without the wire ECO, `8_eco` after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO; `SVU_CLUSTER_ECO_ROUNDS=1` runs the swap and the wire ECO on the first round without the second) |
@@ -106,26 +106,28 @@ read-back check and the analyses (`make handoff`, `make handoff-check` and `make
 018's build, the analyses at commit 284e110).
 
 Open (each with its row in `signoff/pending`):
-- Top slew: 4 pins over 320 ps at SS in run 022 (324 to 351 ps), repeater inputs on the `u_ustore`
-  broadcast feeds that the wire ECO did not change and that its route of every net again took from 312 to
-  320 ps over the limit. The stage now also takes pins within 40 ps of the limit; that version has not run
-  on the chain.
-- The port budget comparison of exit criterion 3, with its hold side: the budgets now carry a minimum for
-  each port (-60 to +20 ps), drawn with their maximums from run 025's top after the timing ECO's first
-  round, and the lane of run 026 passes against them; a top built on that lane, with its sign-off run and
-  flat timing, is the next chain's. On run 025's own top the comparison passes; on its first route with the
-  earlier 0 ps minimums it failed on 1,072 of 1,232 pins. The budgets carry that round's long routes
-  (`wout_data` 700 ps outside, a `ctl_side` transition budget of 360 ps), so the lane's `wout_data`
-  outputs meet both sides with little room (+13.8 ps setup, +0.6 ps hold at FF).
+- The port budget comparison of exit criterion 3, with its hold side: on run 027's top and lane, both built
+  against the budgets with a hold side, 1,230 of 1,232 pins are within 40 ps or explained; the 2 `sts_done`
+  pins outside read more flat slack ahead of budget than the budget file's spread lines state (328.4 ps
+  against 285 ps, 315.1 ps against 255 ps), because the budgets were drawn from run 025's top after its first
+  ECO round. Budgets drawn from run 027's final top, with the lane and top built again on them, are still
+  to do.
 - Routes at the top (review row 34): the channel corner south of `u_lane5`, where the hub's wires to the west
   lanes turn, has more signal demand than tracks. The global route stage routes clock nets sent far round
-  again ahead of the signal nets (run 021: no clock net far round, hold -2.4 ps at FF after the stage), but
-  signal nets that lose the corner go round instead, and no repair follows the stage's last route. The
-  wire ECO stage now puts repeaters on those that end over the slew limit (run 022), and the timing ECO's
-  setup repair takes the rest; repair after that last route, or less demand at the corner, is still to do.
-- Hold at the lane-to-crossbar boundary, whose capture registers are clocked after the lane's registers at
-  FF: the budget's minimum for `wout_data` (-50 ps) now makes the lane hold its outputs that much longer
-  (run 026); a top built on that lane has not been timed.
+  again ahead of the signal nets; signal nets that lose the corner can go round instead, and the timing
+  ECO's first round, whose route is incremental, can send its own new nets round (run 025: from 26 such
+  nets to 51, and its worst setup path at -633.6 ps ran through one). No stage checks signal nets for
+  detours (`scripts/route_detours.py` lists them); on run 027 there were 1 after the first route and 2
+  after the first round, and the wire ECO and the setup threshold swap closed the top.
+
+Closed in run 027: the top's sign-off on the lane built against the budgets with a hold side (SIGNOFF OPEN
+with only the lvs tool row open: setup +13.8 ps at SS, hold +2.1 ps at FF, every slew pin and lane input
+transition within its limit), flat timing on that top and lane (setup +13.8 ps, hold +2.1 ps at FF), and
+hold at the lane-to-crossbar boundary (no `wout_` pin outside at FF). The setup threshold swap stage
+(`flow/svu_cluster/eco_setup_vt.tcl`) took the wire ECO's -6.3 ps of setup, on `st_ready` into `u_st_if`,
+to +13.8 ps by swapping 11 RVT cells to LVT. The whole `make signoff` of this result did not run unbroken
+on one commit: its last steps were run by hand after that stage was added (record
+`runs/027_top_on_hold_budget_lane.rst`).
 
 Closed in run 022: top setup and hold (+11.4 ps at SS, +3.3 ps at FF; the reset change of review row 32 took
 away run 018's -18.8 ps class in run 021), routing and DRC (run 021's M3 spacing fault is gone after the
