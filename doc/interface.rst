@@ -277,9 +277,10 @@ drives every lane input from a top register with the same number of stages to ev
      - in
      - 1
      - 489 ps budget for the top's side
-     - synchronous reset, active low, from a top register, with a minimum length of one cycle. One cycle
-       low at the pin ends any pass and leaves the lane idle. A ``ctl_start`` in the first cycle with
-       ``rst_n`` at 1 is taken.
+     - synchronous reset, active low, from a top register, with a minimum length of two cycles. The lane
+       registers ``rst_n`` once, so its outputs show a reset from cycle R + 2, where R is the first cycle
+       with ``rst_n`` at 0 at the pin. Two cycles low end any pass and leave the lane idle, and a
+       ``ctl_start`` in the first cycle with ``rst_n`` at 1 is taken.
    * - ``ctl_start``
      - in
      - 1

@@ -13,17 +13,15 @@ The picture shows the routed lane of run 006: the SRAM banks at the west and eas
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
 **The design is not signed off.** Release 1.0 (tag `v1.0`, `doc/release_notes.rst`) is made from run 017's
-build. The figures below come from run 022 (`runs/022_wire_eco.rst`) where a row names it: run 021's chain (a
-`make signoff` of a fresh clone of commit 8090e6e) with one stage more, the wire ECO on the routed top, made
-by `make signoff` in the same folder at commit b6e7758, where make remade only that stage and what follows
-it. The lane passes its whole sign-off run (SIGNOFF PASS). The top's whole sign-off run ends SIGNOFF OPEN,
-which is not signed off: besides the lvs tool row, 4 pins are over the 320 ps slew limit at SS (324 to
-351 ps, repeater inputs on the `u_ustore` broadcast feeds). Setup (+11.4 ps at SS), hold (+3.3 ps at FF),
-port skew (20.2 ps), IR drop, routing, DRC and every other check pass. The wire ECO mended run 021's 30 slew
-pins (up to 1,199 ps on wires that `u_lane5` drives round itself) and its 2 lane inputs over their budgets,
-and the route of every net again took run 021's M3 spacing fault away. The lane built against the budget file
-of this commit, whose minimums (the hold side) and maximums were drawn from run 025's routed top, passes its
-whole sign-off run (run 026, `runs/025_hold_budgets.rst`); no top has been built on that lane yet.
+build. The figures below come from run 027 (`runs/027_top_on_hold_budget_lane.rst`) where a row names it:
+the top built on run 026's lane, whose build `make signoff` carried on from the top's detailed route, with
+the top's last steps (final database, hand-off, power sources, both whole sign-off runs, flat timing and the
+project's own checks) run by hand at commit 2394195. The lane passes its whole sign-off run (SIGNOFF PASS).
+The top's whole sign-off run ends SIGNOFF OPEN with 27 items passed, which is not signed off: only the lvs
+tool row is open. Setup (+13.8 ps at SS), hold (+2.1 ps at FF), port skew (36.9 ps), IR drop (1.4953% on the
+worst rail, limit 1.5%), every slew pin, routing, DRC and every other check pass. Both levels of run 027
+were built against the budget file drawn from run 025's routed top. The budget file of this commit is
+drawn from run 027's final top, and no lane or top has been built against it yet.
 
 ## Targets and results
 
