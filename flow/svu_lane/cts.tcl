@@ -74,7 +74,9 @@ report_clock_latency -include_internal_latency > $report_dir/6_cts_latency.rpt
 # scan_en is freed from its case analysis here, so the scan input paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
+set_hold_sides both
 repair_timing -hold -hold_margin 10
+set_hold_sides func
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

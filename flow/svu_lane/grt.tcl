@@ -28,7 +28,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 # Hold keeps 20 ps of margin here, because extraction took about 6 ps from the routed estimate and
 # flat timing of the top reads a block's hold a few ps worse than the block alone.
+set_hold_sides both
 repair_timing -hold -hold_margin 20
+set_hold_sides func
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -51,6 +51,21 @@ proc set_lane_wires {} {
   set_wire_rc -clock -layer M5
 }
 
+# Set the hold side of every budgeted port
+# The shift mode times every lane port with an outside delay of 0 ps on its hold side, and a repair session
+# holds the functional mode alone, so hold repair sets each port's hold side to the lesser of its budget and
+# 0 ps ("both") and meets both modes; "func" sets the budgets back. Needs the functional SDC sourced.
+proc set_hold_sides {modes} {
+  foreach line [split $::budgets \n] {
+    if {[regexp {^name = \[(.*)\]$} $line -> names]} { set ports [get_ports [string map {\" "" , ""} $names]] }
+    if {[regexp {^(input|output)_ns = \[ *(-?[0-9.]+), *(-?[0-9.]+)\]$} $line -> direction least most]} {
+      set delay [expr {1000 * $least}]
+      if {$modes eq "both"} { set delay [expr {min($delay, 0.0)}] }
+      set_${direction}_delay {*}$::outside -min $delay $ports
+    }
+  }
+}
+
 # Capture a timing report as text
 proc timing_text {args} {
   sta::redirect_string_begin
