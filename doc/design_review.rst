@@ -464,3 +464,15 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        flat hold reads +2.1 ps at FF; 2 ``sts_done`` pins are outside (flat slack further ahead of budget
        than the spread lines state, 328.4 ps on setup and 315.1 ps on hold at SS), which budgets drawn from
        run 027's top would settle
+   * - 38
+     - The lane's hold repair held only the functional mode, and the shift mode times every lane port with
+       a hold side of 0 ps. Where a port's budget has a hold side above 0 ps (``win_*`` at +30 ps in the
+       budgets drawn from run 027's top), the shift mode is the stricter, and the lane built against those
+       budgets missed hold in shift at its sign-off: -10.4 ps at FF from ``win_data[24]`` into ``u_xbar``
+       (33 endpoints at FF, 3 at SS and at TT).
+     - medium
+     - Hold repair at the lane's clock tree and global route stages sets each port's hold side to the lesser
+       of its budget and 0 ps, and sets the budgets back after (``set_hold_sides`` in
+       ``flow/svu_lane/setup.tcl``).
+     - the slack item of the lane's whole sign-off run (hold in both modes at SS, TT and FF)
+     - passed in run 028 (commit 2de4fd1): the slack item passes 36 of 36, lane SIGNOFF PASS

@@ -21,13 +21,15 @@ The top's whole sign-off run ends SIGNOFF OPEN with 27 items passed, which is no
 tool row is open. Setup (+13.8 ps at SS), hold (+2.1 ps at FF), port skew (36.9 ps), IR drop (1.4953% on the
 worst rail, limit 1.5%), every slew pin, routing, DRC and every other check pass. Both levels of run 027
 were built against the budget file drawn from run 025's routed top. The budget file of this commit is
-drawn from run 027's final top, and no lane or top has been built against it yet.
+drawn from run 027's final top. The lane built against it passes its whole sign-off run, and the top on
+that lane was built through the timing ECO rounds and the threshold swap, not to its sign-off run (run
+028, `runs/028_budgets_from_final_top.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +13.8 ps at SS, hold +0.6 ps at FF (func), extracted (whole sign-off run in `make signoff`), against the budgets with a hold side drawn from run 025's routed top | runs 026, 027 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +57.0 ps at SS, hold +14.0 ps at FF (func), extracted (whole sign-off run in `make signoff`), against the budgets drawn from run 027's final top | run 028 |
 | Top clock | as the lane | setup +13.8 ps at SS, hold +2.1 ps at FF and +15.9 ps at SS, port skew 36.9 ps (whole sign-off run), on the lane of run 026 | run 027 |
 | Flat timing | setup and hold at SS and FF across both levels | setup +13.8 ps at SS, hold +2.1 ps at FF and +15.9 ps at SS (func); shift passes (setup +400.2 ps, hold +2.1 ps at FF); the lane alone passes at SS and FF (hold +0.7 ps at FF) (`make flat-timing`): met | run 027 |
 | Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on run 027's top and lane, both built against the budgets with a hold side: 1,230 of 1,232 pins within 40 ps or explained; 2 outside, both `sts_done`, whose flat slack runs further ahead of budget than the budget file's spread lines state (`u_lane3` setup at SS 328.4 ps ahead against 285 ps stated, `u_lane6` hold at SS 315.1 ps against 255 ps): open | run 027 |
@@ -40,8 +42,8 @@ drawn from run 027's final top, and no lane or top has been built against it yet
 | Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 017 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
 | SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 027 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.31%; top 1.4953% on the worst rail, whole sign-off runs | runs 026, 027 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS against the budgets with a hold side (runs 026, 027); top SIGNOFF OPEN (27 passed) on that lane, open only the lvs tool row; not signed off. Run 027 at commit 2394195: the top's last steps run by hand, not one unbroken `make signoff` | runs 026, 027 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.34%; top 1.4953% on the worst rail (on run 026's lane), whole sign-off runs | runs 027, 028 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS against the budgets drawn from run 027's final top (run 028, commit 2de4fd1); top SIGNOFF OPEN (27 passed) on run 026's lane, open only the lvs tool row; not signed off. Run 027 at commit 2394195: the top's last steps run by hand, not one unbroken `make signoff`. No top on run 028's lane has reached its sign-off run | runs 027, 028 |
 | Release runs (`--release`) | nothing open | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: lvs, slack, clocks, electrical), on the build of run 017 at commit c74fd47 | run 017, release 1.0 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
@@ -97,7 +99,8 @@ report, a review finding or a failing test.
 Closed: the specification and review table, the reference model, the RTL of both levels with the QUAD pass,
 the testbench (twelve runs, with mutants and coverage at the bars, in CI) and a lane testbench (five
 runs), constraints by mode, the lane port budget file with input transition budgets and a hold side, the lane of the
-frozen RTL built against it and signed off (runs 016 to 019, and run 026 against the budgets with a hold side), lane timing views that carry the lane's derates on their input checks, the scan stitch
+frozen RTL built against it and signed off (runs 016 to 019, run 026 against the budgets with a hold side, and
+run 028 against those drawn from run 027's final top), lane timing views that carry the lane's derates on their input checks, the scan stitch
 order (the equiv and rtl items pass), the scan shift, four-state reset and exchange latency checks, the
 top's static IR drop, port skew and DRC (run 018's whole sign-off run), and the hand-off package with its
 read-back check and the analyses (`make handoff`, `make handoff-check` and `make analysis` pass on run
@@ -105,11 +108,12 @@ read-back check and the analyses (`make handoff`, `make handoff-check` and `make
 
 Open (each with its row in `signoff/pending`):
 - The port budget comparison of exit criterion 3, with its hold side: on run 027's top and lane, both built
-  against the budgets with a hold side, 1,230 of 1,232 pins are within 40 ps or explained; the 2 `sts_done`
-  pins outside read more flat slack ahead of budget than the budget file's spread lines state (328.4 ps
-  against 285 ps, 315.1 ps against 255 ps), because the budgets were drawn from run 025's top after its first
-  ECO round. Budgets drawn from run 027's final top, with the lane and top built again on them, are still
-  to do.
+  against the budgets drawn from run 025's top after its first ECO round, 1,230 of 1,232 pins are within
+  40 ps or explained; the 2 `sts_done` pins outside read more flat slack ahead of budget than the budget
+  file's spread lines state (328.4 ps against 285 ps, 315.1 ps against 255 ps). The budget file is now
+  drawn from run 027's final top, and run 028's lane is built against it; its top has not been finished,
+  and on that top's unrepaired first route 18 pins are outside (`u_lane0`'s `wout_data`, `scan_in[0]`
+  and `scan_out[0]` on setup, 9 pins further ahead on hold than stated).
 - Routes at the top (review row 34): the channel corner south of `u_lane5`, where the hub's wires to the west
   lanes turn, has more signal demand than tracks. The global route stage routes clock nets sent far round
   again ahead of the signal nets; signal nets that lose the corner can go round instead, and the timing
@@ -117,6 +121,11 @@ Open (each with its row in `signoff/pending`):
   nets to 51, and its worst setup path at -633.6 ps ran through one). No stage checks signal nets for
   detours (`scripts/route_detours.py` lists them); on run 027 there were 1 after the first route and 2
   after the first round, and the wire ECO and the setup threshold swap closed the top.
+
+Closed in run 028: the budgets drawn from a finished top (run 027's final database), and the lane built
+against them to SIGNOFF PASS (setup +57.0 ps at SS, hold +14.0 ps at FF), with hold repair that meets the
+shift mode's 0 ps hold side as well as the budgets' (review row 38; the lane's first build against these
+budgets missed hold in shift by 10.4 ps at FF).
 
 Closed in run 027: the top's sign-off on the lane built against the budgets with a hold side (SIGNOFF OPEN
 with only the lvs tool row open: setup +13.8 ps at SS, hold +2.1 ps at FF, every slew pin and lane input
