@@ -28,7 +28,9 @@ How it ran
   top's global route, commit 2de4fd1 changed the lane's hold repair, the lane was built again from its
   floorplan in a second clone at ``NUM_THREADS=12`` (its sign-off slack item passed there), that build was
   copied into the chain's clone, the clone was moved to 2de4fd1 and ``make signoff`` started again at 16:02
-  (UTC): the lane's build was up to date (0 s), and the top's build began again at placement.
+  (UTC): the lane's build was up to date (0 s), and the top's build began again at placement. The top's
+  build (placement to hand-off) took 13,596 s, its whole sign-off run 1,618 s, and the project's own
+  checks followed in the chain.
 
 The lane
 --------
@@ -110,15 +112,66 @@ The rest of the top's stages
   against its 250 ps budget, behind a repeater that is LVT already; its worst context on run 027's top
   was 225.0 ps.
 
+- Wire ECO, 2,630 s: 3 drivers sized up and 34 repeaters, every net routed again in detail, 0 markers;
+  setup +15.4 ps at SS, hold -8.7 ps at FF and +6.2 ps at SS, 1 slew pin left (``wire1919/A``, whose route
+  the stage could not walk from driver to pin; the final report's one pin over is ``u_ustore``
+  ``ub_data[496]`` at 361.8 ps, and whether both lie on one net was not traced), 0 lane inputs over budget, 38,268 cells.
+- Setup threshold swap, 40 s: nothing to swap (setup met), so the layout went on with the hold miss.
+- Final database, 56 s: setup +15.4 ps at SS, hold -8.7 ps at FF, 77,213 fill cells. The hold miss is the
+  first round's: ``u_ld_if`` ``in_data_q[6]`` drives the scan input of ``u_xbar`` ``out_data_q[233]``
+  straight (0.6 ps of wire), and the capture clock arrives 55.4 ps after the launch clock at FF. The first
+  round's hold repair read +5.0 ps on its own estimate; no later stage repairs hold.
+
+The final layout (``reports/final.png`` of this build):
+
+.. image:: ../doc/images/svu_cluster_routed_028.png
+   :width: 600
+
+The top's sign-off run
+----------------------
+
+``signoff run signoff/svu_cluster.toml -j 8 --record`` (signoff 1.6d, in the chain, 1,618 s) on the final
+database, with the lane's layout merged into the GDS (``build/signoff_all/cluster_signoff.log``):
+SIGNOFF FAIL, 25 passed; failed ``slack`` and ``electrical``, open ``lvs`` on its tool row
+(``runs/excerpts/028_top_signoff.txt``).
+
+- Slack: hold misses on 1 of 18,455 endpoints, -8.7 ps at FF and -1.9 ps at TT in both modes, the
+  ``u_ld_if`` to ``u_xbar`` scan input above; setup +15.4 ps at SS, hold +6.2 ps at SS.
+- Electrical: 1 pin over the 320 ps slew limit, ``u_ustore`` ``ub_data[496]`` at 361.8 ps at SS (352.0 ps
+  at TT, 347.5 ps at FF); no lane input over its transition budget.
+- IR drop 1.4949% on the worst rail (limit 1.5%), port skew 35.0 ps, clock skew 69.8 ps, clock slew
+  33.5 ps, 272.07 mW, cell area 6,374.6 um2; DRC passed on the 267 of the die's 1,333 windows that the
+  deck ran (570,298 markers in the 18 rules that stock blocks break, not judged). The figures are in
+  ``runs/signoff.csv``.
+- The lvs tool row, tried again: the wells item read 1,384 n-wells reaching no tap, as in runs 014 to 027.
+- The two failures are listed in ``signoff/pending`` (``svu_cluster:slack``, ``svu_cluster:electrical``)
+  after this run, so a run on this layout now ends on those rows.
+
+Flat timing of the final top
+----------------------------
+
+``make flat-timing-routed ROUTED_CLUSTER_DB=build/svu_cluster/final.odb
+ROUTED_CLUSTER_SPEF=build/svu_cluster/final.spef`` (``NUM_THREADS=3``, the second clone), that is the final
+database with the flow's own extraction rather than the sign-off run's views, while the sign-off run ran
+(``runs/excerpts/028_flat_final.txt``):
+
+- Flat: setup +15.2 ps at SS, hold +6.2 ps at SS and -8.7 ps at FF in both modes (the sign-off run's
+  endpoint); the lane alone passes.
+- The port comparison finds 1,230 of 1,232 pins within 40 ps or explained, every setup check among them (run 027: 2 setup and
+  hold misses on ``sts_done``; this top's first route: 18 pins). The 2 outside are hold at SS, both
+  further ahead of budget than the Hold spread lines state: ``u_lane6/ctl_side`` 291.3 ps ahead (the line
+  states up to 251 ps) and ``u_lane7/ctl_t0[0]`` 380.7 ps (up to 332 ps). The spread lines come from run
+  027's top.
+
 What was not done
 -----------------
 
-- The chain was stopped at the session's end during the top's wire ECO, so the top on this lane has no
-  final database, sign-off run, flat timing or port comparison of its own, and the project's own checks did
-  not run on it. The stages that finished are kept in the clone's build, whose stage hashes follow content,
-  so a ``make signoff`` of the same commit in that folder goes on from the wire ECO.
-- The one hold miss after the first round (-10.1 ps at FF on a scan input in ``u_xbar``), the 6 slew pins
-  and the 2 lane inputs over their budgets (``u_lane0/ctl_side`` at 509.4 ps) are left to the wire ECO and
-  the setup threshold swap, which had not run.
+- The chain's ``make flat-timing`` on the sign-off run's views was still running when the session ended,
+  and ``make handoff``, ``make handoff-check`` and ``make analysis`` had not started; the project's own
+  checks before it passed in the chain (floorplan checks of both levels, ``make scan-sim``, ``make
+  reset-sim``, ``make exchange-latency``, ``make slvt-share``).
+- No stage repairs hold after the timing ECO's first round, so the one hold miss that the round's route
+  left stays; a scripted hold ECO on the routed database has not been written.
+- The wire ECO left one pin over the slew limit whose route it could not walk.
 - Whether budgets drawn from one finished top hold for the next top built on a lane that uses them is not
   settled: on the first route, the ``u_lane0`` outputs into ``u_xbar`` took longer than the budget.

@@ -291,11 +291,11 @@ run wrote.
      - the top on a lane built against budgets with a hold side: SIGNOFF OPEN, only the lvs tool row open; flat timing met; port comparison 1,230 of 1,232 pins within 40 ps or explained, 2 ``sts_done`` pins outside
    * - 028
      - both
-     - budgets drawn from run 027's final top (commit d768e6d); make signoff from a fresh clone whose build began as a copy of run 027's, stopped and started again at commit 2de4fd1 after the lane's sign-off failed on hold in shift, stopped at the session's end during the top's wire ECO; flat timing of the first route with ``make flat-timing-routed`` (record ``028_budgets_from_final_top.rst``)
-     - lane +57.0 (sign-off); top -86.9 at global route, -80.7 on the extracted first route, +13.8 after the first ECO round and the threshold swap
+     - budgets drawn from run 027's final top (commit d768e6d); make signoff from a fresh clone whose build began as a copy of run 027's, stopped and started again at commit 2de4fd1 after the lane's sign-off failed on hold in shift, the top's whole sign-off run and the project's own checks in the chain; flat timing of the first route with ``make flat-timing-routed`` (record ``028_budgets_from_final_top.rst``)
+     - lane +57.0 (sign-off); top -86.9 at global route, -80.7 on the extracted first route, +13.8 after the first ECO round, +15.4 at sign-off
      - top -232.6 at global route, 0.0 after the first round
-     - lane +14.0; top +2.1 at global route, -9.2 on the extracted first route, -10.1 after the first round and the threshold swap
+     - lane +14.0; top +2.1 at global route, -9.2 on the extracted first route, -10.1 after the first round, -8.7 at sign-off (1 endpoint)
      - 0
-     - lane DRC passed; 0 router markers after every top route
-     - lane 26,100 cells; top 38,234 after the first round
-     - the lane against the budgets from a finished top: SIGNOFF PASS once its hold repair meets the shift mode; the top on it not finished; port comparison on the unrepaired first route: 18 of 1,232 pins outside
+     - lane and top DRC passed; 0 router markers after every top route
+     - lane 26,100 cells; top 38,268 after the last stage
+     - the lane against the budgets from a finished top: SIGNOFF PASS once its hold repair meets the shift mode; the top on it: SIGNOFF FAIL (one hold endpoint at -8.7 ps at FF, one slew pin, the lvs tool row); port comparison on its final database: 1,230 of 1,232 pins within 40 ps or explained, every setup check among them

@@ -13,37 +13,36 @@ The picture shows the routed lane of run 006: the SRAM banks at the west and eas
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
 **The design is not signed off.** Release 1.0 (tag `v1.0`, `doc/release_notes.rst`) is made from run 017's
-build. The figures below come from run 027 (`runs/027_top_on_hold_budget_lane.rst`) where a row names it:
-the top built on run 026's lane, whose build `make signoff` carried on from the top's detailed route, with
-the top's last steps (final database, hand-off, power sources, both whole sign-off runs, flat timing and the
-project's own checks) run by hand at commit 2394195. The lane passes its whole sign-off run (SIGNOFF PASS).
-The top's whole sign-off run ends SIGNOFF OPEN with 27 items passed, which is not signed off: only the lvs
-tool row is open. Setup (+13.8 ps at SS), hold (+2.1 ps at FF), port skew (36.9 ps), IR drop (1.4953% on the
-worst rail, limit 1.5%), every slew pin, routing, DRC and every other check pass. Both levels of run 027
-were built against the budget file drawn from run 025's routed top. The budget file of this commit is
-drawn from run 027's final top. The lane built against it passes its whole sign-off run, and the top on
-that lane was built through the timing ECO rounds and the threshold swap, not to its sign-off run (run
-028, `runs/028_budgets_from_final_top.rst`).
+build. The figures below come from run 028 (`runs/028_budgets_from_final_top.rst`) where a row names it:
+`make signoff` of commit 2de4fd1, with the budget file drawn from run 027's final top, in a folder whose
+build began as a copy of run 027's and of a lane built at the same commit in a second folder. The lane
+passes its whole sign-off run (SIGNOFF PASS). The top's whole sign-off run ends SIGNOFF FAIL with 25 items
+passed, which is not signed off: hold misses by 8.7 ps at FF on one endpoint (a scan input in `u_xbar` fed
+straight from `u_ld_if`), one pin is over the 320 ps slew limit (361.8 ps, a `u_ustore` broadcast feed
+register), and the lvs tool row is open. Setup (+15.4 ps at SS), port skew (35.0 ps), IR drop (1.4949% on
+the worst rail, limit 1.5%), routing, DRC and every other check pass. Run 027, the top on the lane of the
+earlier budgets, ended SIGNOFF OPEN with only the lvs tool row open
+(`runs/027_top_on_hold_budget_lane.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +57.0 ps at SS, hold +14.0 ps at FF (func), extracted (whole sign-off run in `make signoff`), against the budgets drawn from run 027's final top | run 028 |
-| Top clock | as the lane | setup +13.8 ps at SS, hold +2.1 ps at FF and +15.9 ps at SS, port skew 36.9 ps (whole sign-off run), on the lane of run 026 | run 027 |
-| Flat timing | setup and hold at SS and FF across both levels | setup +13.8 ps at SS, hold +2.1 ps at FF and +15.9 ps at SS (func); shift passes (setup +400.2 ps, hold +2.1 ps at FF); the lane alone passes at SS and FF (hold +0.7 ps at FF) (`make flat-timing`): met | run 027 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on run 027's top and lane, both built against the budgets with a hold side: 1,230 of 1,232 pins within 40 ps or explained; 2 outside, both `sts_done`, whose flat slack runs further ahead of budget than the budget file's spread lines state (`u_lane3` setup at SS 328.4 ps ahead against 285 ps stated, `u_lane6` hold at SS 315.1 ps against 255 ps): open | run 027 |
+| Top clock | as the lane | setup +15.4 ps at SS; hold -8.7 ps at FF on 1 of 18,455 endpoints, -1.9 ps at TT, +6.2 ps at SS: not met; port skew 35.0 ps (whole sign-off run), on the lane of run 028 (run 027, on run 026's lane: setup +13.8 ps, hold +2.1 ps at FF) | run 028 |
+| Flat timing | setup and hold at SS and FF across both levels | on run 028's final database with the flow's own extraction (`make flat-timing-routed`, not the sign-off run's views): setup +15.2 ps at SS, hold +6.2 ps at SS and -8.7 ps at FF (func and shift), the same endpoint as the sign-off run; the lane alone passes (setup +56.9 ps at SS, hold +14.0 ps at FF): not met. Run 027's `make flat-timing` passed (setup +13.8 ps, hold +2.1 ps at FF) | run 028 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on run 028's final top (as the row above) and lane, built against the budgets drawn from run 027's final top: 1,230 of 1,232 pins within 40 ps or explained, every setup check among them; 2 outside on hold at SS, whose flat hold slack runs further ahead of budget than the Hold spread lines state (`u_lane6/ctl_side` 291.3 ps against 251 ps, `u_lane7/ctl_t0[0]` 380.7 ps against 332 ps): open | run 028 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order: met | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | runs 018, 027 |
 | Lane size | about 24,000 cells, limit 48,000 | 23,430 synthesized | run 018 |
-| Top's own size | about 15,000 cells, limit 30,000 | 21,050 synthesized with the per-lane feed copies; 38,023 placed after repair, the ECO rounds, the wire ECO and the threshold swaps, tree and hold cells included | run 027 |
+| Top's own size | about 15,000 cells, limit 30,000 | 21,050 synthesized with the per-lane feed copies; 38,268 placed after repair, the ECO rounds, the wire ECO and the threshold swaps, tree and hold cells included | run 028 |
 | Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | runs 013, 017 |
 | Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 017 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
 | SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 027 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.34%; top 1.4953% on the worst rail (on run 026's lane), whole sign-off runs | runs 027, 028 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS against the budgets drawn from run 027's final top (run 028, commit 2de4fd1); top SIGNOFF OPEN (27 passed) on run 026's lane, open only the lvs tool row; not signed off. Run 027 at commit 2394195: the top's last steps run by hand, not one unbroken `make signoff`. No top on run 028's lane has reached its sign-off run | runs 027, 028 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.34%; top 1.4949% on the worst rail, whole sign-off runs | run 028 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS against the budgets drawn from run 027's final top; top SIGNOFF FAIL (25 passed; failed slack and electrical; open the lvs tool row) on that lane; not signed off. Run 027 (top on run 026's lane, commit 2394195): SIGNOFF OPEN, only the lvs tool row open | runs 027, 028 |
 | Release runs (`--release`) | nothing open | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: lvs, slack, clocks, electrical), on the build of run 017 at commit c74fd47 | run 017, release 1.0 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
@@ -107,13 +106,16 @@ read-back check and the analyses (`make handoff`, `make handoff-check` and `make
 018's build, the analyses at commit 284e110).
 
 Open (each with its row in `signoff/pending`):
-- The port budget comparison of exit criterion 3, with its hold side: on run 027's top and lane, both built
-  against the budgets drawn from run 025's top after its first ECO round, 1,230 of 1,232 pins are within
-  40 ps or explained; the 2 `sts_done` pins outside read more flat slack ahead of budget than the budget
-  file's spread lines state (328.4 ps against 285 ps, 315.1 ps against 255 ps). The budget file is now
-  drawn from run 027's final top, and run 028's lane is built against it; its top has not been finished,
-  and on that top's unrepaired first route 18 pins are outside (`u_lane0`'s `wout_data`, `scan_in[0]`
-  and `scan_out[0]` on setup, 9 pins further ahead on hold than stated).
+- The top's sign-off on run 028's lane (rows `svu_cluster:slack` and `svu_cluster:electrical`): hold misses
+  by 8.7 ps at FF on one endpoint, `u_ld_if` `in_data_q[6]` straight into the scan input of `u_xbar`
+  `out_data_q[233]`, whose clock arrives 55.4 ps later; the timing ECO's first round left it and no later
+  stage repairs hold. One pin is over the slew limit (`u_ustore` `ub_data[496]`, 361.8 ps).
+- The port budget comparison of exit criterion 3, with its hold side: on run 028's final top and lane,
+  built against the budgets drawn from run 027's final top, 1,230 of 1,232 pins are within 40 ps or
+  explained; the 2 outside (`u_lane6/ctl_side`, `u_lane7/ctl_t0[0]`, hold at SS) read more flat hold slack
+  ahead of budget than the Hold spread lines state. This reading is on the flow's own extraction
+  (`make flat-timing-routed`); `make flat-timing` on the sign-off run's views had not finished at the
+  session's end.
 - Routes at the top (review row 34): the channel corner south of `u_lane5`, where the hub's wires to the west
   lanes turn, has more signal demand than tracks. The global route stage routes clock nets sent far round
   again ahead of the signal nets; signal nets that lose the corner can go round instead, and the timing
@@ -122,10 +124,11 @@ Open (each with its row in `signoff/pending`):
   detours (`scripts/route_detours.py` lists them); on run 027 there were 1 after the first route and 2
   after the first round, and the wire ECO and the setup threshold swap closed the top.
 
-Closed in run 028: the budgets drawn from a finished top (run 027's final database), and the lane built
+Closed in run 028: the budgets drawn from a finished top (run 027's final database), the lane built
 against them to SIGNOFF PASS (setup +57.0 ps at SS, hold +14.0 ps at FF), with hold repair that meets the
 shift mode's 0 ps hold side as well as the budgets' (review row 38; the lane's first build against these
-budgets missed hold in shift by 10.4 ps at FF).
+budgets missed hold in shift by 10.4 ps at FF), and every setup check of the port comparison on the top
+built on that lane.
 
 Closed in run 027: the top's sign-off on the lane built against the budgets with a hold side (SIGNOFF OPEN
 with only the lvs tool row open: setup +13.8 ps at SS, hold +2.1 ps at FF, every slew pin and lane input
