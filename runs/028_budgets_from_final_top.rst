@@ -166,10 +166,11 @@ database with the flow's own extraction rather than the sign-off run's views, wh
 What was not done
 -----------------
 
-- The chain's ``make flat-timing`` on the sign-off run's views was still running when the session ended,
-  and ``make handoff``, ``make handoff-check`` and ``make analysis`` had not started; the project's own
-  checks before it passed in the chain (floorplan checks of both levels, ``make scan-sim``, ``make
-  reset-sim``, ``make exchange-latency``, ``make slvt-share``).
+- The whole ``make signoff`` ended 13 passed, 2 failed (``runs/excerpts/028_make_signoff.txt``): the top's
+  sign-off run (above) and ``make flat-timing``, which on the sign-off run's views reads what the flow's
+  own extraction read (hold -8.7 ps at FF in both modes, the same 2 pins outside the port comparison).
+  The floorplan checks, ``make scan-sim``, ``make reset-sim``, ``make exchange-latency``, ``make
+  slvt-share``, ``make handoff``, ``make handoff-check`` and ``make analysis`` passed.
 - No stage repairs hold after the timing ECO's first round, so the one hold miss that the round's route
   left stays; a scripted hold ECO on the routed database has not been written.
 - The wire ECO left one pin over the slew limit whose route it could not walk.

@@ -30,8 +30,8 @@ earlier budgets, ended SIGNOFF OPEN with only the lvs tool row open
 |---|---|---|---|
 | Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +57.0 ps at SS, hold +14.0 ps at FF (func), extracted (whole sign-off run in `make signoff`), against the budgets drawn from run 027's final top | run 028 |
 | Top clock | as the lane | setup +15.4 ps at SS; hold -8.7 ps at FF on 1 of 18,455 endpoints, -1.9 ps at TT, +6.2 ps at SS: not met; port skew 35.0 ps (whole sign-off run), on the lane of run 028 (run 027, on run 026's lane: setup +13.8 ps, hold +2.1 ps at FF) | run 028 |
-| Flat timing | setup and hold at SS and FF across both levels | on run 028's final database with the flow's own extraction (`make flat-timing-routed`, not the sign-off run's views): setup +15.2 ps at SS, hold +6.2 ps at SS and -8.7 ps at FF (func and shift), the same endpoint as the sign-off run; the lane alone passes (setup +56.9 ps at SS, hold +14.0 ps at FF): not met. Run 027's `make flat-timing` passed (setup +13.8 ps, hold +2.1 ps at FF) | run 028 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on run 028's final top (as the row above) and lane, built against the budgets drawn from run 027's final top: 1,230 of 1,232 pins within 40 ps or explained, every setup check among them; 2 outside on hold at SS, whose flat hold slack runs further ahead of budget than the Hold spread lines state (`u_lane6/ctl_side` 291.3 ps against 251 ps, `u_lane7/ctl_t0[0]` 380.7 ps against 332 ps): open | run 028 |
+| Flat timing | setup and hold at SS and FF across both levels | on run 028's sign-off views (`make flat-timing`; the flow's own extraction with `make flat-timing-routed` reads the same): setup +15.2 ps at SS, hold +6.2 ps at SS and -8.7 ps at FF (func and shift), the same endpoint as the sign-off run; the lane alone passes (setup +56.9 ps at SS, hold +14.0 ps at FF): not met. Run 027's `make flat-timing` passed (setup +13.8 ps, hold +2.1 ps at FF) | run 028 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on run 028's top and lane (as the row above), built against the budgets drawn from run 027's final top: 1,230 of 1,232 pins within 40 ps or explained, every setup check among them; 2 outside on hold at SS, whose flat hold slack runs further ahead of budget than the Hold spread lines state (`u_lane6/ctl_side` 291.3 ps against 251 ps, `u_lane7/ctl_t0[0]` 380.7 ps against 332 ps): open | run 028 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order: met | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | runs 018, 027 |
@@ -113,9 +113,8 @@ Open (each with its row in `signoff/pending`):
 - The port budget comparison of exit criterion 3, with its hold side: on run 028's final top and lane,
   built against the budgets drawn from run 027's final top, 1,230 of 1,232 pins are within 40 ps or
   explained; the 2 outside (`u_lane6/ctl_side`, `u_lane7/ctl_t0[0]`, hold at SS) read more flat hold slack
-  ahead of budget than the Hold spread lines state. This reading is on the flow's own extraction
-  (`make flat-timing-routed`); `make flat-timing` on the sign-off run's views had not finished at the
-  session's end.
+  ahead of budget than the Hold spread lines state (`make flat-timing` on the sign-off run's views and
+  `make flat-timing-routed` on the flow's own extraction agree).
 - Routes at the top (review row 34): the channel corner south of `u_lane5`, where the hub's wires to the west
   lanes turn, has more signal demand than tracks. The global route stage routes clock nets sent far round
   again ahead of the signal nets; signal nets that lose the corner can go round instead, and the timing
