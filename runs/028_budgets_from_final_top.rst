@@ -163,14 +163,18 @@ database with the flow's own extraction rather than the sign-off run's views, wh
   states up to 251 ps) and ``u_lane7/ctl_t0[0]`` 380.7 ps (up to 332 ps). The spread lines come from run
   027's top.
 
-What was not done
------------------
+The whole make signoff
+----------------------
 
 - The whole ``make signoff`` ended 13 passed, 2 failed (``runs/excerpts/028_make_signoff.txt``): the top's
   sign-off run (above) and ``make flat-timing``, which on the sign-off run's views reads what the flow's
   own extraction read (hold -8.7 ps at FF in both modes, the same 2 pins outside the port comparison).
   The floorplan checks, ``make scan-sim``, ``make reset-sim``, ``make exchange-latency``, ``make
   slvt-share``, ``make handoff``, ``make handoff-check`` and ``make analysis`` passed.
+
+What was not done
+-----------------
+
 - No stage repairs hold after the timing ECO's first round, so the one hold miss that the round's route
   left stays; a scripted hold ECO on the routed database has not been written.
 - The wire ECO left one pin over the slew limit whose route it could not walk.
