@@ -30,12 +30,13 @@ svu_cluster_lane_gds   := $(SVU_LANE_VIEWS)/final.gds
 svu_cluster_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 svu_cluster_vt := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(svu_cluster_config))
 
-# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco_setup, the setup
-# threshold swap on the wire ECO, 8_eco_wire, the wire ECO on the threshold swap, 8_eco_vt, the threshold swap
-# on the timing ECO's second round, 8_eco, the first round alone, 8_eco2, the second, or 8_route), and a
-# change of source makes it again. The default is the setup threshold swap (run 027); run 022's final
-# database came from the wire ECO, and run 015's to 021's from the threshold swap.
-SVU_CLUSTER_FINAL_SOURCE ?= 8_eco_setup
+# SVU_CLUSTER_FINAL_SOURCE names the stage that the final database is made from (8_eco_hold, the hold and
+# slew ECO on the setup threshold swap, 8_eco_setup, the setup threshold swap on the wire ECO, 8_eco_wire, the
+# wire ECO on the threshold swap, 8_eco_vt, the threshold swap on the timing ECO's second round, 8_eco, the
+# first round alone, 8_eco2, the second, or 8_route), and a change of source makes it again. The default is
+# the hold and slew ECO (run 029); run 027's and 028's final databases came from the setup threshold swap,
+# run 022's from the wire ECO, and run 015's to 021's from the threshold swap.
+SVU_CLUSTER_FINAL_SOURCE ?= 8_eco_hold
 svu_cluster_env := NUM_THREADS=$(NUM_THREADS) SVU_CLUSTER_FINAL_SOURCE=$(SVU_CLUSTER_FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) SVU_LANE_VIEWS=$(abspath $(SVU_LANE_VIEWS)) \
                    SVU_CLUSTER_NETLIST=$(svu_cluster_netlist) SVU_CLUSTER_VT="$(svu_cluster_vt)" \
                    SVU_CLUSTER_DONT_USE="$(svu_cluster_dont_use)"
@@ -208,6 +209,19 @@ $(svu_cluster_build)/8_eco_setup.odb: $(svu_cluster_build)/8_eco_wire.odb $(svu_
 	  SVU_CLUSTER_SETUP_SPEF=$(svu_cluster_build)/8_eco_wire_after.spef SVU_CLUSTER_SETUP_OUT=$@ $(svu_cluster_env) \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/eco_setup_vt.tcl 2>&1 \
 	  | tee $(svu_cluster_logs)/8_eco_setup.log
+
+# Hold and slew ECO on the setup threshold swap's routed database
+# Endpoints under 4 ps of hold at FF or SS get hold buffers at their pins, pins near the slew limit or a lane
+# input's transition budget a repeater or a larger driver, and every net is routed again in detail on its
+# guide (flow/svu_cluster/eco_hold.tcl). Run 028's timing ECO left one endpoint at -10.1 ps of hold at FF,
+# which no later stage repaired (sign-off read -8.7 ps), and the wire ECO one pin over the slew limit.
+$(eval $(call content_hash,$(svu_cluster_hashes)/eco_hold.sha,flow/svu_cluster/eco_hold.tcl flow/svu_cluster/extract.tcl flow/svu_cluster/eco_lane_inputs.tcl $(svu_cluster_load) constraints/svu_cluster_func.sdc constraints/svu_lane_budgets.toml))
+$(svu_cluster_build)/8_eco_hold.odb: $(svu_cluster_build)/8_eco_setup.odb $(svu_cluster_hashes)/eco_hold.sha
+	@mkdir -p $(svu_cluster_logs) $(svu_cluster_build)/reports
+	set -o pipefail; SVU_CLUSTER_HOLD_IN=$(svu_cluster_build)/8_eco_setup.odb \
+	  SVU_CLUSTER_HOLD_SPEF=$(svu_cluster_build)/8_eco_wire_after.spef SVU_CLUSTER_HOLD_OUT=$@ $(svu_cluster_env) \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/svu_cluster/eco_hold.tcl 2>&1 \
+	  | tee $(svu_cluster_logs)/8_eco_hold.log
 
 # Fill, supply connections and the final database
 $(svu_cluster_build)/final_source: FORCE
