@@ -476,3 +476,19 @@ under the sign-off tool (lock, design and bench) at the commit that carries this
        ``flow/svu_lane/setup.tcl``).
      - the slack item of the lane's whole sign-off run (hold in both modes at SS, TT and FF)
      - passed in run 028 (commit 2de4fd1): the slack item passes 36 of 36, lane SIGNOFF PASS
+   * - 39
+     - No stage after the timing ECO's first round repaired hold, and each later stage that routes every net
+       again moves hold by a few ps. Run 028's first round left one endpoint at -10.1 ps of hold at FF
+       (``u_ld_if`` ``in_data_q[6]`` straight into the scan input of ``u_xbar`` ``out_data_q[233]``, whose
+       clock arrives 55.4 ps later) after its own estimate had read +5.0 ps, the second round sent its input
+       on, and the top's sign-off run read -8.7 ps after the wire ECO. The wire ECO also left one pin over the
+       slew limit, whose route it could not walk.
+     - high
+     - A hold and slew ECO stage on the setup threshold swap's routed database
+       (``flow/svu_cluster/eco_hold.tcl``, the final database's source): every endpoint under 4 ps of hold at
+       FF or SS on the extracted wires gets a buffer at its pin until the estimate reads 8 ps, every pin
+       within 30 ps of the slew limit a repeater at the midpoint to its driver, and every net is routed again
+       on its guide, with the result extracted and judged in the stage.
+     - the slack and electrical items of the top's whole sign-off run
+     - passed in run 029 (make signoff at commit 704167f on run 028's build): the stage put 18 hold buffers
+       and 1 repeater; the slack item passes 36 of 36 (hold +3.5 ps at FF) and the electrical item 13 of 13

@@ -299,3 +299,13 @@ run wrote.
      - lane and top DRC passed; 0 router markers after every top route
      - lane 26,100 cells; top 38,268 after the last stage
      - the lane against the budgets from a finished top: SIGNOFF PASS once its hold repair meets the shift mode; the top on it: SIGNOFF FAIL (one hold endpoint at -8.7 ps at FF, one slew pin, the lvs tool row); port comparison on its final database: 1,230 of 1,232 pins within 40 ps or explained, every setup check among them
+   * - 029
+     - top
+     - the hold and slew ECO stage (commit 6c4fc77) on run 028's setup threshold swap database, in a fresh clone whose build began as a copy of run 028's; then make signoff at commit 704167f, which made the final database, both whole sign-off runs, flat timing and the project's own checks (record ``029_hold_eco.rst``)
+     - lane +57.0; top +14.5 (sign-off), +15.4 before the stage
+     - top 0.0
+     - lane +14.0; top +3.5 (sign-off), -8.7 before the stage
+     - 0
+     - lane and top DRC passed; 0 router markers after the stage's route
+     - top 38,287 cells after the last stage
+     - the top on run 028's lane: SIGNOFF OPEN, only the lvs tool row open; flat timing met; port comparison 1,230 of 1,232 pins within 40 ps or explained, 2 hold pins on ``u_pass_seq`` control feeds outside

@@ -13,36 +13,35 @@ The picture shows the routed lane of run 006: the SRAM banks at the west and eas
 edges facing the logic, the M6 supply straps that the top joins from M7, and the ports along the south edge.
 
 **The design is not signed off.** Release 1.0 (tag `v1.0`, `doc/release_notes.rst`) is made from run 017's
-build. The figures below come from run 028 (`runs/028_budgets_from_final_top.rst`) where a row names it:
-`make signoff` of commit 2de4fd1, with the budget file drawn from run 027's final top, in a folder whose
-build began as a copy of run 027's and of a lane built at the same commit in a second folder. The lane
-passes its whole sign-off run (SIGNOFF PASS). The top's whole sign-off run ends SIGNOFF FAIL with 25 items
-passed, which is not signed off: hold misses by 8.7 ps at FF on one endpoint (a scan input in `u_xbar` fed
-straight from `u_ld_if`), one pin is over the 320 ps slew limit (361.8 ps, a `u_ustore` broadcast feed
-register), and the lvs tool row is open. Setup (+15.4 ps at SS), port skew (35.0 ps), IR drop (1.4949% on
-the worst rail, limit 1.5%), routing, DRC and every other check pass. Run 027, the top on the lane of the
-earlier budgets, ended SIGNOFF OPEN with only the lvs tool row open
-(`runs/027_top_on_hold_budget_lane.rst`).
+build. The figures below come from run 029 (`runs/029_hold_eco.rst`) where a row names it: `make signoff`
+of commit 704167f, in a folder whose build began as a copy of run 028's, so that only the hold and slew ECO
+stage and what follows it ran; the lane and the top's stages before that stage are run 028's
+(`runs/028_budgets_from_final_top.rst`, commit 2de4fd1, the budget file drawn from run 027's final top).
+The lane passes its whole sign-off run (SIGNOFF PASS). The top's whole sign-off run ends SIGNOFF OPEN with
+27 items passed and only the lvs tool row open, which is not signed off. Setup (+14.5 ps at SS), hold
+(+3.5 ps at FF), slew, port skew (35.5 ps), IR drop (1.4949% on the worst rail, limit 1.5%), routing, DRC
+and every other check pass. The six timing sessions of `make flat-timing` pass; its port budget comparison
+(exit criterion 3) fails on 2 of 1,232 pins, so the target fails.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +57.0 ps at SS, hold +14.0 ps at FF (func), extracted (whole sign-off run in `make signoff`), against the budgets drawn from run 027's final top | run 028 |
-| Top clock | as the lane | setup +15.4 ps at SS; hold -8.7 ps at FF on 1 of 18,455 endpoints, -1.9 ps at TT, +6.2 ps at SS: not met; port skew 35.0 ps (whole sign-off run), on the lane of run 028 (run 027, on run 026's lane: setup +13.8 ps, hold +2.1 ps at FF) | run 028 |
-| Flat timing | setup and hold at SS and FF across both levels | on run 028's sign-off views (`make flat-timing`; the flow's own extraction with `make flat-timing-routed` reads the same): setup +15.2 ps at SS, hold +6.2 ps at SS and -8.7 ps at FF (func and shift), the same endpoint as the sign-off run; the lane alone passes (setup +56.9 ps at SS, hold +14.0 ps at FF): not met. Run 027's `make flat-timing` passed (setup +13.8 ps, hold +2.1 ps at FF) | run 028 |
-| Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on run 028's top and lane (as the row above), built against the budgets drawn from run 027's final top: 1,230 of 1,232 pins within 40 ps or explained, every setup check among them; 2 outside on hold at SS, whose flat hold slack runs further ahead of budget than the Hold spread lines state (`u_lane6/ctl_side` 291.3 ps against 251 ps, `u_lane7/ctl_t0[0]` 380.7 ps against 332 ps): open | run 028 |
+| Lane clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV; hold at SS and FF | setup +57.0 ps at SS, hold +14.0 ps at FF (func), extracted (whole sign-off run in `make signoff`), against the budgets drawn from run 027's final top | runs 028, 029 |
+| Top clock | as the lane | setup +14.5 ps at SS; hold +3.5 ps at FF, +9.3 ps at TT, +14.9 ps at SS, in both modes; port skew 35.5 ps (whole sign-off run), on the lane of run 028 | run 029 |
+| Flat timing | setup and hold at SS and FF across both levels | on run 029's sign-off views (`make flat-timing`): setup +12.1 ps at SS, hold +14.9 ps at SS and +3.5 ps at FF (func and shift); the lane alone setup +56.9 ps at SS, hold +14.0 ps at FF: met | run 029 |
+| Lane ports, flat against budget | within 40 ps, or the budget file says why; setup at SS, hold at SS and FF | on run 029's top and run 028's lane, built against the budgets drawn from run 027's final top: 1,230 of 1,232 pins within 40 ps or explained, every setup check among them; 2 outside on hold at SS, whose flat hold slack runs further ahead of budget than the Hold spread lines state (`u_lane6/ctl_side` 292.1 ps against 251 ps, `u_lane7/ctl_t0[0]` 382.8 ps against 332 ps): open | run 029 |
 | Gate pass, back to back | at most 2,112 cycles | 2,080 cycles (`bench_pass_cycles`) | bench run workload |
 | Gate on two lane-select bits | at most 2,112 cycles (requirement 3) | 2,085 cycles (`bench_ls2_gate_cycles`, QUAD pass), every target order: met | bench run workload |
 | Exchange latency (requirement 5) | at most 8 cycles | QUAD pass: 8 cycles from bank read to the partner's tile register, 5 from the result buffer to the partner's bank write, on 48 lane pairs (`make exchange-latency`) | runs 018, 027 |
 | Lane size | about 24,000 cells, limit 48,000 | 23,430 synthesized | run 018 |
-| Top's own size | about 15,000 cells, limit 30,000 | 21,050 synthesized with the per-lane feed copies; 38,268 placed after repair, the ECO rounds, the wire ECO and the threshold swaps, tree and hold cells included | run 028 |
+| Top's own size | about 15,000 cells, limit 30,000 | 21,050 synthesized with the per-lane feed copies; 38,287 placed after repair, the ECO rounds, the wire ECO, the threshold swaps and the hold and slew ECO, tree and hold cells included | run 029 |
 | Lane starting utilization and outline | 54%; outline at most 9,300 um2 | 53.9% at the floorplan (die 95.148 x 95.310 um, 9,068.6 um2) | runs 013, 017 |
 | Top outline | L around the router quarter; at most 136,000 um2 | 428.568 x 309.960 um bounding box (132,839 um2) | runs 013, 017 |
 | Channels between lanes | at most 12 um | 11.880 to 11.988 um between lanes, 12.000 um along the router | run 013 |
 | SLVT share | at most 28% of cells | 0% in the lane and the top (`make slvt-share`) | run 027 |
-| Static IR drop | lane 1.0%, top 1.5% | lane 0.34%; top 1.4949% on the worst rail, whole sign-off runs | run 028 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS against the budgets drawn from run 027's final top; top SIGNOFF FAIL (25 passed; failed slack and electrical; open the lvs tool row) on that lane; not signed off. Run 027 (top on run 026's lane, commit 2394195): SIGNOFF OPEN, only the lvs tool row open | runs 027, 028 |
+| Static IR drop | lane 1.0%, top 1.5% | lane 0.34% (run 028); top 1.4949% on the worst rail, whole sign-off runs | runs 028, 029 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS against the budgets drawn from run 027's final top; top SIGNOFF OPEN (27 passed; open: the lvs tool row) on that lane; not signed off | run 029 |
 | Release runs (`--release`) | nothing open | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: lvs, slack, clocks, electrical), on the build of run 017 at commit c74fd47 | run 017, release 1.0 |
 
 Bench figures come from the twelve testbench runs under the sign-off tool at the commit that carries this
@@ -63,10 +62,10 @@ file. The bank macro has only a typical timing view, so every timing figure at t
 | `make test` | the test command: the CI checks in `scripts/ci.sh` (model self-test; lock, design, bench, coverage and mutants at both levels; the lane flow through global placement with its scan shift simulation, early sign-off and floorplan check; the four-state reset simulation and the exchange latency; the top's synthesis, and its placement with the floorplan check and the early sign-off on the placed database). It ends with `N passed, N failed`. |
 | `make model-test` | the reference model's self-test |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 021, at `NUM_THREADS=10`, the lane took about 12 minutes to its views and its sign-off run 14 minutes beside the top's build; the top's build 3 hours 58 minutes, of which global route 52 minutes, detailed route 45 and the two ECO rounds 60 and 68; its whole sign-off run 33 minutes at 8 jobs; flat timing 16 minutes; the wire ECO stage added in run 022 took 59 minutes more). The final layout comes by default from the setup threshold swap stage (`SVU_CLUSTER_FINAL_SOURCE=8_eco_setup`, 72 s in run 027), which swaps RVT cells on paths still missing setup to LVT on the wire ECO's layout; the wire ECO runs on the threshold swap stage on the ECO's second round; the second round passes its input on unchanged when the first left nothing to mend or when its own layout scores worse; a miss that the last stage still finds is printed and left to sign-off. `SIGNOFF_RECORD=1 make signoff` has both sign-off runs write their figures to `runs/signoff.csv` (`--record`) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the lane (beside the top's build) and the top, and the project's own checks, then the hand-off package with its read-back and the analyses (in run 021, at `NUM_THREADS=10`, the lane took about 12 minutes to its views and its sign-off run 14 minutes beside the top's build; the top's build 3 hours 58 minutes, of which global route 52 minutes, detailed route 45 and the two ECO rounds 60 and 68; its whole sign-off run 33 minutes at 8 jobs; flat timing 16 minutes; the wire ECO stage added in run 022 took 59 minutes more). The final layout comes by default from the hold and slew ECO stage (`SVU_CLUSTER_FINAL_SOURCE=8_eco_hold`, 2,164 s in run 029), which puts hold buffers at endpoints under 4 ps of hold and repeaters on pins near the slew limit and routes every net again; it runs on the setup threshold swap stage, which swaps RVT cells on paths still missing setup to LVT on the wire ECO's layout; the wire ECO runs on the threshold swap stage on the ECO's second round; the second round passes its input on unchanged when the first left nothing to mend or when its own layout scores worse; a miss that the last stage still finds is printed and left to sign-off. `SIGNOFF_RECORD=1 make signoff` has both sign-off runs write their figures to `runs/signoff.csv` (`--record`) |
 | `make svu_lane-final` | the lane to GDS (`svu_lane-synth`, `-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make svu_lane-abstract` | the lane's LEF and its SS, TT and FF Liberty views for the top, from the routed lane |
-| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds, the threshold swap on lane input drivers and the wire ECO, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco_vt` makes the final database without the wire ECO, `8_eco` after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO; `SVU_CLUSTER_ECO_ROUNDS=1` runs the swap and the wire ECO on the first round without the second) |
+| `make svu_cluster-final` | the top to GDS with the lane's layout merged in (`svu_cluster-synth` to `-place`, `-cts`, `-grt`, `-route`, the timing ECO's two rounds, the threshold swap on lane input drivers, the wire ECO, the setup threshold swap and the hold and slew ECO, `-final`; `svu_cluster-eco` makes the ECO's second round; `SVU_CLUSTER_FINAL_SOURCE=8_eco_setup` makes the final database without the hold and slew ECO, `8_eco_vt` the final database without the wire ECO, `8_eco` after the first round alone, `8_eco2` after the second without the swap, `8_route` without the ECO; `SVU_CLUSTER_ECO_ROUNDS=1` runs the swap and the wire ECO on the first round without the second) |
 | `make svu_cluster-handoff` | the top's netlist, parasitics and constraints for integration |
 | `make handoff`, `make handoff-check` | the hand-off package of both levels in `build/handoff` with its manifest (`doc/handoff_manifest.rst`), and its read-back, which has a `-negative` target that must fail |
 | `make scan-sim`, `make reset-sim`, `make exchange-latency` | the scan shift simulation, the four-state reset simulation and the exchange latency; each has a `-negative` target that must fail |
@@ -106,15 +105,11 @@ read-back check and the analyses (`make handoff`, `make handoff-check` and `make
 018's build, the analyses at commit 284e110).
 
 Open (each with its row in `signoff/pending`):
-- The top's sign-off on run 028's lane (rows `svu_cluster:slack` and `svu_cluster:electrical`): hold misses
-  by 8.7 ps at FF on one endpoint, `u_ld_if` `in_data_q[6]` straight into the scan input of `u_xbar`
-  `out_data_q[233]`, whose clock arrives 55.4 ps later; the timing ECO's first round left it and no later
-  stage repairs hold. One pin is over the slew limit (`u_ustore` `ub_data[496]`, 361.8 ps).
-- The port budget comparison of exit criterion 3, with its hold side: on run 028's final top and lane,
-  built against the budgets drawn from run 027's final top, 1,230 of 1,232 pins are within 40 ps or
-  explained; the 2 outside (`u_lane6/ctl_side`, `u_lane7/ctl_t0[0]`, hold at SS) read more flat hold slack
-  ahead of budget than the Hold spread lines state (`make flat-timing` on the sign-off run's views and
-  `make flat-timing-routed` on the flow's own extraction agree).
+- The port budget comparison of exit criterion 3, with its hold side: on run 029's final top and run 028's
+  lane, built against the budgets drawn from run 027's final top, 1,230 of 1,232 pins are within 40 ps or
+  explained; the 2 outside (`u_lane6/ctl_side`, `u_lane7/ctl_t0[0]`, hold at SS, each with over 360 ps of
+  flat hold slack) read more flat hold slack ahead of budget than the Hold spread lines, drawn from run
+  027's routes, state.
 - Routes at the top (review row 34): the channel corner south of `u_lane5`, where the hub's wires to the west
   lanes turn, has more signal demand than tracks. The global route stage routes clock nets sent far round
   again ahead of the signal nets; signal nets that lose the corner can go round instead, and the timing
@@ -122,6 +117,11 @@ Open (each with its row in `signoff/pending`):
   nets to 51, and its worst setup path at -633.6 ps ran through one). No stage checks signal nets for
   detours (`scripts/route_detours.py` lists them); on run 027 there were 1 after the first route and 2
   after the first round, and the wire ECO and the setup threshold swap closed the top.
+
+Closed in run 029: the top's sign-off on run 028's lane (SIGNOFF OPEN with only the lvs tool row open:
+setup +14.5 ps at SS, hold +3.5 ps at FF, no slew pin) and flat timing on it (setup +12.1 ps, hold +3.5 ps
+at FF), with the hold and slew ECO stage (`flow/svu_cluster/eco_hold.tcl`, review row 39), which took run
+028's last hold endpoint (-8.7 ps at FF) and slew pin (361.8 ps) with 18 hold buffers and 1 repeater.
 
 Closed in run 028: the budgets drawn from a finished top (run 027's final database), the lane built
 against them to SIGNOFF PASS (setup +57.0 ps at SS, hold +14.0 ps at FF), with hold repair that meets the
